@@ -1,0 +1,109 @@
+Design review
+=============
+
+The architecture was reviewed before any design work by reviewers who had no part in it and had only the requirements
+and the plan.
+They worked concrete cases through it and reported faults with a failing case, and the plan was fixed as below.
+A second review of the plan added the cases S1 to S4.
+The last column names the bench run (``+test=NAME``) or sign-off run that covers each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - A fixed seven-cycle tag alignment ignores the deskew. With all depths at 100 the tag lands 400 samples early,
+       and with a tone above the hysteresis up to 263 lines of events are in flight, which overflows a small queue.
+       The two filters also differ in group delay.
+     - ``TRIG_ALIGN`` is programmed in samples as the reference depth plus the group-delay difference.
+       An eight-entry event queue with a hardware minimum holdoff of 36 lines cannot overflow up to 1,088 samples.
+     - bench ``align``: tag sample at depths 0, 100 and 256, and a tone that fires at every holdoff
+   * - R2
+     - high
+     - Scan shift could reset flops. A partition's ``test_mode`` selected its reset pin, which a top reset stage
+       (itself a scan flop) drives, so shifting a 0 into that stage cleared the partition's chains.
+     - A ``test_mode`` mux after every reset synchronizer and distribution stage, at the top and in the partition,
+       selects the primary pin, which scan shift holds inactive.
+     - scan shift simulation through every chain with zeros in every reset stage (first full pass)
+   * - R3
+     - high
+     - With depths 2, 0, 0, 0 and the FIFO as a pure cycle delay, a one-cycle gap in ``band_valid`` leaves band 0
+       one sample out of step while all four valids are high.
+     - The FIFO counts depth in words, writes only valid words and reads on the delayed valid,
+       so every band stalls on the same sample.
+     - bench ``gaps``
+   * - R4
+     - medium
+     - Depths written through four APB accesses about 12 cycles apart reach the bands in different cycles,
+       and valid lines come out with bands two samples apart.
+     - Depths go to shadow registers and one broadcast commit applies them at the same slot in all bands.
+       A summed line is valid only when all four contributions are.
+     - bench ``commit``
+   * - R5
+     - medium
+     - Rounding wrapped at positive full scale: +32,767 rounded to 12 bits gives -2,048,
+       and a FIR result rounding past +32,767 wraps to -32,768.
+     - Saturate after every rounding step, in the partition's 16-bit result and in the 12-bit pack.
+     - bench ``saturate``: full-scale sine and clipped input, buffer contents against the model
+   * - R6
+     - medium
+     - A pin-channel address register made the readout path five cycles, not four.
+     - The read address goes straight from the request register to the SRAM through a read/write mux after the channel's
+       write registers, and the prefetch queue bypasses into the port register when empty.
+     - bench figure ``readout_latency_cycles``
+   * - R7
+     - high
+     - The top outline missed 50% utilization because the partitions were counted as macros at the top.
+     - Top utilization is the top's own cells and banks over the core left after the partitions and their channels.
+     - floorplan target check in CI, on the placed databases
+   * - R8
+     - high
+     - The partition units come to 22,000 to 25,000 cells at four taps per phase, against an estimate of 18,000.
+     - Per-unit estimate in the plan. The first synthesis sets ``TAPS_PER_PHASE``, and if the count is still off at the
+       nearest setting the planned size is corrected, with no function cut.
+     - first synthesis cell counts, run record
+   * - R9
+     - medium
+     - An SRAM clock advance of 0.5 ns left -0.35 ns of hold at the SRAM inputs at the slow corner,
+       and the pin-channel blockage left no room for hold buffers.
+     - Advance of at least 0.85 ns at slow and 0.35 ns at fast, and fenced pin channels that take the pair's hold buffers,
+       ties and clock leaf buffers.
+     - hold at slow and fast in sign-off at both levels (first full pass)
+   * - S1
+     - high
+     - The mixer phase had no origin. If it advances with the read side, depth 1 inverts bands 1 and 3 against depth 0;
+       if it advances on valid output, a commit from 1 to 0 leaves them inverted until reset.
+     - The line parity is numbered at the partition input from reset and carried with each word through the FIFO,
+       and both mixers use it.
+     - bench ``gaps``: odd depths in bands 1 and 3, and a commit between odd and even depths
+   * - S2
+     - high
+     - With ``band_valid`` high every second clock, a seven-clock alignment counted in lines tags about line 104 for a
+       trigger on line 100.
+     - Both paths count slots. The seven fixed cycles are a slot delay of the low-latency slot strobe,
+       and ``TRIG_ALIGN`` holds only the reference depth and the group-delay difference.
+     - bench ``gaps``: tags with gaps against the model
+   * - S3
+     - medium
+     - ``presetn`` alone during an APB write clears the request while the ``clk`` side has already seen it,
+       so the write could use an address and data that are zero or changing.
+     - The held address, data and direction have no reset and load only when a request starts.
+       ``presetn`` has a minimum length of four ``pclk`` cycles, which covers the request's removal and the acknowledge's return.
+     - bench ``reset_apb``
+   * - S4
+     - medium
+     - A capture that stops before the buffer has filled left the readout length open: either stale lines of an earlier
+       capture were read, or a reader expecting 4,096 lines waited forever.
+     - ``ACQ_COUNT`` counts the lines written since the arm, saturating at 4,096, and the readout drains exactly that many,
+       oldest first. It is readable over APB.
+     - bench ``short_capture``
+
+The review also checked and found closing: the bank read path (6.5 ns plus derate leaves about 1 ns for the pair mux),
+the port budgets, Metal5 tracks over the banks, the logic column's vertical tracks, edge pin counts, the latency table,
+the static drop split and the partition clock tree depth.

@@ -1,0 +1,463 @@
+Gaillardia-TRG implementation plan
+==================================
+
+Gaillardia-TRG is the trigger and reconstruction engine of a four-band digitizer.
+It takes four band streams from the ADC interface, each carrying two 12-bit samples per clock,
+restores each band to its place in the spectrum, and sums the bands into two streams of four samples per clock.
+The low-latency stream drives an edge trigger and a glitch trigger.
+The full-precision stream leaves on the east edge and fills a 4,096-line acquisition buffer,
+which a 64-bit valid/ready port on the north edge drains.
+The sample clock ``clk`` runs at 115 MHz (8.695 ns), so the combined output rate is 460 MS/s.
+The APB slave runs on the asynchronous 50 MHz ``pclk``.
+The target process is IHP SG13G2 on the current memory release, which no longer offers the 1024x64 single-port SRAM.
+
+The ports, registers and the outcome of every conflict are given in the interface specification (doc/interface.rst).
+This document gives the function, the arithmetic, the floorplan and the clocking.
+
+Levels
+------
+
+We build two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - contents
+   * - ``gaillardia_band``
+     - ``u_band0`` to ``u_band3`` (hardened, one layout)
+     - deskew FIFO on one 256x32 two-port SRAM, interpolators, mixers, short crossover filter,
+       polyphase crossover FIR, configuration registers
+   * - ``gaillardia_trg``
+     - top
+     - reset synchronizers, APB slave, band sums, edge and glitch triggers, trigger alignment queue,
+       acquisition buffer on eight 512x64 single-port banks, read engine
+
+The sizing parameter ``TAPS_PER_PHASE`` (written T below) sets the FIR length.
+The first synthesis chooses it between 3 and 6, and the run record gives the counts behind the choice.
+
+Function
+--------
+
+Numbers are two's complement.
+``sat_W(x)`` clamps x to the range of a W-bit signed number.
+``>>>`` is an arithmetic right shift, which rounds toward minus infinity.
+Every rounding below adds half an LSB and then shifts, so ties round up.
+
+Word and line numbering
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A word is one valid cycle of a band input: ``band_data[11:0]`` is sample ``x[2i]`` and ``band_data[23:12]`` is ``x[2i+1]``.
+The word index i counts the cycles in which ``band_valid`` is sampled high since the sample domain left reset, from 0.
+All four partitions share ``band_valid``, so word i of every band arrives in the same cycle.
+We call each such cycle a slot, and slot i is the slot of word i.
+
+Every processing stage advances on its slot and holds otherwise.
+A gap in ``band_valid`` therefore delays the whole stream without changing any result,
+and all outputs are functions of the word sequences alone.
+
+Each word carries its line parity ``q_i = i mod 2`` from the partition input onwards, through the FIFO,
+so that the mixers of both branches use the parity of the word that they process.
+
+Deskew FIFO
+~~~~~~~~~~~
+
+Each partition has a programmed depth D between 0 and 256 words.
+At slot i the FIFO delivers word ``i - D`` of its band, with that word's parity.
+The delivered word is forced to zero, and the partition's ``fp_valid`` is low for that slot,
+unless word ``i - D`` has been written since the last reset or depth commit.
+In terms of the count w of words written since then, including word i, the slot is valid when ``w >= D + 1``.
+Forcing the data to zero makes the filters after the FIFO start from a zero history, as after reset.
+
+A new depth is written to a shadow register and takes effect on a depth commit, at the same slot in all four partitions.
+The commit restarts the count w.
+
+The memory holds the last 256 words.
+Port A writes word i at address ``i mod 256`` and port B reads at the same edge.
+Depths 1 to 255 read the memory at that distance.
+Depth 0 bypasses the memory through registers, and depth 256 reads at distance 255 and holds the word for one slot in a register,
+so the two ports never meet on one address.
+
+Interpolator
+~~~~~~~~~~~~
+
+A fixed half-band filter with taps (-1, 0, 9, 16, 9, 0, -1)/16 doubles the rate.
+Line m holds four output samples, computed when word m arrives, from ``x[2m-3]`` to ``x[2m+1]``:
+
+.. code-block:: text
+
+   u[4m+0] = 16 * x[2m-2]
+   u[4m+1] = 9 * (x[2m-2] + x[2m-1]) - (x[2m-3] + x[2m])
+   u[4m+2] = 16 * x[2m-1]
+   u[4m+3] = 9 * (x[2m-1] + x[2m]) - (x[2m-2] + x[2m+1])
+
+Samples before the first word after reset, or before a zero-forced FIFO word, are zero.
+In the full-precision branch u keeps 4 fraction bits and is 17 bits wide (its magnitude is at most 40,960).
+The trigger branch uses the same RTL at 12 bits: ``u12 = sat_12((u + 8) >>> 4)``.
+
+Mixer
+~~~~~
+
+The mixer moves band k (``band_index``) to its position by ``cos(pi*k*n/4)``, where n = 4m + p is the output sample number.
+Since ``cos(pi*k*(4m+p)/4) = (-1)^(k*m) * cos(pi*k*p/4)``, the factor of phase p is a constant times the sign ``(-1)^(k*q)``,
+where q is the line parity carried with the word.
+
+.. list-table:: ``cos(pi*k*p/4)`` by band and phase (c = 23170/32768)
+   :header-rows: 1
+
+   * - k
+     - p = 0
+     - p = 1
+     - p = 2
+     - p = 3
+   * - 0
+     - 1
+     - 1
+     - 1
+     - 1
+   * - 1
+     - 1
+     - c
+     - 0
+     - -c
+   * - 2
+     - 1
+     - 0
+     - -1
+     - 0
+   * - 3
+     - 1
+     - -c
+     - 0
+     - c
+
+With the sign s of the product of the table entry and ``(-1)^(k*q)``:
+
+* factor 0 gives ``v = 0``;
+* factor of magnitude 1 gives ``v = sat_W(s * u)``;
+* factor of magnitude c gives ``t = (u * 23170 + 16384) >>> 15`` and ``v = sat_W(s * t)``.
+
+W is 17 in the full-precision branch and 12 in the trigger branch.
+Only the negation of -2048 in the trigger branch reaches the clamp.
+
+Polyphase crossover FIR
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Output phase p of line m is
+
+.. code-block:: text
+
+   acc       = sum over j = 0 .. T-1 of  h[p][j] * v[4m+p-j]
+   y[4m+p]   = sat_16((acc + 16384) >>> 15)
+
+with 16-bit signed coefficients ``h[p][j]`` loaded over APB (Q1.15, so 32767 is just below one).
+The FIR has 4T multipliers.
+The sum is exact (36 bits is enough for T up to 6), and the clamp is needed because loaded coefficients can give a gain above one.
+``fp_data[16p+15:16p]`` carries ``y[4m+p]``.
+After reset ``h[p][0]`` is 32767 and every other coefficient is 0.
+
+Short crossover filter
+~~~~~~~~~~~~~~~~~~~~~~
+
+The trigger branch filters the 12-bit mixer output with four taps per phase and 8-bit signed coefficients ``g[p][j]`` (Q1.7):
+
+.. code-block:: text
+
+   acc       = sum over j = 0 .. 3 of  g[p][j] * v12[4m+p-j]
+   z[4m+p]   = sat_12((acc + 64) >>> 7)
+
+``lt_data[12p+11:12p]`` carries ``z[4m+p]``.
+After reset ``g[p][0]`` is 127 and every other coefficient is 0.
+The trigger branch is taken ahead of the FIFO and is not deskewed.
+A band that arrives s words early therefore moves the trigger by up to 4s output samples relative to the full-precision stream,
+which ``TRIG_ALIGN`` corrects for the reference band only.
+
+Band sums
+~~~~~~~~~
+
+The top adds the four contributions of each slot:
+
+.. code-block:: text
+
+   o[p] = sat_16(y0[p] + y1[p] + y2[p] + y3[p])        full-precision stream, out_data[16p+15:16p]
+   l[p] = sat_12(z0[p] + z1[p] + z2[p] + z3[p])        low-latency stream, internal
+
+A full-precision line is valid only when all four contributions are valid.
+
+Edge trigger
+~~~~~~~~~~~~
+
+The edge trigger runs through the four samples of each valid low-latency line in order, with one state bit ``armed``
+(cleared by reset).
+With level L (``TRIG_LEVEL``, signed) and hysteresis H (``TRIG_HYSTERESIS``, unsigned), computed without overflow:
+
+* rising slope: a sample ``l >= L`` fires if ``armed`` is set and then clears ``armed``; a sample ``l < L - H`` sets ``armed``;
+* falling slope: a sample ``l <= L`` fires if ``armed`` is set and then clears ``armed``; a sample ``l > L + H`` sets ``armed``.
+
+The state advances whether the edge trigger is enabled or not.
+The four decisions of a line are made in parallel and resolved by a four-sample prefix, so the position is exact to the sample.
+
+Glitch trigger
+~~~~~~~~~~~~~~
+
+A sample is inside a pulse when ``l >= L`` (polarity above) or ``l <= L`` (polarity below).
+A run counter r counts the samples of the current pulse and saturates at 65,535.
+A sample outside a pulse fires if ``0 < r < GLITCH_WIDTH`` and then clears r.
+A width of 0 never fires.
+
+Trigger decision, holdoff and alignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In each valid low-latency line the first sample p that fires an enabled trigger is the candidate, and the edge trigger wins at one sample.
+The line index i of the low-latency stream equals the slot index.
+A candidate is accepted unless it lies within the holdoff of the last accepted one:
+lines ``i+1`` to ``i+H_eff-1`` after an accepted line i are ignored, with ``H_eff = max(HOLDOFF, 36)``.
+An accepted candidate pulses ``trig_pulse`` with ``trig_sample = p`` and enters the event queue
+with its target sample number ``4*i + p + TRIG_ALIGN`` and its kind.
+
+The full-precision line of slot j carries samples 4j to 4j+3, where j counts every slot, valid or not.
+The queue's oldest event is applied as a tag to the line whose samples include its target and then leaves the queue.
+If that line is not valid, the tag is dropped.
+
+The fixed pipelines differ by seven cycles, and the deskew adds D words to the full-precision path.
+Both parts are counted in slots, so gaps in ``band_valid`` leave the alignment unchanged.
+The alignment is programmed in samples:
+
+.. code-block:: text
+
+   TRIG_ALIGN = 4 * D_ref + G
+
+D_ref is the depth of the reference band.
+G is the group delay of the programmed FIR less that of the short filter, in output samples, rounded to the nearest integer.
+For symmetric coefficient sets G is ``(T - 4) / 2``, and for the reset coefficients it is 0.
+
+An event waits at most ``TRIG_ALIGN/4`` lines plus the seven cycles of the pipeline difference.
+For ``TRIG_ALIGN`` up to 1,088 samples (depth 256 and G up to 64) that is at most 279 slots,
+and with a minimum holdoff of 36 lines no more than eight events are ever waiting.
+A larger ``TRIG_ALIGN`` can overflow the queue: the new event is then dropped and ``STATUS.QUEUE_OVERFLOW`` is set.
+
+Acquisition buffer
+~~~~~~~~~~~~~~~~~~
+
+Each valid full-precision line is packed into 64 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - 11:0 to 47:36
+     - samples p = 0 to 3, ``a[p] = sat_12((o[p] + 8) >>> 4)``
+   * - 63:48
+     - tag: bit 15 trigger, bit 14 kind (0 edge, 1 glitch), bits 13:12 sample, bits 11:0 slot index j mod 4096
+
+An arm starts recording at line address 0.
+Every valid line is written at the next address, modulo 4,096, and ``ACQ_COUNT`` counts the lines written, saturating at 4,096.
+The first tagged line written after the arm starts the post-trigger count: recording stops after that line and ``POST_COUNT`` more.
+The buffer then drains exactly ``ACQ_COUNT`` lines, oldest first, through the readout port.
+Lines left from an earlier capture are never read.
+
+The buffer is eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` banks, bank = line address [11:9], row = line address [8:0].
+Writes and reads never overlap in time, so a single-port bank never sees both in one cycle.
+
+Read pipeline
+~~~~~~~~~~~~~
+
+The read engine keeps a prefetch queue of six lines, so the port sustains one line per clock while ``rd_ready`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - request register loaded
+   * - 1
+     - bank address and enable sampled by the SRAM, driven straight from the request register through the read/write mux
+       after the pin channel's write registers
+   * - 2
+     - data captured in the bank pair's channel register
+   * - 3
+     - pair-to-quad mux and spine register
+   * - 4
+     - port register (the prefetch queue bypasses its storage when empty)
+
+That is four cycles against the limit of five, and no further stage may be added on this path.
+
+Latency
+-------
+
+Latency counts from the cycle in which a word is at the band input ports.
+With ``band_valid`` high throughout, the exact figures are fixed by the budget below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - full-precision
+     - trigger
+   * - partition input register
+     - 1
+     - 1
+   * - deskew FIFO fixed part
+     - 3 (+ D)
+     - none
+   * - interpolator and mixer
+     - 3
+     - 2
+   * - FIR (multiply 2, add 2, round 1) or short filter
+     - 5
+     - 2
+   * - partition output register
+     - 1
+     - 1
+   * - top capture and four-way sum
+     - 3
+     - 2
+   * - saturate or trigger decision
+     - 1
+     - 2
+   * - crossing of the SRAM field
+     - 1
+     - 1
+   * - east output register
+     - 1
+     - 1
+   * - total
+     - 19 + D (limit 24 + D)
+     - 12 (limit 16)
+
+At the partition ports ``fp_valid`` follows the band input by 13 + D cycles and ``lt_valid`` by 6.
+The reconstructed line of slot j is on ``out_data`` 19 cycles after word j is at the band inputs,
+and a trigger decided on line i pulses ``trig_pulse`` 12 cycles after word i.
+Added stages cannot shorten the west-to-east route, so each stage holds a real cut and the five spare cycles stay unspent.
+
+Size
+----
+
+.. list-table:: Cell estimate per partition at T = 4
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - 16 FIR multipliers (17 x 16, two stages)
+     - 11,000
+   * - FIR adder trees and rounding
+     - 2,400
+   * - two interpolators
+     - 1,500
+   * - two mixers
+     - 1,400
+   * - short filter (16 multipliers of 12 x 8)
+     - 2,000 to 4,000
+   * - flops (about 2,800)
+     - included above
+   * - total
+     - 22,000 to 25,000
+
+The requirements estimate 18,000, and the first synthesis sets T from the measured counts.
+The top holds about 10,000 cells, of which about 2,500 are flops.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional
+     - scan shift
+     - source
+   * - ``clk``
+     - 8.695 ns (115 MHz)
+     - 40 ns
+     - south edge
+   * - ``pclk``
+     - 20 ns (50 MHz), asynchronous to ``clk``
+     - 40 ns
+     - south edge
+
+The setup budget of one stage at the slow corner (1.08 V, 125 C) is 8.695 ns less 0.29 ns of uncertainty and the 5% derate,
+about 7.9 ns of logic and wire.
+The SRAM reads are the longest paths, at 6.5 ns clock to data on the 512x64 banks and 5.3 ns on the 256x32 at the slow corner.
+The SRAM inputs need 0.85 to 1.1 ns of hold at the slow corner and 0.35 to 0.42 ns at the fast corner.
+We clock every SRAM early from its own branch of the tree, at least 0.85 ns ahead of its registers at the slow corner
+and 0.35 ns at the fast corner.
+That pays most of the input hold and gives the read path the same time back, and hold buffers in the pin channels cover the rest.
+
+The multipliers are cut into a partial-product stage and a compression stage.
+The trigger prefix and the glitch run counter are the other deep paths.
+
+Clock gating is used throughout, with ``sg13g2_slgcp_1`` gates behind the ``clock_gate`` wrapper,
+one gate for each valid-qualified register group and each configuration group, and the test enable on ``scan_en``.
+The library's fanout limit of 8 binds the trees, so leaf clusters stay at 8.
+The top's tree drives the four partition clock pins, the eight banks and the top's registers,
+and balances against the latency in the partition views.
+
+Only ``pclk`` and ``clk`` meet, in the APB request/acknowledge handshake.
+Each direction crosses through a two-flop synchronizer wrapper, and the address, data and direction are held in registers
+that load only when a request starts and stay stable while it is up.
+
+Resets
+------
+
+``rst_n`` (sample domain) and ``presetn`` (APB domain) are asynchronous and active low.
+Each is synchronized at the top, asserting at once and releasing on the second clock edge.
+The synchronized sample reset passes one distribution register at the top and one register at each partition's pin,
+and the top's own logic sees the same number of stages, so all units leave reset at the same edge.
+In ``test_mode`` a mux after each synchronizer and each distribution stage selects the primary pin,
+which scan shift holds inactive, so no scan flop can reset another while shifting.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+                          north: rd_*
+    +--------------------------------+-------+----------------+----+
+    | u_band3                        | logic |  bank 7   (R0) |    |
+    |--------------------------------| column|  pin channel   |east|
+    | u_band2                        |       |  bank 6   (MX) |out |
+    |--------------------------------| sum,  |  bank 5   (R0) |regs|
+    | u_band1                        | trig, |  pin channel   |    |
+    |--------------------------------| acq   |  bank 4   (MX) |    |
+    | u_band0                        |       |  ... banks 3-0 |    |
+    +--------------------------------+-------+----------------+----+
+    west: band*            south: APB, clk, rst_n, scan
+
+* The outline is a rectangle of 1.6:1, long side west to east.
+* The four partitions are stacked along the west edge, band 0 at the south, with plain channels of at most 40 um.
+  Each band's input pins sit on the west edge beside its own partition, whose input registers sit against that edge,
+  so the band inputs pass no top-level logic.
+* Each partition holds its SRAM along one long edge at its west end, pins facing the logic.
+* The eight banks form one column between the logic column and the east strip.
+  The lower bank of a pair is mirrored (MX) so that both face one shared pin channel of about 70 um,
+  and the backs of neighbouring pairs sit one halo apart.
+* Each pin channel is a fenced region that holds its pair's write registers, read-capture registers, pair mux,
+  hold buffers, ties and clock leaf buffers, and nothing else.
+* Both sums are made west of the SRAM field, so only the summed stream (about 70 bits) crosses it,
+  on Metal5 over the banks and through the back gaps.
+* Utilization is standard cells plus macros over the core.
+  In a partition that is its cells and its SRAM over its core, starting at 52%.
+  At the top it is the top's own cells and the eight banks over the core left after the partitions and their channels,
+  starting at 50%.
+* Partitions route Metal1 to TopMetal1, with their supply pins on TopMetal1.
+  The top routes signals up to TopMetal1 and adds TopMetal2 for power.
+
+Power grid
+----------
+
+* Partition: Metal1 followpins, TopMetal1 straps (the partition's supply pins),
+  and Metal5 straps over the SRAM joining its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins.
+* Top: TopMetal2 straps over the whole die joining the partitions' TopMetal1 pins, TopMetal1 and Metal1 in the top's own rows,
+  and Metal5 macro grids over the eight banks.
+  The top is fed at its TopMetal2 strap ends on the west and east edges.
+* The static drop limit of 3% is shared, 1.0% inside a partition and 2.0% in the top grid, since the drops of the levels add.
+
+Technology setup
+----------------
+
+The flow copies the kit's ``ihp-sg13g2`` platform to the build folder, deletes every view of
+``RM_IHPSG13_1P_1024x64_c2_bm_bist``, and adds the ``RM_IHPSG13_2P_256x32_c2_bm_bist`` views, which the stock platform lacks.
+Nothing can then instance the withdrawn shape, and a project check shows that no netlist, DEF or database names it.
