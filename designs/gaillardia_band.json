@@ -1,0 +1,22 @@
+{
+  "top": "gaillardia_band",
+  "files": ["rtl/common/gaillardia_pkg.sv", "rtl/common/*.sv", "rtl/band/*.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 8.695, "target_ns": 8.695}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "tb_gaillardia_trg",
+    "files": ["rtl/top/*.sv", "tb/*.sv"],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_band0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/gaillardia_model.py",
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/gaillardia_band/config.mk", "sdc": ["constraints/gaillardia_band.func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

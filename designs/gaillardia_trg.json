@@ -1,0 +1,25 @@
+{
+  "top": "gaillardia_trg",
+  "files": ["rtl/common/gaillardia_pkg.sv", "rtl/common/*.sv", "rtl/band/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
+    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "tb_gaillardia_trg",
+    "files": ["tb/*.sv"],
+    "inc": [],
+    "data": [],
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/gaillardia_model.py",
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "gaillardia_band"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/gaillardia_trg/config.mk", "sdc": ["constraints/gaillardia_trg.func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
