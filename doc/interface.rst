@@ -171,7 +171,7 @@ Top registers
      - ``STATUS``
      - RO
      - 0
-     - 1:0 ``ACQ_STATE`` (0 idle, 1 recording, 2 readout), 4 ``TRIGGERED`` (a tagged line recorded since the arm),
+     - 1:0 ``ACQ_STATE`` (0 idle, also after a readout has drained; 1 recording; 2 readout), 4 ``TRIGGERED`` (a tagged line recorded since the arm),
        5 ``QUEUE_OVERFLOW`` (sticky)
    * - 0x010
      - ``TRIG_CONFIG``
@@ -232,7 +232,8 @@ The top passes ``paddr[8:2]`` to the partition as ``cfg_addr[6:0]``, with ``cfg_
      - ``DEPTH``
      - RW
      - 0
-     - 8:0 depth D for the next commit; a value above 256 is stored as 256
+     - 8:0 depth D for the next commit; bits 15:9 of the write are ignored, and a value of bits 8:0 above 256
+       is stored as 256
    * - 0x01
      - ``DEPTH_ACTIVE``
      - RO
@@ -242,7 +243,7 @@ The top passes ``paddr[8:2]`` to the partition as ``cfg_addr[6:0]``, with ``cfg_
      - ``BAND_STATUS``
      - RO
      - 
-     - 0 primed, 2:1 ``band_index``
+     - 0 primed (the FIFO delivers valid words, ``w >= D + 1``; 0 after reset), 2:1 ``band_index``
    * - 0x40 + 8p + j
      - ``FIR_COEFF``
      - RW
@@ -294,12 +295,16 @@ Sample reset alone (``rst_n``)
 
 * From the assertion ``out_valid``, ``rd_valid`` and ``trig_pulse`` are low, and ``out_data``, ``rd_data`` and ``trig_sample`` are 0.
   No band word and no ``rd_ready`` transfer is taken.
-* An APB access to any register while the sample domain is in reset completes at once,
-  in its first access cycle, with ``pslverr`` high, no effect, and ``prdata`` 0.
-  An access already waiting for the acknowledge when the reset asserts completes the same way.
+* The APB side sees the sample reset through a two-flop synchronizer on ``pclk``.
+  An access whose setup phase comes three or more ``pclk`` edges after ``rst_n`` falls, while it is still low,
+  completes in its first access cycle with ``pslverr`` high, no effect, and ``prdata`` 0.
+  An access already waiting for the acknowledge when the reset asserts completes with ``pslverr`` high and no effect,
+  unless its write had already been carried out.
   A request that was up when the reset released is not carried out.
 * Let rst_n rise before edge k. The sample domain leaves reset at edge k+3, so the first word taken is the one sampled
-  in cycle k+3, which becomes word 0. APB accesses are served normally from edge k+3.
+  in cycle k+3, which becomes word 0.
+  An APB access whose setup phase comes three or more ``pclk`` edges after edge k+3 is served normally.
+  One that comes earlier either is served normally or completes with ``pslverr`` high and no effect.
 
 APB reset alone (``presetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

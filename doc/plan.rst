@@ -67,8 +67,11 @@ Each partition has a programmed depth D between 0 and 256 words.
 At slot i the FIFO delivers word ``i - D`` of its band, with that word's parity.
 The delivered word is forced to zero, and the partition's ``fp_valid`` is low for that slot,
 unless word ``i - D`` has been written since the last reset or depth commit.
-In terms of the count w of words written since then, including word i, the slot is valid when ``w >= D + 1``.
-Forcing the data to zero makes the filters after the FIFO start from a zero history, as after reset.
+In terms of the count w of words written since then, including word i, the slot is valid when ``w >= D + 1``,
+and the partition reports itself primed.
+The stages after the FIFO process a zero-forced word like any other, as two samples of value zero.
+After a reset their history is therefore zero.
+After a commit to a depth below 3 the first valid lines can still include words delivered before the commit.
 
 A new depth is written to a shadow register and takes effect on a depth commit, at the same slot in all four partitions.
 The commit restarts the count w.
@@ -92,7 +95,7 @@ Line m holds four output samples, computed when word m arrives, from ``x[2m-3]``
    u[4m+2] = 16 * x[2m-1]
    u[4m+3] = 9 * (x[2m-1] + x[2m]) - (x[2m-2] + x[2m+1])
 
-Samples before the first word after reset, or before a zero-forced FIFO word, are zero.
+Samples before the first slot after reset are zero.
 In the full-precision branch u keeps 4 fraction bits and is 17 bits wide (its magnitude is at most 40,960).
 The trigger branch uses the same RTL at 12 bits: ``u12 = sat_12((u + 8) >>> 4)``.
 
@@ -203,8 +206,9 @@ Glitch trigger
 
 A sample is inside a pulse when ``l >= L`` (polarity above) or ``l <= L`` (polarity below).
 A run counter r counts the samples of the current pulse and saturates at 65,535.
-A sample outside a pulse fires if ``0 < r < GLITCH_WIDTH`` and then clears r.
+Every sample outside a pulse fires if ``0 < r < GLITCH_WIDTH`` and clears r.
 A width of 0 never fires.
+Like the edge trigger, the glitch state advances whether the trigger is enabled or not.
 
 Trigger decision, holdoff and alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -229,8 +233,8 @@ The alignment is programmed in samples:
    TRIG_ALIGN = 4 * D_ref + G
 
 D_ref is the depth of the reference band.
-G is the group delay of the programmed FIR less that of the short filter, in output samples, rounded to the nearest integer.
-For symmetric coefficient sets G is ``(T - 4) / 2``, and for the reset coefficients it is 0.
+G is the group delay of the programmed FIR less that of the short filter, in output samples, rounded half up.
+For symmetric coefficient sets G is ``(T - 4) / 2`` rounded half up, and for the reset coefficients it is 0.
 
 An event waits at most ``TRIG_ALIGN/4`` lines plus the seven cycles of the pipeline difference.
 For ``TRIG_ALIGN`` up to 1,088 samples (depth 256 and G up to 64) that is at most 279 slots,
@@ -250,7 +254,8 @@ Each valid full-precision line is packed into 64 bits:
    * - 11:0 to 47:36
      - samples p = 0 to 3, ``a[p] = sat_12((o[p] + 8) >>> 4)``
    * - 63:48
-     - tag: bit 15 trigger, bit 14 kind (0 edge, 1 glitch), bits 13:12 sample, bits 11:0 slot index j mod 4096
+     - tag: bit 15 trigger, bit 14 kind (0 edge, 1 glitch), bits 13:12 the tagged sample (target mod 4),
+       bits 11:0 slot index j mod 4096
 
 An arm starts recording at line address 0.
 Every valid line is written at the next address, modulo 4,096, and ``ACQ_COUNT`` counts the lines written, saturating at 4,096.
