@@ -1,0 +1,64 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES)
+BAND_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/gaillardia_band/config.mk WORK_HOME=$(FLOW_ROOT)/build/flow/gaillardia_band
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/gaillardia_trg/config.mk WORK_HOME=$(FLOW_ROOT)/build/flow/gaillardia_trg
+BAND_RESULTS = $(FLOW_ROOT)/build/flow/gaillardia_band/results/ihp-sg13g2/gaillardia_band/base
+TOP_RESULTS = $(FLOW_ROOT)/build/flow/gaillardia_trg/results/ihp-sg13g2/gaillardia_trg/base
+BAND_OBJECTS = $(FLOW_ROOT)/build/flow/gaillardia_band/objects/ihp-sg13g2/gaillardia_band/base
+TOP_OBJECTS = $(FLOW_ROOT)/build/flow/gaillardia_trg/objects/ihp-sg13g2/gaillardia_trg/base
+PYTHON_EXE ?= python3
+
+.PHONY: flow-platform band-synth band-floorplan band-place band-abstract band-image
+.PHONY: top-synth top-floorplan top-place top-image
+.PHONY: check-withdrawn-shape check-withdrawn-shape-case check-floorplan check-floorplan-case
+
+# KIT
+# The script compares input digests, so an unchanged kit keeps its dates and no stage reruns.
+flow-platform:
+	$(FLOW_ROOT)/flow/setup_platform.sh $(FLOW_ROOT)/build/platform
+
+# PARTITION
+band-synth: flow-platform
+	$(BAND_FLOW) synth
+
+band-floorplan: band-synth
+	$(BAND_FLOW) floorplan
+
+band-place: band-floorplan
+	$(BAND_FLOW) place
+
+# One corner a session, since a view written with several corners loaded gets the slow clock-to-output
+# Views are rewritten only when the placed database is newer, so the top keeps its stages otherwise.
+band-abstract: band-place
+	if [ ! -f $(BAND_RESULTS)/gaillardia_band_slow.lib ] || [ $(BAND_RESULTS)/3_place.odb -nt $(BAND_RESULTS)/gaillardia_band_slow.lib ]; then \
+	  $(BAND_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast && \
+	  $(BAND_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow; \
+	fi
+
+band-image: band-place
+	$(BAND_FLOW) 3_place.odb.def do-klayout_tech do-klayout
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/scripts/layout_image.py $(BAND_RESULTS)/3_place.odb.def $(BAND_OBJECTS)/klayout.lyt $(BAND_RESULTS)/3_place.png
+
+# TOP
+top-synth: band-abstract
+	$(TOP_FLOW) synth
+
+top-floorplan: top-synth
+	$(TOP_FLOW) floorplan
+
+top-place: top-floorplan
+	$(TOP_FLOW) place
+
+top-image: top-place
+	$(TOP_FLOW) 3_place.odb.def do-klayout_tech do-klayout
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/scripts/layout_image.py $(TOP_RESULTS)/3_place.odb.def $(TOP_OBJECTS)/klayout.lyt $(TOP_RESULTS)/3_place.png
+
+# CHECKS
+check-withdrawn-shape:
+	$(FLOW_ROOT)/scripts/check_withdrawn_shape.sh $(FLOW_ROOT)/build/flow
+
+check-withdrawn-shape-case:
+	! $(FLOW_ROOT)/scripts/check_withdrawn_shape.sh $(FLOW_ROOT)/tests/cases/withdrawn_shape

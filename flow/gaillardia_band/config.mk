@@ -1,0 +1,50 @@
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME = gaillardia_band
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(PROJECT_ROOT)/build/platform/ihp-sg13g2
+
+# SOURCES
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/common/gaillardia_pkg.sv \
+                       $(filter-out %/gaillardia_pkg.sv %/sram_1p_512x64.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv))) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/band/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/gaillardia_band.func.sdc
+
+# SRAM
+SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# CORNERS
+# Synthesis maps against the slow corner, where the clock is judged.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+export DIE_AREA = 0 0 1930.08 475.02
+export CORE_AREA = 4.80 4.62 1925.28 470.40
+export MAKE_TRACKS = $(PROJECT_ROOT)/flow/scripts/make_tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_replace.tcl
+export MACRO_PLACE_HALO = 10 15
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/band_macro_place.tcl
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/cut_rows.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/band_pdn.tcl
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/band_pins.tcl
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
