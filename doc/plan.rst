@@ -341,27 +341,34 @@ Added stages cannot shorten the west-to-east route, so each stage holds a real c
 Size
 ----
 
-.. list-table:: Cell estimate per partition at T = 4
+.. list-table:: Cells per partition from the first synthesis at T = 3
    :header-rows: 1
 
    * - unit
      - cells
-   * - 16 FIR multipliers (17 x 16, two stages)
-     - 11,000
-   * - FIR adder trees and rounding
-     - 2,400
-   * - two interpolators
-     - 1,500
+   * - 12 FIR multipliers (17 x 16, two stages)
+     - 25,308
+   * - FIR adder trees, rounding and saturation
+     - 2,845
+   * - short filter (16 products of 12 x 8)
+     - 13,332
    * - two mixers
-     - 1,400
-   * - short filter (16 multipliers of 12 x 8)
-     - 2,000 to 4,000
-   * - flops (about 2,800)
-     - included above
-   * - total
-     - 22,000 to 25,000
+     - 3,629
+   * - two interpolators
+     - 1,779
+   * - configuration registers
+     - 1,310
+   * - deskew FIFO control, clock gates and ports
+     - 690
+   * - total (about 2,700 flops included)
+     - 48,900
 
-The requirements estimate 18,000, and the first synthesis sets T from the measured counts.
+The planned estimate was 22,000 to 25,000 cells at T = 4, against the requirements' 18,000.
+The kit has no full-adder cell, so every product bit costs four or five gates, and the first synthesis gave
+58,800 cells at T = 4.
+We therefore use T = 3, the setting nearest the requirements' estimate, which still leaves the partition at about
+2.7 times it with no function cut.
+The run record of the first synthesis gives both counts per unit.
 The top holds about 10,000 cells, of which about 2,500 are flops.
 
 Clocking
