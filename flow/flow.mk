@@ -12,7 +12,7 @@ TOP_OBJECTS = $(FLOW_ROOT)/build/flow/gaillardia_trg/objects/ihp-sg13g2/gaillard
 PYTHON_EXE ?= python3
 
 .PHONY: flow-platform band-synth band-floorplan band-place band-abstract band-image
-.PHONY: top-synth top-floorplan top-place top-image
+.PHONY: top-bank-views top-synth top-floorplan top-place top-image
 .PHONY: check-withdrawn-shape check-withdrawn-shape-case check-floorplan check-floorplan-case
 
 # KIT
@@ -43,7 +43,20 @@ band-image: band-place
 	$(PYTHON_EXE) $(FLOW_ROOT)/flow/scripts/layout_image.py $(BAND_RESULTS)/3_place.odb.def $(BAND_OBJECTS)/klayout.lyt $(BAND_RESULTS)/3_place.png
 
 # TOP
-top-synth: band-abstract
+# The kit's 512x64 views give A_DOUT a max capacitance of 6.4e-14 pF, a unit slip for the 0.064 pF of
+# the kit's other banks, and the resizer stops on it (RSZ-0169). The top reads copies with 0.064 pF.
+BANK = RM_IHPSG13_1P_512x64_c2_bm_bist
+TOP_VIEWS = $(FLOW_ROOT)/build/flow/gaillardia_trg/views
+
+top-bank-views: flow-platform
+	mkdir -p $(TOP_VIEWS)
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C; do \
+	  sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' \
+	    $(FLOW_ROOT)/build/platform/ihp-sg13g2/lib/$(BANK)_$$corner.lib > $(TOP_VIEWS)/$(BANK)_$$corner.lib && \
+	  grep -q 'max_capacitance  : 0.064' $(TOP_VIEWS)/$(BANK)_$$corner.lib || exit 1; \
+	done
+
+top-synth: band-abstract top-bank-views
 	$(TOP_FLOW) synth
 
 top-floorplan: top-synth
