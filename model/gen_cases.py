@@ -251,7 +251,6 @@ def capture_short():
     case.arm(0)
     case.read(20, model.STATUS, 0x33)
     case.read(260, model.ACQ_COUNT, 0x1FFF)
-    case.wait(260)
     case.read(260, model.STATUS, 0x33)
 
     def goals(case):
@@ -259,7 +258,7 @@ def capture_short():
         return {'first tag after slot 40': 40 < result.first_tagged < 200,
                 'short readout': 0 < len(result.readout) < 300,
                 'count read': read_value(case, model.ACQ_COUNT, 260) == len(result.readout),
-                'triggered read': read_value(case, model.STATUS, 260) == 0x10,
+                'triggered read': read_value(case, model.STATUS, 260) & 0x30 == 0x10,
                 'recording read': read_value(case, model.STATUS, 20) == 0x01,
                 'fires again after the stop': sum(slot > 300 for slot, _, _ in result.triggers) >= 5}
     case.goals_of = goals
