@@ -15,21 +15,33 @@ module crossover_fir
 
   localparam int TAPS = TAPS_PER_PHASE;
   localparam int HISTORY = TAPS - 1;
-  localparam int PAIRS = (TAPS + 1) / 2;
-  localparam int ROUNDED_WIDTH = 21;
 
-  logic [HISTORY-1:0][16:0]  history;       // v[4m-1] first
-  logic [HISTORY+3:0][16:0]  window;        // v[4m+3] down to v[4m-TAPS+1]
-  logic                      history_clk;
-  logic [4:0]                stage_valid;
-  logic [4:0]                stage_primed;
-  logic [3:0][TAPS-1:0][32:0] product;
-  logic [3:0][PAIRS-1:0][33:0] pair_sum;
-  logic [3:0][35:0]          total;
-  logic [3:0][ROUNDED_WIDTH-1:0] rounded;
-  logic                      pair_clk;
-  logic                      rounded_clk;
-  logic                      output_clk;
+  // Each coefficient byte contributes at most 128 times a 17-bit sample per tap
+  localparam int HALF_WIDTH = 24 + $clog2(TAPS + 1);
+  localparam int SUM_WIDTH = HALF_WIDTH + 9;
+  localparam int ROUNDED_WIDTH = SUM_WIDTH - 15;
+
+  // Sign constant of the four radix-4 rows of one product in a half, modulo the half width
+  localparam logic [HALF_WIDTH-1:0] HALF_CONSTANT = HALF_WIDTH'(-TAPS * (2 ** 17 + 2 ** 19 + 2 ** 21 + 2 ** 23));
+  localparam logic [HALF_WIDTH-1:0] ROUNDING = HALF_WIDTH'(16384);
+
+  logic [HISTORY-1:0][16:0]          history;        // v[4m-1] first
+  logic [HISTORY+3:0][16:0]          window;         // v[4m+3] down to v[4m-TAPS+1]
+  logic [16:0]                       coefficient_bits;
+  logic [HALF_WIDTH-1:0]             half_next [4][2];
+  logic [3:0][1:0][HALF_WIDTH-1:0]   half_sum;       // coefficient bits 7:0 and 15:8
+  logic [SUM_WIDTH-1:0]              sum [4];
+  logic [3:0][ROUNDED_WIDTH-1:0]     rounded;
+  logic [3:0][15:0]                  saturated;
+  logic [3:0][15:0]                  delayed;
+  logic [3:0][15:0]                  waiting;
+  logic [4:0]                        stage_valid;
+  logic [4:0]                        stage_primed;
+  logic                              history_clk;
+  logic                              rounded_clk;
+  logic                              saturated_clk;
+  logic                              delayed_clk;
+  logic                              output_clk;
 
   // SAMPLE WINDOW
   always_comb begin
@@ -38,21 +50,6 @@ module crossover_fir
     end
     for (int index = 0; index < HISTORY; index++) begin
       window[4 + index] = history[index];
-    end
-  end
-
-  clock_gate u_history_gate (
-    .clk         (clk),
-    .enable      (in_valid),
-    .test_enable (scan_en),
-    .gated_clk   (history_clk)
-  );
-
-  always_ff @(posedge history_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      history <= '0;
-    end else begin
-      history <= window[HISTORY-1:0];
     end
   end
 
@@ -67,81 +64,132 @@ module crossover_fir
     end
   end
 
-  // MULTIPLIERS
-  for (genvar phase = 0; phase < 4; phase++) begin : g_phase
-    for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
-      fir_multiplier u_multiplier (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .scan_en       (scan_en),
-        .sample_valid  (in_valid),
-        .partial_valid (stage_valid[0]),
-        .sample        (window[3 - phase + tap]),
-        .coefficient   (coefficients[phase][tap]),
-        .product       (product[phase][tap])
-      );
+  // PRODUCT ROWS
+  // Radix-4 digits of the coefficient select 0, v or 2v, and the row sign bit is inverted against a constant,
+  // so no row needs sign extension
+  function automatic logic [HALF_WIDTH-1:0] product_row(logic [16:0] sample, logic [2:0] digit_bits, int digit);
+    logic        one;
+    logic        two;
+    logic        negative;
+    logic [17:0] extended;
+    logic [17:0] row;
+
+    one = digit_bits[1] ^ digit_bits[0];
+    two = (digit_bits[2] & ~digit_bits[1] & ~digit_bits[0]) | (~digit_bits[2] & digit_bits[1] & digit_bits[0]);
+    negative = digit_bits[2];
+    extended = {sample[16], sample};
+    row = ({18{one}} & extended) | ({18{two}} & {extended[16:0], 1'b0});
+    row = row ^ {18{negative}};
+    row[17] = ~row[17];
+    return (HALF_WIDTH'(row) << (2 * digit)) + (HALF_WIDTH'(negative) << (2 * digit));
+  endfunction
+
+  // HALF SUMS
+  // The four low digits of every tap of a phase meet in one adder tree, and the four high digits in another
+  always_comb begin
+    for (int phase = 0; phase < 4; phase++) begin
+      half_next[phase][0] = HALF_CONSTANT + ROUNDING;
+      half_next[phase][1] = HALF_CONSTANT;
+      for (int tap = 0; tap < TAPS; tap++) begin
+        coefficient_bits = {coefficients[phase][tap], 1'b0};
+        for (int digit = 0; digit < 4; digit++) begin
+          half_next[phase][0] = half_next[phase][0] + product_row(window[3 - phase + tap], coefficient_bits[2 * digit +: 3], digit);
+          half_next[phase][1] = half_next[phase][1] + product_row(window[3 - phase + tap], coefficient_bits[2 * digit + 8 +: 3], digit);
+        end
+      end
     end
   end
 
-  // ADDER TREE
-  clock_gate u_pair_gate (
+  clock_gate u_history_gate (
     .clk         (clk),
-    .enable      (stage_valid[1]),
+    .enable      (in_valid),
     .test_enable (scan_en),
-    .gated_clk   (pair_clk)
+    .gated_clk   (history_clk)
   );
 
-  for (genvar phase = 0; phase < 4; phase++) begin : g_pair_phase
-    for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
-      logic signed [33:0] pair_next;
-      logic [33:0]        pair_register;
-
-      if (2 * pair + 1 < TAPS) begin : g_two
-        assign pair_next = 34'(signed'(product[phase][2 * pair])) + 34'(signed'(product[phase][2 * pair + 1]));
-      end else begin : g_one
-        assign pair_next = 34'(signed'(product[phase][2 * pair]));
+  always_ff @(posedge history_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history <= '0;
+      half_sum <= '0;
+    end else begin
+      history <= window[HISTORY-1:0];
+      for (int phase = 0; phase < 4; phase++) begin
+        half_sum[phase][0] <= half_next[phase][0];
+        half_sum[phase][1] <= half_next[phase][1];
       end
+    end
+  end
 
-      always_ff @(posedge pair_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          pair_register <= '0;
-        end else begin
-          pair_register <= pair_next;
-        end
-      end
-
-      assign pair_sum[phase][pair] = pair_register;
+  // ROUNDING
+  // Only the bits above the rounding half LSB are kept
+  always_comb begin
+    for (int phase = 0; phase < 4; phase++) begin
+      sum[phase] = SUM_WIDTH'(signed'(half_sum[phase][0])) + (SUM_WIDTH'(signed'(half_sum[phase][1])) << 8);
     end
   end
 
   clock_gate u_rounded_gate (
     .clk         (clk),
-    .enable      (stage_valid[2]),
+    .enable      (stage_valid[0]),
     .test_enable (scan_en),
     .gated_clk   (rounded_clk)
   );
-
-  // The rounding half LSB joins the last sum, so only the bits above it are kept
-  always_comb begin
-    for (int phase = 0; phase < 4; phase++) begin
-      total[phase] = 36'sd16384;
-      for (int pair = 0; pair < PAIRS; pair++) begin
-        total[phase] = total[phase] + 36'(signed'(pair_sum[phase][pair]));
-      end
-    end
-  end
 
   always_ff @(posedge rounded_clk or negedge rst_n) begin
     if (!rst_n) begin
       rounded <= '0;
     end else begin
       for (int phase = 0; phase < 4; phase++) begin
-        rounded[phase] <= total[phase][35:15];
+        rounded[phase] <= sum[phase][SUM_WIDTH-1:15];
       end
     end
   end
 
   // SATURATION
+  always_comb begin
+    for (int phase = 0; phase < 4; phase++) begin
+      if ($signed(rounded[phase]) > $signed(ROUNDED_WIDTH'(32767))) begin
+        saturated[phase] = 16'h7FFF;
+      end else if ($signed(rounded[phase]) < $signed(ROUNDED_WIDTH'(-32768))) begin
+        saturated[phase] = 16'h8000;
+      end else begin
+        saturated[phase] = rounded[phase][15:0];
+      end
+    end
+  end
+
+  clock_gate u_saturated_gate (
+    .clk         (clk),
+    .enable      (stage_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (saturated_clk)
+  );
+
+  always_ff @(posedge saturated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delayed <= '0;
+    end else begin
+      delayed <= saturated;
+    end
+  end
+
+  // OUTPUT DELAY
+  // The interface fixes the partition latency, so the result waits two cycles in the narrowest stage of the FIR
+  clock_gate u_delayed_gate (
+    .clk         (clk),
+    .enable      (stage_valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (delayed_clk)
+  );
+
+  always_ff @(posedge delayed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= '0;
+    end else begin
+      waiting <= delayed;
+    end
+  end
+
   clock_gate u_output_gate (
     .clk         (clk),
     .enable      (stage_valid[3]),
@@ -153,15 +201,7 @@ module crossover_fir
     if (!rst_n) begin
       out_line <= '0;
     end else begin
-      for (int phase = 0; phase < 4; phase++) begin
-        if ($signed(rounded[phase]) > 21'sd32767) begin
-          out_line[phase] <= 16'h7FFF;
-        end else if ($signed(rounded[phase]) < -21'sd32768) begin
-          out_line[phase] <= 16'h8000;
-        end else begin
-          out_line[phase] <= rounded[phase][15:0];
-        end
-      end
+      out_line <= waiting;
     end
   end
 

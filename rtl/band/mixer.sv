@@ -14,15 +14,20 @@ module mixer #(
   output logic [3:0][WIDTH-1:0] out_line
 );
 
-  localparam logic signed [15:0] GAIN = 16'sd23170;              // cos(pi/4) in Q15
-  localparam logic signed [WIDTH+15:0] HALF = (WIDTH + 16)'(16384);
+  localparam int PRODUCT_WIDTH = WIDTH + 16;
+  localparam logic [14:0] GAIN = 15'd23170;                     // cos(pi/4) in Q15
+
+  // The sample enters with its sign bit inverted, an offset of 2^(WIDTH-1) that the constant takes back,
+  // so the shifted copies need no sign extension; the constant also holds the rounding half LSB
+  localparam logic [PRODUCT_WIDTH-1:0] PRODUCT_CONSTANT = PRODUCT_WIDTH'(16384 - 23170 * (2 ** (WIDTH - 1)));
   localparam logic [WIDTH-1:0] MOST_NEGATIVE = {1'b1, {(WIDTH - 1){1'b0}}};
   localparam logic [WIDTH-1:0] LARGEST = {1'b0, {(WIDTH - 1){1'b1}}};
 
   // Full-precision samples stay within 40,960, so only a narrower branch can overflow on negation
   localparam bit CLAMP = WIDTH < 17;
 
-  logic signed [WIDTH+15:0] product [2];      // phases 1 and 3
+  logic [WIDTH-1:0]         offset [2];       // phases 1 and 3
+  logic [PRODUCT_WIDTH-1:0] product [2];
   logic [3:0][WIDTH-1:0]    magnitude;
   logic [3:0][WIDTH-1:0]    sign_line;
   logic                     sign_valid;
@@ -39,7 +44,13 @@ module mixer #(
     for (int phase = 0; phase < 4; phase++) begin
       magnitude[phase] = in_line[phase];
       if (phase % 2 == 1) begin
-        product[phase / 2] = signed'(in_line[phase]) * GAIN + HALF;
+        offset[phase / 2] = in_line[phase] ^ MOST_NEGATIVE;
+        product[phase / 2] = PRODUCT_CONSTANT;
+        for (int position = 0; position < 15; position++) begin
+          if (GAIN[position]) begin
+            product[phase / 2] = product[phase / 2] + (PRODUCT_WIDTH'(offset[phase / 2]) << position);
+          end
+        end
         if (band[0]) begin
           magnitude[phase] = product[phase / 2][WIDTH+14:15];
         end
