@@ -353,7 +353,11 @@ def trigger(result, trigger_config, count, queue_offset=QUEUE_WAIT_OFFSET):
     result.events = []
     result.dropped = []
     result.queue_peak = 0
+    result.armed_at = np.zeros(count, bool)
+    result.run_at = np.zeros(count, np.int64)
     for slot in range(count):
+        result.armed_at[slot] = armed
+        result.run_at[slot] = run_length
         while config_index + 1 < len(trigger_config) and trigger_config[config_index + 1][0] <= slot:
             config_index += 1
             _, config, level, hysteresis, width, holdoff, align, _ = trigger_config[config_index]

@@ -624,7 +624,8 @@ def edge():
         holdoff_lines[name] = first
 
     # falling slope at a negative level
-    falling_start = trace.line + 4
+    falling_start = trace.line + 1
+    trace.hold(trace.value, 8)
     trace.hold(-200, 60)
     falling_level, falling_hysteresis = -700, 300
     for index, phase in enumerate((0, 1, 2, 3)):
@@ -924,6 +925,7 @@ def build(case):
     case.lines = [slot_lines(result) for result in case.results]
     check_queue(case)
     check_flowing_writes(case)
+    check_trigger_changes(case)
     fill_reads(case)
     missed = [name for name, met in case.goals_of(case).items() if not met]
     if missed:
@@ -979,6 +981,37 @@ def check_flowing_writes(case):
             result = model.run(case.words, probe.model_writes(commit_slot))
             if slot_lines(result) != case.lines[0]:
                 raise SystemExit(f'{case.name}: write at slot {op[1]} changes the ports when {delay} slots late')
+
+
+def check_trigger_changes(case):
+    # The specification leaves open what a new level, hysteresis, slope or polarity does to the trigger state,
+    # so a change must meet an idle state, or one whose next decision no enabled trigger can see.
+    edge_state = (0, 0, 0)
+    glitch_state = (0, 0)
+    registers = model.Registers(model.taps_per_phase())
+    for kind, slot, address, data, _ in case.ops:
+        if kind != WRITE or address not in (model.TRIG_CONFIG, model.TRIG_LEVEL, model.TRIG_HYSTERESIS):
+            continue
+        registers.write(address, data)
+        edge_now = (registers.level, registers.hysteresis, registers.trig_config & model.EDGE_FALLING)
+        glitch_now = (registers.level, registers.trig_config & model.GLITCH_BELOW)
+        for result in case.results:
+            if slot >= result.count:
+                continue
+            if edge_now != edge_state and result.armed_at[slot]:
+                fire = next((line for line in range(slot, result.count) if result.edge_fires[line].any()), None)
+                if fire is not None and config_at(case, model.TRIG_CONFIG, fire) & model.EDGE_ENABLE:
+                    raise SystemExit(f'{case.name}: edge trigger armed at the change of slot {slot}')
+            if glitch_now != glitch_state and result.run_at[slot]:
+                end = next((end for end in result.pulse_ends if end[0] >= slot), None)
+                if end is None or not config_at(case, model.TRIG_CONFIG, end[0]) & model.GLITCH_ENABLE:
+                    continue
+                width = config_at(case, model.GLITCH_WIDTH, end[0])
+                cleared = end[2] - result.run_at[slot]
+                if (0 < end[2] < width) != (0 < cleared < width):
+                    raise SystemExit(f'{case.name}: glitch run under way at the change of slot {slot}')
+        edge_state = edge_now
+        glitch_state = glitch_now
 
 
 def fill_reads(case):
