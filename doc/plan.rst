@@ -224,8 +224,12 @@ The full-precision line of slot j carries samples 4j to 4j+3, where j counts eve
 The queue's oldest event is applied as a tag to the line whose samples include its target and then leaves the queue.
 If that line is not valid, the tag is dropped.
 
-The fixed pipelines differ by seven cycles, and the deskew adds D words to the full-precision path.
-Both parts are counted in slots, so gaps in ``band_valid`` leave the alignment unchanged.
+The decision numbers each low-latency line with its slot index.
+The fixed pipelines differ by seven cycles from the decision to the full-precision saturation stage.
+The low-latency slot strobe is delayed by exactly that difference and counted again at the saturation stage,
+so the full-precision line of slot j is numbered j whatever the gaps, and the queue's head is matched against that number.
+The deskew adds D words to the full-precision path, which ``TRIG_ALIGN`` covers, so ``TRIG_ALIGN`` holds only the
+reference depth and the group-delay difference, and gaps in ``band_valid`` leave the alignment unchanged.
 The alignment is programmed in samples:
 
 .. code-block:: text
