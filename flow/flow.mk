@@ -7,6 +7,7 @@ BAND_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/gaillardia_band/config.mk WO
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/gaillardia_trg/config.mk WORK_HOME=$(FLOW_ROOT)/build/flow/gaillardia_trg
 BAND_RESULTS = $(FLOW_ROOT)/build/flow/gaillardia_band/results/ihp-sg13g2/gaillardia_band/base
 TOP_RESULTS = $(FLOW_ROOT)/build/flow/gaillardia_trg/results/ihp-sg13g2/gaillardia_trg/base
+BAND_LOGS = $(FLOW_ROOT)/build/flow/gaillardia_band/logs/ihp-sg13g2/gaillardia_band/base
 BAND_OBJECTS = $(FLOW_ROOT)/build/flow/gaillardia_band/objects/ihp-sg13g2/gaillardia_band/base
 TOP_OBJECTS = $(FLOW_ROOT)/build/flow/gaillardia_trg/objects/ihp-sg13g2/gaillardia_trg/base
 PYTHON_EXE ?= python3
@@ -30,12 +31,15 @@ band-floorplan: band-synth
 band-place: band-floorplan
 	$(BAND_FLOW) place
 
-# One corner a session, since a view written with several corners loaded gets the slow clock-to-output
-# Views are rewritten only when the placed database is newer, so the top keeps its stages otherwise.
+# Views are rewritten only when their source database is newer, so the top keeps its stages otherwise.
+BAND_VIEW_SOURCE ?= 3_place
+
 band-abstract: band-place
-	if [ ! -f $(BAND_RESULTS)/gaillardia_band_slow.lib ] || [ $(BAND_RESULTS)/3_place.odb -nt $(BAND_RESULTS)/gaillardia_band_slow.lib ]; then \
-	  $(BAND_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast && \
-	  $(BAND_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow; \
+	if [ ! -f $(BAND_RESULTS)/gaillardia_band_slow.lib ] || [ $(BAND_RESULTS)/$(BAND_VIEW_SOURCE).odb -nt $(BAND_RESULTS)/gaillardia_band_slow.lib ]; then \
+	  for corner in fast typ slow; do \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=$(BAND_VIEW_SOURCE) RESULTS_DIR=$(BAND_RESULTS) PLATFORM_DIR=$(FLOW_ROOT)/build/platform/ihp-sg13g2 PROJECT_ROOT=$(FLOW_ROOT) \
+	      openroad -no_init -exit $(FLOW_ROOT)/flow/scripts/band_views.tcl > $(BAND_LOGS)/views_$$corner.log 2>&1 || exit 1; \
+	  done; \
 	fi
 
 band-image: band-place

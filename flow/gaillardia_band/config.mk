@@ -31,8 +31,9 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-export DIE_AREA = 0 0 1930.08 475.02
-export CORE_AREA = 4.80 4.62 1925.28 470.40
+# Core sized for 52% utilization after scan replacement
+export DIE_AREA = 0 0 2007.36 487.62
+export CORE_AREA = 4.80 7.56 2002.56 480.06
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/scripts/make_tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -44,7 +45,9 @@ export TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/cut_rows.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/band_pdn.tcl
 
 # PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/band_pins.tcl
 export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/supplies.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

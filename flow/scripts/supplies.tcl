@@ -1,0 +1,2 @@
+# Cells added since the grid was built join the supplies
+global_connect
