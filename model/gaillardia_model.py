@@ -254,6 +254,8 @@ def run(words, writes=(), taps=None, queue_offset=QUEUE_WAIT_OFFSET):
     """words: (4, N, 2) band samples by slot; writes: (slot, address, data), applied before that slot."""
     taps = taps_per_phase() if taps is None else taps
     words = np.asarray(words, np.int64)
+    if words.size and (words.min() < -2048 or words.max() > 2047):
+        raise ValueError('band samples outside 12 bits')
     count = words.shape[1]
     registers = Registers(taps)
     schedule = {}

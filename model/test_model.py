@@ -200,6 +200,15 @@ class BlockTest(unittest.TestCase):
         words[2] = 0
         self.assertTrue((model.run(words).out[4:, 0] == -32767).all())
 
+    def test_samples_in_range(self):
+        words = np.zeros((model.BANDS, 4, 2), np.int64)
+        words[1, 2, 0] = 2048
+        with self.assertRaises(ValueError):
+            model.run(words)
+        words[1, 2, 0] = -2049
+        with self.assertRaises(ValueError):
+            model.run(words)
+
     def test_depth_zero_and_256(self):
         words = random_words(5, 700)
         reference = model.run(words, commit_depths([0] * 4))
