@@ -12,8 +12,8 @@
     "top": "tb_gaillardia_trg",
     "files": ["tb/*.sv"],
     "inc": [],
-    "data": [],
-    "plusargs": ["+test=workload"]
+    "data": ["tests/cases"],
+    "plusargs": ["+test=workload", "+test=capture +seed=2", "+test=latency", "+test=edge", "+test=glitch", "+test=apb", "+test=gaps +seed=1", "+test=gaps +seed=2", "+test=review", "+test=reset_alone +seed=3", "+test=reset_both +seed=4"]
   },
   "spec": "doc/interface.rst",
   "model": "model/gaillardia_model.py",
