@@ -7,10 +7,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST CONTROLS
-# Functional operation: scan shift off
-set_case_analysis 0 [get_ports scan_en]
-# Functional operation: the registered reset drives the flops
-set_case_analysis 0 [get_ports test_mode]
+# The flow sets SCAN_FREE to leave both controls free, so that shift paths get hold repair
+if {![info exists ::env(SCAN_FREE)] || !$::env(SCAN_FREE)} {
+  # Functional operation: scan shift off
+  set_case_analysis 0 [get_ports scan_en]
+  # Functional operation: the registered reset drives the flops
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
