@@ -6,7 +6,7 @@ LEVELS = gaillardia_band gaillardia_trg
 
 .PHONY: all model bench synth floorplan place signoff ci clean
 .PHONY: gds lef lib netlist spef sdc
-.PHONY: check-placed check-placed-case
+.PHONY: band-settings check-placed check-placed-case check-floorplan check-floorplan-case
 
 all: place
 
@@ -27,16 +27,54 @@ floorplan: band-floorplan top-floorplan
 place: band-place top-place
 
 # PLACED DATABASE
-# Macro legality and supply connections, which the flow does not check before routing
+# Macro legality, supply connections and constraints, which the flow does not check before routing
+BAND_FLOORPLAN = $(BAND_RESULTS)/2_floorplan.odb
 BAND_GLOBAL_PLACED = $(BAND_RESULTS)/3_3_place_gp.odb
+BAND_SETTINGS = build/ci/gaillardia_band.settings
+BAND_SDC = constraints/gaillardia_band.func.sdc constraints/gaillardia_band.scan_shift.sdc
+BAND_LIBERTY = $$(sed -n 's/^LIB_FILES: //p' $(BAND_SETTINGS))
 
-check-placed:
-	PLACED_ODB=$(BAND_GLOBAL_PLACED) openroad -no_init -exit scripts/check_placed.tcl
-
-check-placed-case:
+band-settings:
 	mkdir -p build/ci
-	PLACED_ODB=$(BAND_GLOBAL_PLACED) FAULTY_ODB=build/ci/placed_faults.odb openroad -no_init -exit tests/cases/placed_faults.tcl
-	! PLACED_ODB=build/ci/placed_faults.odb openroad -no_init -exit scripts/check_placed.tcl
+	$(BAND_FLOW) print-LIB_FILES print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-MACRO_PLACE_HALO > $(BAND_SETTINGS)
+
+check-placed: band-settings
+	status=0; \
+	PLACED_ODB=$(BAND_GLOBAL_PLACED) openroad -no_init -exit scripts/check_placed.tcl || status=1; \
+	for sdc in $(BAND_SDC); do \
+	  LIBERTY="$(BAND_LIBERTY)" PLACED_ODB=$(BAND_GLOBAL_PLACED) SDC=$$sdc openroad -no_init -exit scripts/check_constraints.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Each planted fault must show as its own failure
+check-placed-case: band-settings
+	PLACED_ODB=$(BAND_GLOBAL_PLACED) SDC=constraints/gaillardia_band.func.sdc \
+	  FAULTY_ODB=build/ci/placed_faults.odb FAULTY_SDC=build/ci/placed_faults.sdc \
+	  openroad -no_init -exit tests/cases/placed_faults.tcl
+	! PLACED_ODB=build/ci/placed_faults.odb openroad -no_init -exit scripts/check_placed.tcl > build/ci/placed_faults.log 2>&1
+	! LIBERTY="$(BAND_LIBERTY)" PLACED_ODB=build/ci/placed_faults.odb SDC=build/ci/placed_faults.sdc \
+	  openroad -no_init -exit scripts/check_constraints.tcl >> build/ci/placed_faults.log 2>&1
+	for fault in "FAIL: macro .* lies outside the core" "FAIL: .* supply pins are on no supply net" \
+	  "FAIL constraint: .* not found" "FAIL unconstrained: .* unconstrained endpoints"; do \
+	  grep -q "$$fault" build/ci/placed_faults.log || { echo "not caught: $$fault"; exit 1; }; \
+	done
+	echo "PASS: every planted fault was caught"
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: band-settings
+	FLOORPLAN_ODB=$(BAND_FLOORPLAN) PLACED_ODB=$(BAND_GLOBAL_PLACED) SETTINGS=$(BAND_SETTINGS) openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-case: band-settings
+	FLOORPLAN_ODB=$(BAND_FLOORPLAN) PLACED_ODB=$(BAND_GLOBAL_PLACED) SETTINGS=$(BAND_SETTINGS) \
+	  FAULTY_FLOORPLAN_ODB=build/ci/floorplan_faults.floorplan.odb FAULTY_ODB=build/ci/floorplan_faults.odb \
+	  FAULTY_SETTINGS=build/ci/floorplan_faults.settings \
+	  openroad -no_init -exit tests/cases/floorplan_faults.tcl
+	! FLOORPLAN_ODB=build/ci/floorplan_faults.floorplan.odb PLACED_ODB=build/ci/floorplan_faults.odb SETTINGS=build/ci/floorplan_faults.settings \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > build/ci/floorplan_faults.log 2>&1
+	for target in utilization macro keep-out "pin side" "routing layers" scan; do \
+	  grep -q "^FAIL $$target:" build/ci/floorplan_faults.log || { echo "not caught: $$target"; exit 1; }; \
+	done
+	echo "PASS: every planted fault was caught"
 
 # SIGN-OFF
 # The top's levels check reads the partition's report from its default folder

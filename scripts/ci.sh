@@ -10,10 +10,7 @@ if [[ ${CI_MUTANTS:-no} == yes ]]; then
   checks+=,mutants
 fi
 
-passed=0
-failed=0
-missed=()
-
+# Each step leaves its log and a result line, so that lanes can run side by side
 step() {
   local name=$1
   shift
@@ -21,41 +18,63 @@ step() {
   local start=$SECONDS
   echo "== $name: $*"
   if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($((SECONDS - start)) s)" | tee "$out/results/$name"
   else
-    failed=$((failed + 1))
-    missed+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), log $log:"
-    tail -n 25 "$log" | sed 's/^/    /'
+    echo "FAIL $name ($((SECONDS - start)) s), log $log" | tee "$out/results/$name"
   fi
 }
 
 rm -rf "$out"
-mkdir -p "$out"
+mkdir -p "$out/results"
 
 # FUNCTION
-step band-function signoff run signoff/gaillardia_band.toml --only "$checks" --out "$out/gaillardia_band.function"
-step top-function signoff run signoff/gaillardia_trg.toml --only "$checks" --out "$out/gaillardia_trg.function"
+# The bench builds take most of the time, so each level has its own lane
+step band-function signoff run signoff/gaillardia_band.toml --only "$checks" --out "$out/gaillardia_band.function" &
+step top-function signoff run signoff/gaillardia_trg.toml --only "$checks" --out "$out/gaillardia_trg.function" &
 
 # PARTITION THROUGH GLOBAL PLACEMENT
-step band-place make band-place
-step band-placed-database make check-placed
-step band-placed-case make check-placed-case
-step band-early signoff run signoff/gaillardia_band.toml --early "$band_results/3_3_place_gp.odb" --out "$out/gaillardia_band.early"
+# The top's synthesis reads the partition's views from its placed database
+(
+  step band-place make band-place
+  step band-placed-database make check-placed
+  step band-placed-case make check-placed-case
+  step floorplan-targets make check-floorplan
+  step floorplan-targets-case make check-floorplan-case
+  step band-early signoff run signoff/gaillardia_band.toml --early "$band_results/3_3_place_gp.odb" --out "$out/gaillardia_band.early"
 
-# TOP SYNTHESIS
-step top-synth make top-synth
-step top-early signoff run signoff/gaillardia_trg.toml --early "$top_results/1_2_yosys.v" --out "$out/gaillardia_trg.early"
+  # TOP SYNTHESIS
+  step top-synth make top-synth
+  step top-early signoff run signoff/gaillardia_trg.toml --early "$top_results/1_2_yosys.v" --out "$out/gaillardia_trg.early"
 
-# PROJECT CHECKS
-step floorplan-targets make check-floorplan
-step withdrawn-shape make check-withdrawn-shape
-step withdrawn-shape-case make check-withdrawn-shape-case
+  # WITHDRAWN SHAPE
+  step withdrawn-shape make check-withdrawn-shape
+  step withdrawn-shape-case make check-withdrawn-shape-case
+) &
 
+wait
+
+# SUMMARY
+steps=(band-function top-function band-place band-placed-database band-placed-case floorplan-targets
+  floorplan-targets-case band-early top-synth top-early withdrawn-shape withdrawn-shape-case)
+passed=0
+failed=0
+echo
+for name in "${steps[@]}"; do
+  if [[ -f $out/results/$name ]] && grep -q '^PASS' "$out/results/$name"; then
+    passed=$((passed + 1))
+    cat "$out/results/$name"
+  else
+    failed=$((failed + 1))
+    if [[ -f $out/results/$name ]]; then
+      cat "$out/results/$name"
+    else
+      echo "FAIL $name: no result"
+    fi
+    if [[ -f $out/$name.log ]]; then
+      tail -n 25 "$out/$name.log" | sed 's/^/    /'
+    fi
+  fi
+done
 echo "total $SECONDS s"
-if (( failed )); then
-  echo "failed: ${missed[*]}"
-fi
 echo "$passed passed, $failed failed"
 (( failed == 0 ))

@@ -24,3 +24,16 @@ foreach inst [$block getInsts] {
 }
 
 write_db $::env(FAULTY_ODB)
+
+# Outputs left without delays, and a delay on a port that does not exist
+set file [open $::env(SDC)]
+set lines [split [read $file] \n]
+close $file
+set file [open $::env(FAULTY_SDC) w]
+foreach line $lines {
+  if {![string match {set_output_delay*$top_outputs} $line]} {
+    puts $file $line
+  }
+}
+puts $file {set_input_delay 1.0 -clock clk [get_ports band_strobe]}
+close $file
