@@ -50,24 +50,25 @@ module gaillardia_trg
 
   logic band_rst_n;
   logic top_rst_n;
+  logic sample_ready;
   logic apb_rst_n;
 
   reset_tree u_reset (
-    .clk        (clk),
-    .pclk       (pclk),
-    .rst_n      (rst_n),
-    .presetn    (presetn),
-    .test_mode  (test_mode),
-    .band_rst_n (band_rst_n),
-    .top_rst_n  (top_rst_n),
-    .apb_rst_n  (apb_rst_n)
+    .clk          (clk),
+    .pclk         (pclk),
+    .rst_n        (rst_n),
+    .presetn      (presetn),
+    .test_mode    (test_mode),
+    .band_rst_n   (band_rst_n),
+    .top_rst_n    (top_rst_n),
+    .sample_ready (sample_ready),
+    .apb_rst_n    (apb_rst_n)
   );
 
   // APB AND REGISTERS
 
   logic        request;
   logic        ack;
-  logic        sample_ready;
   logic        held_write;
   logic [11:2] held_addr;
   logic [15:0] held_wdata;
@@ -130,7 +131,6 @@ module gaillardia_trg
     .held_wdata           (held_wdata),
     .ack                  (ack),
     .read_data            (read_data),
-    .sample_ready         (sample_ready),
     .cfg_select           (cfg_select),
     .cfg_write            (cfg_write),
     .cfg_addr             (cfg_addr),

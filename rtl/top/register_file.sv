@@ -11,7 +11,6 @@ module register_file (
   input  logic [15:0] held_wdata,
   output logic        ack,
   output logic [31:0] read_data,
-  output logic        sample_ready,
 
   // band configuration bus
   output logic [3:0]  cfg_select,
@@ -110,11 +109,9 @@ module register_file (
     if (!top_rst_n) begin
       access_stage <= 3'd0;
       ack <= 1'b0;
-      sample_ready <= 1'b0;
     end else begin
       access_stage <= {access_stage[1:0], start};
       ack <= request_sync && (ack || access_stage[2]);
-      sample_ready <= 1'b1;
     end
   end
 

@@ -8,6 +8,7 @@ module reset_tree (
 
   output logic band_rst_n,
   output logic top_rst_n,
+  output logic sample_ready,
   output logic apb_rst_n
 );
 
@@ -45,6 +46,9 @@ module reset_tree (
   end
 
   assign top_rst_n = test_mode ? rst_n : top_stage;
+
+  // The APB side synchronizes the last stage itself, so it sees the sample domain ready from the edge it leaves reset
+  assign sample_ready = top_stage;
 
   // APB DOMAIN
 
