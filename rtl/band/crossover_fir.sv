@@ -16,32 +16,48 @@ module crossover_fir
   localparam int TAPS = TAPS_PER_PHASE;
   localparam int HISTORY = TAPS - 1;
 
-  // Each coefficient byte contributes at most 128 times a 17-bit sample per tap
-  localparam int HALF_WIDTH = 24 + $clog2(TAPS + 1);
-  localparam int SUM_WIDTH = HALF_WIDTH + 9;
+  // Products of 17 x 16 bits and the rounding half LSB stay within the sum width
+  localparam int SUM_WIDTH = 32 + $clog2(TAPS + 1);
   localparam int ROUNDED_WIDTH = SUM_WIDTH - 15;
 
-  // Sign constant of the four radix-4 rows of one product in a half, modulo the half width
-  localparam logic [HALF_WIDTH-1:0] HALF_CONSTANT = HALF_WIDTH'(-TAPS * (2 ** 17 + 2 ** 19 + 2 ** 21 + 2 ** 23));
-  localparam logic [HALF_WIDTH-1:0] ROUNDING = HALF_WIDTH'(16384);
+  // Eight radix-4 rows and one row of negation bits per tap, and one row of constants
+  localparam int ROWS = 9 * TAPS + 1;
 
-  logic [HISTORY-1:0][16:0]          history;        // v[4m-1] first
-  logic [HISTORY+3:0][16:0]          window;         // v[4m+3] down to v[4m-TAPS+1]
-  logic [16:0]                       coefficient_bits;
-  logic [HALF_WIDTH-1:0]             half_next [4][2];
-  logic [3:0][1:0][HALF_WIDTH-1:0]   half_sum;       // coefficient bits 7:0 and 15:8
-  logic [SUM_WIDTH-1:0]              sum [4];
-  logic [3:0][ROUNDED_WIDTH-1:0]     rounded;
-  logic [3:0][15:0]                  saturated;
-  logic [3:0][15:0]                  delayed;
-  logic [3:0][15:0]                  waiting;
-  logic [4:0]                        stage_valid;
-  logic [4:0]                        stage_primed;
-  logic                              history_clk;
-  logic                              rounded_clk;
-  logic                              saturated_clk;
-  logic                              delayed_clk;
-  logic                              output_clk;
+  // Sign constants of the eight rows of every product, and the rounding half LSB, modulo the sum width
+  function automatic logic [SUM_WIDTH-1:0] constant_row();
+    logic [SUM_WIDTH-1:0] value;
+
+    value = SUM_WIDTH'(16384);
+    for (int tap = 0; tap < TAPS; tap++) begin
+      for (int digit = 0; digit < 8; digit++) begin
+        value = value - (SUM_WIDTH'(1) << (17 + 2 * digit));
+      end
+    end
+    return value;
+  endfunction
+
+  localparam logic [SUM_WIDTH-1:0] CONSTANT_ROW = constant_row();
+
+  logic [HISTORY-1:0][16:0]              history;        // v[4m-1] first
+  logic [HISTORY+3:0][16:0]              window;         // v[4m+3] down to v[4m-TAPS+1]
+  logic [16:0]                           coefficient_bits;
+  logic [3:0][ROWS-1:0][SUM_WIDTH-1:0]   rows;
+  logic [3:0][SUM_WIDTH-1:0]             tree_sum;
+  logic [3:0][SUM_WIDTH-1:0]             tree_carry;
+  logic [3:0][SUM_WIDTH-1:0]             saved_sum;
+  logic [3:0][SUM_WIDTH-1:0]             saved_carry;
+  logic [SUM_WIDTH-1:0]                  total [4];
+  logic [3:0][ROUNDED_WIDTH-1:0]         rounded;
+  logic [3:0][15:0]                      saturated;
+  logic [3:0][15:0]                      delayed;
+  logic [3:0][15:0]                      waiting;
+  logic [4:0]                            stage_valid;
+  logic [4:0]                            stage_primed;
+  logic                                  history_clk;
+  logic                                  rounded_clk;
+  logic                                  saturated_clk;
+  logic                                  delayed_clk;
+  logic                                  output_clk;
 
   // SAMPLE WINDOW
   always_comb begin
@@ -67,7 +83,7 @@ module crossover_fir
   // PRODUCT ROWS
   // Radix-4 digits of the coefficient select 0, v or 2v, and the row sign bit is inverted against a constant,
   // so no row needs sign extension
-  function automatic logic [HALF_WIDTH-1:0] product_row(logic [16:0] sample, logic [2:0] digit_bits, int digit);
+  function automatic logic [SUM_WIDTH-1:0] product_row(logic [16:0] sample, logic [2:0] digit_bits, int digit);
     logic        one;
     logic        two;
     logic        negative;
@@ -81,22 +97,56 @@ module crossover_fir
     row = ({18{one}} & extended) | ({18{two}} & {extended[16:0], 1'b0});
     row = row ^ {18{negative}};
     row[17] = ~row[17];
-    return (HALF_WIDTH'(row) << (2 * digit)) + (HALF_WIDTH'(negative) << (2 * digit));
+    return SUM_WIDTH'(row) << (2 * digit);
   endfunction
 
-  // HALF SUMS
-  // The four low digits of every tap of a phase meet in one adder tree, and the four high digits in another
+  // Rows of one digit are adjacent, so each full adder group sees rows of the same span
   always_comb begin
     for (int phase = 0; phase < 4; phase++) begin
-      half_next[phase][0] = HALF_CONSTANT + ROUNDING;
-      half_next[phase][1] = HALF_CONSTANT;
+      rows[phase][ROWS-1] = CONSTANT_ROW;
       for (int tap = 0; tap < TAPS; tap++) begin
         coefficient_bits = {coefficients[phase][tap], 1'b0};
-        for (int digit = 0; digit < 4; digit++) begin
-          half_next[phase][0] = half_next[phase][0] + product_row(window[3 - phase + tap], coefficient_bits[2 * digit +: 3], digit);
-          half_next[phase][1] = half_next[phase][1] + product_row(window[3 - phase + tap], coefficient_bits[2 * digit + 8 +: 3], digit);
+        rows[phase][8 * TAPS + tap] = '0;
+        for (int digit = 0; digit < 8; digit++) begin
+          rows[phase][TAPS * digit + tap] = product_row(window[3 - phase + tap], coefficient_bits[2 * digit +: 3], digit);
+          rows[phase][8 * TAPS + tap][2 * digit] = coefficient_bits[2 * digit + 2];
         end
       end
+    end
+  end
+
+  // PHASE SUMS
+  // The rows of a phase are reduced to carry-save form, and the carry-propagate add waits for the next stage
+  function automatic logic [1:0][SUM_WIDTH-1:0] carry_save(logic [ROWS-1:0][SUM_WIDTH-1:0] phase_rows);
+    logic [ROWS-1:0][SUM_WIDTH-1:0] level;
+    logic [ROWS-1:0][SUM_WIDTH-1:0] next;
+    int                             count;
+    int                             next_count;
+
+    level = phase_rows;
+    count = ROWS;
+    while (count > 2) begin
+      next = '0;
+      next_count = 0;
+      for (int group = 0; group < count / 3; group++) begin
+        next[next_count] = level[3 * group] ^ level[3 * group + 1] ^ level[3 * group + 2];
+        next[next_count + 1] = ((level[3 * group] & level[3 * group + 1]) | (level[3 * group] & level[3 * group + 2])
+                               | (level[3 * group + 1] & level[3 * group + 2])) << 1;
+        next_count = next_count + 2;
+      end
+      for (int row = 3 * (count / 3); row < count; row++) begin
+        next[next_count] = level[row];
+        next_count = next_count + 1;
+      end
+      level = next;
+      count = next_count;
+    end
+    return {level[1], level[0]};
+  endfunction
+
+  always_comb begin
+    for (int phase = 0; phase < 4; phase++) begin
+      {tree_carry[phase], tree_sum[phase]} = carry_save(rows[phase]);
     end
   end
 
@@ -110,13 +160,12 @@ module crossover_fir
   always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
       history <= '0;
-      half_sum <= '0;
+      saved_sum <= '0;
+      saved_carry <= '0;
     end else begin
       history <= window[HISTORY-1:0];
-      for (int phase = 0; phase < 4; phase++) begin
-        half_sum[phase][0] <= half_next[phase][0];
-        half_sum[phase][1] <= half_next[phase][1];
-      end
+      saved_sum <= tree_sum;
+      saved_carry <= tree_carry;
     end
   end
 
@@ -124,7 +173,7 @@ module crossover_fir
   // Only the bits above the rounding half LSB are kept
   always_comb begin
     for (int phase = 0; phase < 4; phase++) begin
-      sum[phase] = SUM_WIDTH'(signed'(half_sum[phase][0])) + (SUM_WIDTH'(signed'(half_sum[phase][1])) << 8);
+      total[phase] = saved_sum[phase] + saved_carry[phase];
     end
   end
 
@@ -140,7 +189,7 @@ module crossover_fir
       rounded <= '0;
     end else begin
       for (int phase = 0; phase < 4; phase++) begin
-        rounded[phase] <= sum[phase][SUM_WIDTH-1:15];
+        rounded[phase] <= total[phase][SUM_WIDTH-1:15];
       end
     end
   end
