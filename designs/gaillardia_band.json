@@ -1,12 +1,12 @@
 {
   "top": "gaillardia_band",
-  "files": ["rtl/common/gaillardia_pkg.sv", "rtl/common/*.sv", "rtl/band/*.sv"],
+  "files": ["rtl/common/gaillardia_pkg.sv", "rtl/common/clock_gate.sv", "rtl/common/sram_2p_256x32.sv", "rtl/band/*.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 8.695, "target_ns": 8.695}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "tb_gaillardia_trg",
-    "files": ["rtl/top/*.sv", "tb/*.sv"],
+    "files": ["rtl/common/reset_sync.sv", "rtl/common/sync_2ff.sv", "rtl/common/sram_1p_512x64.sv", "rtl/top/*.sv", "tb/*.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.u_band0",
@@ -14,7 +14,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/gaillardia_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/gaillardia_band/config.mk", "sdc": ["constraints/gaillardia_band.func.sdc"]},
   "goal": {"figure": "area", "claimed": null},

@@ -9,6 +9,10 @@ gds = "build/flow/gaillardia_band/results/ihp-sg13g2/gaillardia_band/base/6_fina
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The partition is tested in place by the top's bench, which holds the acquisition banks
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 # MODES
 [[mode]]
 name = "func"
