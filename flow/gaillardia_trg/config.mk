@@ -1,0 +1,63 @@
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME = gaillardia_trg
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(PROJECT_ROOT)/build/platform/ihp-sg13g2
+
+# SOURCES
+# The partition's source stays out: synthesis takes it as the black box of its Liberty view
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/common/gaillardia_pkg.sv \
+                       $(filter-out %/gaillardia_pkg.sv %/sram_2p_256x32.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv))) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/gaillardia_trg.func.sdc
+
+# The flow leaves scan_en and test_mode free, so shift paths get hold repair
+export SCAN_FREE = 1
+
+# PARTITION VIEWS
+# Abstract and timing views written from the partition's placed database
+BAND_VIEWS ?= $(PROJECT_ROOT)/build/flow/gaillardia_band/results/ihp-sg13g2/gaillardia_band/base
+
+# MACROS
+# Bank timing views are the kit's with the output capacitance limit corrected (flow.mk, top-bank-views)
+BANK = RM_IHPSG13_1P_512x64_c2_bm_bist
+BANK_VIEWS = $(PROJECT_ROOT)/build/flow/gaillardia_trg/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(BANK).lef $(BAND_VIEWS)/gaillardia_band.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(BANK).gds
+export ADDITIONAL_SLOW_LIBS = $(BANK_VIEWS)/$(BANK)_slow_1p08V_125C.lib $(BAND_VIEWS)/gaillardia_band_slow.lib
+export ADDITIONAL_FAST_LIBS = $(BANK_VIEWS)/$(BANK)_fast_1p32V_m55C.lib $(BAND_VIEWS)/gaillardia_band_fast.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# CORNERS
+# Synthesis maps against the slow corner, where the clock is judged.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# Height: four partitions and three channels of 30 um; width: 1.6 times the height
+export DIE_AREA = 0 0 3870.72 2419.20
+export CORE_AREA = 9.60 3.78 3866.40 2415.42
+export MAKE_TRACKS = $(PROJECT_ROOT)/flow/scripts/make_tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_replace.tcl
+export MACRO_PLACE_HALO = 10 10
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/top_macro_place.tcl
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/cut_rows.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/top_pdn.tcl
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/top_pins.tcl
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/top_fences.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/top_fence_sides.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/top_place_repair.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,0 +1,47 @@
+# CELLS ON THE WRONG SIDE
+# Global placement knows no fences and repair places its buffers freely, so a pair's cells can lie outside
+# its channel and other cells inside it, further than detailed placement moves a cell. Each is first put on
+# the nearest edge of its side.
+set block [ord::get_db_block]
+
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  set members [$region getRegionInsts]
+  foreach group [$region getGroups] {
+    set members [concat $members [$group getInsts]]
+  }
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    set x [expr { min(max($x, [$box xMin]), [$box xMax] - [$master getWidth]) }]
+    set y [expr { min(max($y, [$box yMin]), [$box yMax] - [$master getHeight]) }]
+    $inst setLocation $x $y
+  }
+}
+
+# The bank column has no rows but its fenced channels, so every other cell over it goes to its nearer side
+set column_left 1e12
+set column_right 0
+set column_bottom 1e12
+set column_top 0
+foreach bank [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"] {
+  set box [[$block findInst [get_full_name $bank]] getBBox]
+  set column_left [expr { min($column_left, [$box xMin]) }]
+  set column_right [expr { max($column_right, [$box xMax]) }]
+  set column_bottom [expr { min($column_bottom, [$box yMin]) }]
+  set column_top [expr { max($column_top, [$box yMax]) }]
+}
+
+foreach inst [$block getInsts] {
+  if { [$inst getGroup] != "NULL" || [$inst isFixed] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if { $x + [[$inst getMaster] getWidth] > $column_left && $x < $column_right && $y >= $column_bottom && $y < $column_top } {
+    if { $x - $column_left < $column_right - $x } {
+      $inst setLocation [expr { $column_left - [[$inst getMaster] getWidth] }] $y
+    } else {
+      $inst setLocation $column_right $y
+    }
+  }
+}
