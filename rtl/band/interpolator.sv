@@ -17,28 +17,45 @@ module interpolator #(
   localparam int FULL_WIDTH = 17;
   localparam int SHIFTED_WIDTH = FULL_WIDTH - 4;
 
+  // Samples enter with inverted sign bits (an offset of 2048) and subtracted samples enter inverted,
+  // so no row needs sign extension; the constant takes back both
+  // A narrower branch also rounds here, so its constant holds the half LSB
+  localparam int ROUNDING = WIDTH < FULL_WIDTH ? 8 : 0;
+  localparam logic [FULL_WIDTH-1:0] TAP_CONSTANT = FULL_WIDTH'(ROUNDING - (16 * 2048 + 2 * 4095));
+
   logic [23:0]                   previous_word;
   logic [11:0]                   oldest_sample;
-  logic signed [FULL_WIDTH-1:0]  sample [5];     // x[2m-3] to x[2m+1]
+  logic [11:0]                   sample [5];     // x[2m-3] to x[2m+1]
+  logic [11:0]                   offset [5];
+  logic [11:0]                   inverted [5];
+  logic [12:0]                   pair [2];       // x[n-1] + x[n] of the odd phases, offset
   logic signed [FULL_WIDTH-1:0]  full_line [4];
   logic [3:0][WIDTH-1:0]         line;
   logic                          line_clk;
 
   // SAMPLES
   always_comb begin
-    sample[0] = FULL_WIDTH'(signed'(oldest_sample));
-    sample[1] = FULL_WIDTH'(signed'(previous_word[11:0]));
-    sample[2] = FULL_WIDTH'(signed'(previous_word[23:12]));
-    sample[3] = FULL_WIDTH'(signed'(in_word[11:0]));
-    sample[4] = FULL_WIDTH'(signed'(in_word[23:12]));
+    sample[0] = oldest_sample;
+    sample[1] = previous_word[11:0];
+    sample[2] = previous_word[23:12];
+    sample[3] = in_word[11:0];
+    sample[4] = in_word[23:12];
+    for (int index = 0; index < 5; index++) begin
+      offset[index] = sample[index] ^ 12'h800;
+      inverted[index] = ~offset[index];
+    end
   end
 
   // HALF-BAND TAPS
+  // The odd phases are 9 * (x[n-1] + x[n]) - (x[n-2] + x[n+1])
   always_comb begin
-    full_line[0] = sample[1] <<< 4;
-    full_line[1] = 17'sd9 * (sample[1] + sample[2]) - (sample[0] + sample[3]);
-    full_line[2] = sample[2] <<< 4;
-    full_line[3] = 17'sd9 * (sample[2] + sample[3]) - (sample[1] + sample[4]);
+    full_line[0] = {sample[1][11], sample[1], 4'd0};
+    full_line[2] = {sample[2][11], sample[2], 4'd0};
+    for (int phase = 1; phase < 4; phase += 2) begin
+      pair[phase / 2] = 13'(offset[phase / 2 + 1]) + 13'(offset[phase / 2 + 2]);
+      full_line[phase] = TAP_CONSTANT + (FULL_WIDTH'(pair[phase / 2]) << 3) + FULL_WIDTH'(pair[phase / 2])
+                       + FULL_WIDTH'(inverted[phase / 2]) + FULL_WIDTH'(inverted[phase / 2 + 3]);
+    end
   end
 
   // ROUNDING
@@ -46,17 +63,20 @@ module interpolator #(
     localparam logic signed [SHIFTED_WIDTH-1:0] LARGEST = SHIFTED_WIDTH'(2 ** (WIDTH - 1) - 1);
     localparam logic signed [SHIFTED_WIDTH-1:0] SMALLEST = SHIFTED_WIDTH'(-(2 ** (WIDTH - 1)));
 
-    logic signed [SHIFTED_WIDTH-1:0] shifted [4];
+    logic signed [SHIFTED_WIDTH-1:0] shifted [2];     // phases 1 and 3
 
+    // The even phases are 16 times a sample, which rounds back to the sample itself
     always_comb begin
-      for (int phase = 0; phase < 4; phase++) begin
-        shifted[phase] = SHIFTED_WIDTH'((full_line[phase] + 17'sd8) >>> 4);
-        if (shifted[phase] > LARGEST) begin
+      line[0] = WIDTH'(signed'(sample[1]));
+      line[2] = WIDTH'(signed'(sample[2]));
+      for (int phase = 1; phase < 4; phase += 2) begin
+        shifted[phase / 2] = SHIFTED_WIDTH'(full_line[phase] >>> 4);
+        if (shifted[phase / 2] > LARGEST) begin
           line[phase] = LARGEST[WIDTH-1:0];
-        end else if (shifted[phase] < SMALLEST) begin
+        end else if (shifted[phase / 2] < SMALLEST) begin
           line[phase] = SMALLEST[WIDTH-1:0];
         end else begin
-          line[phase] = shifted[phase][WIDTH-1:0];
+          line[phase] = shifted[phase / 2][WIDTH-1:0];
         end
       end
     end
