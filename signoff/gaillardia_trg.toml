@@ -73,9 +73,15 @@ modes = ["func"]
 reason = "both resets are asynchronous outside pins, each released through its own synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["scan_shift"]
+reason = "the tester holds both resets inactive while shifting, and test_mode takes the pins past the synchronizers"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request", "u_regs.ack", "u_regs.sample_ready"]
-reason = "request and acknowledge levels of the APB handshake, and the sample domain's ready flag"
+from = ["u_apb.request", "u_regs.ack", "u_reset.top_stage"]
+reason = "request and acknowledge levels of the APB handshake, and the sample domain's last reset stage as its ready flag"
 
 [[crossing]]
 scheme = "qualified"
