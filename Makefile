@@ -34,9 +34,12 @@ BAND_SETTINGS = build/ci/gaillardia_band.settings
 BAND_SDC = constraints/gaillardia_band.func.sdc constraints/gaillardia_band.scan_shift.sdc
 BAND_LIBERTY = $$(sed -n 's/^LIB_FILES: //p' $(BAND_SETTINGS))
 
+TOP_SETTINGS = build/ci/gaillardia_trg.settings
+
 band-settings:
 	mkdir -p build/ci
 	$(BAND_FLOW) print-LIB_FILES print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-MACRO_PLACE_HALO > $(BAND_SETTINGS)
+	$(TOP_FLOW) print-DIE_AREA print-CORE_AREA print-MAX_ROUTING_LAYER > $(TOP_SETTINGS)
 
 check-placed: band-settings
 	status=0; \
@@ -62,16 +65,18 @@ check-placed-case: band-settings
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: band-settings
-	FLOORPLAN_ODB=$(BAND_FLOORPLAN) PLACED_ODB=$(BAND_GLOBAL_PLACED) SETTINGS=$(BAND_SETTINGS) openroad -no_init -exit scripts/check_floorplan.tcl
+	FLOORPLAN_ODB=$(BAND_FLOORPLAN) PLACED_ODB=$(BAND_GLOBAL_PLACED) SETTINGS=$(BAND_SETTINGS) TOP_SETTINGS=$(TOP_SETTINGS) \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
 
 check-floorplan-case: band-settings
 	FLOORPLAN_ODB=$(BAND_FLOORPLAN) PLACED_ODB=$(BAND_GLOBAL_PLACED) SETTINGS=$(BAND_SETTINGS) \
 	  FAULTY_FLOORPLAN_ODB=build/ci/floorplan_faults.floorplan.odb FAULTY_ODB=build/ci/floorplan_faults.odb \
-	  FAULTY_SETTINGS=build/ci/floorplan_faults.settings \
+	  FAULTY_SETTINGS=build/ci/floorplan_faults.settings TOP_SETTINGS=$(TOP_SETTINGS) FAULTY_TOP_SETTINGS=build/ci/floorplan_faults.top.settings \
 	  openroad -no_init -exit tests/cases/floorplan_faults.tcl
-	! FLOORPLAN_ODB=build/ci/floorplan_faults.floorplan.odb PLACED_ODB=build/ci/floorplan_faults.odb SETTINGS=build/ci/floorplan_faults.settings \
+	! FLOORPLAN_ODB=build/ci/floorplan_faults.floorplan.odb PLACED_ODB=build/ci/floorplan_faults.odb \
+	  SETTINGS=build/ci/floorplan_faults.settings TOP_SETTINGS=build/ci/floorplan_faults.top.settings \
 	  openroad -no_init -exit scripts/check_floorplan.tcl > build/ci/floorplan_faults.log 2>&1
-	for target in utilization macro keep-out "pin side" "routing layers" scan; do \
+	for target in utilization macro keep-out "pin side" "routing layers" scan "top outline"; do \
 	  grep -q "^FAIL $$target:" build/ci/floorplan_faults.log || { echo "not caught: $$target"; exit 1; }; \
 	done
 	echo "PASS: every planted fault was caught"

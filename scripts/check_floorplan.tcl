@@ -304,6 +304,36 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min
   fail scan "chains of $lengths flops are not balanced to one flop"
 }
 
+# TOP OUTLINE
+# A rectangle of 1.6:1, long side west to east, whose core holds the four stacked partitions, routed up to TopMetal1
+set top [dict create]
+set file [open $::env(TOP_SETTINGS)]
+foreach line [split [read $file] \n] {
+  if {[regexp {^([A-Z_]+): ?(.*)$} $line -> name value]} {
+    dict set top $name [string trim $value]
+  }
+}
+close $file
+if {![dict exists $top DIE_AREA] || [llength [dict get $top DIE_AREA]] != 4 || ![dict exists $top CORE_AREA] || [llength [dict get $top CORE_AREA]] != 4} {
+  fail "top outline" "the top's DIE_AREA or CORE_AREA is not four numbers"
+} else {
+  lassign [dict get $top DIE_AREA] x0 y0 x1 y1
+  set ratio [expr {($x1 - $x0) / ($y1 - $y0)}]
+  if {abs($ratio - 1.6) > 0.008} {
+    fail "top outline" "width over height is [format %.3f $ratio], not 1.6"
+  } else {
+    puts "top outline [expr {$x1 - $x0}] x [expr {$y1 - $y0}] um, 1.6:1"
+  }
+  lassign [dict get $top CORE_AREA] x0 y0 x1 y1
+  set stack [expr {4 * [ord::dbu_to_microns [$die dy]]}]
+  if {$y1 - $y0 < $stack} {
+    fail "top outline" "the core is [expr {$y1 - $y0}] um high, below four partitions of [ord::dbu_to_microns [$die dy]] um"
+  }
+}
+if {![dict exists $top MAX_ROUTING_LAYER] || [dict get $top MAX_ROUTING_LAYER] ne "TopMetal1"} {
+  fail "routing layers" "the top's MAX_ROUTING_LAYER is not TopMetal1"
+}
+
 if {[dict size $faults]} {
   dict for {target count} $faults {
     puts "FAIL: $count $target faults"

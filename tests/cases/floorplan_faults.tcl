@@ -58,3 +58,15 @@ foreach line [split [read $input] \n] {
 }
 close $input
 close $output
+
+# A square top
+set input [open $::env(TOP_SETTINGS)]
+set output [open $::env(FAULTY_TOP_SETTINGS) w]
+foreach line [split [read $input] \n] {
+  if {[regexp {^DIE_AREA: *([-0-9.]+) +([-0-9.]+) +([-0-9.]+) +([-0-9.]+)} $line -> x0 y0 x1 y1]} {
+    set line "DIE_AREA: $x0 $y0 $x1 [expr {$y0 + $x1 - $x0}]"
+  }
+  puts $output $line
+}
+close $input
+close $output
