@@ -16,36 +16,61 @@ module mixer #(
 
   localparam int PRODUCT_WIDTH = WIDTH + 16;
   localparam logic [14:0] GAIN = 15'd23170;                     // cos(pi/4) in Q15
+  localparam logic [WIDTH-1:0] MOST_NEGATIVE = {1'b1, {(WIDTH - 1){1'b0}}};
+  localparam logic [WIDTH-1:0] LARGEST = {1'b0, {(WIDTH - 1){1'b1}}};
 
   // The sample enters with its sign bit inverted, an offset of 2^(WIDTH-1) that the constant takes back,
   // so the shifted copies need no sign extension; the constant also holds the rounding half LSB
   localparam logic [PRODUCT_WIDTH-1:0] PRODUCT_CONSTANT = PRODUCT_WIDTH'(16384 - 23170 * (2 ** (WIDTH - 1)));
-  localparam logic [WIDTH-1:0] MOST_NEGATIVE = {1'b1, {(WIDTH - 1){1'b0}}};
-  localparam logic [WIDTH-1:0] LARGEST = {1'b0, {(WIDTH - 1){1'b1}}};
+
+  // A negative factor rounds with the half LSB taken off instead, and the result is inverted:
+  // -((x + 2^14) >>> 15) equals ~((x - 2^14) >>> 15)
+  localparam logic [PRODUCT_WIDTH-1:0] NEGATIVE_CONSTANT = PRODUCT_CONSTANT - PRODUCT_WIDTH'(32768);
 
   // Full-precision samples stay within 40,960, so only a narrower branch can overflow on negation
   localparam bit CLAMP = WIDTH < 17;
 
+  logic [3:0]               product_negative;
   logic [WIDTH-1:0]         offset [2];       // phases 1 and 3
   logic [PRODUCT_WIDTH-1:0] product [2];
   logic [3:0][WIDTH-1:0]    magnitude;
   logic [3:0][WIDTH-1:0]    sign_line;
   logic                     sign_valid;
   logic                     sign_parity;
-  logic                     line_negative;
   logic [3:0]               zero;
   logic [3:0]               negative;
   logic [3:0][WIDTH-1:0]    mixed;
   logic                     out_clk;
 
+  // SIGN TABLE
+  // The factor of phase p is a table entry times (-1)^(k*q)
+  function automatic logic [3:0] negative_phases(logic [1:0] k, logic parity);
+    logic line_negative;
+
+    line_negative = k[0] & parity;
+    return {(k == 2'd1) ^ line_negative,
+            (k == 2'd2) ^ line_negative,
+            (k == 2'd3) ^ line_negative,
+            line_negative};
+  endfunction
+
+  always_comb begin
+    zero[0] = 1'b0;
+    zero[1] = band == 2'd2;
+    zero[2] = band[0];
+    zero[3] = band == 2'd2;
+  end
+
   // MAGNITUDE
-  // Odd bands scale the odd phases by c
+  // Odd bands scale the odd phases by c, rounded for the sign of the factor
+  assign product_negative = negative_phases(band, in_parity);
+
   always_comb begin
     for (int phase = 0; phase < 4; phase++) begin
       magnitude[phase] = in_line[phase];
       if (phase % 2 == 1) begin
         offset[phase / 2] = in_line[phase] ^ MOST_NEGATIVE;
-        product[phase / 2] = PRODUCT_CONSTANT;
+        product[phase / 2] = product_negative[phase] ? NEGATIVE_CONSTANT : PRODUCT_CONSTANT;
         for (int position = 0; position < 15; position++) begin
           if (GAIN[position]) begin
             product[phase / 2] = product[phase / 2] + (PRODUCT_WIDTH'(offset[phase / 2]) << position);
@@ -100,19 +125,8 @@ module mixer #(
   end
 
   // SIGN
-  // The factor of phase p is a table entry times (-1)^(k*q)
-  assign line_negative = band[0] & sign_parity;
-
-  always_comb begin
-    zero[0] = 1'b0;
-    zero[1] = band == 2'd2;
-    zero[2] = band[0];
-    zero[3] = band == 2'd2;
-    negative[0] = line_negative;
-    negative[1] = (band == 2'd3) ^ line_negative;
-    negative[2] = (band == 2'd2) ^ line_negative;
-    negative[3] = (band == 2'd1) ^ line_negative;
-  end
+  // Odd phases are negative only with the factor c, whose product is already rounded for it
+  assign negative = negative_phases(band, sign_parity);
 
   always_comb begin
     for (int phase = 0; phase < 4; phase++) begin
@@ -120,6 +134,8 @@ module mixer #(
         mixed[phase] = '0;
       end else if (!negative[phase]) begin
         mixed[phase] = sign_line[phase];
+      end else if (phase % 2 == 1) begin
+        mixed[phase] = ~sign_line[phase];
       end else if (CLAMP && sign_line[phase] == MOST_NEGATIVE) begin
         mixed[phase] = LARGEST;
       end else begin
