@@ -668,6 +668,16 @@ def edge():
     trace.hold(600, 140)
     trace.hold(0, 2)
     trace.hold(600, 100)
+
+    # one sample beyond the hysteresis at each phase, carried over the line end to a later crossing
+    single_start = trace.line
+    for sign in (1, -1):
+        if sign < 0:
+            single_falling = trace.line
+            trace.hold(600, 20)
+            trace.hold(-600, 40)
+        for phase in range(4):
+            single_rearm(trace, sign, phase)
     count = trace.line + 40
 
     case = band0_case('edge', trace, count)
@@ -680,6 +690,8 @@ def edge():
     case.trigger(disabled_start, 0, level=level, hysteresis=hysteresis, holdoff=0)
     case.trigger(enable_slot, rising)
     case.trigger(both_start - 2, rising | model.GLITCH_ENABLE | model.GLITCH_BELOW)
+    case.trigger(single_start, rising)
+    case.trigger(single_falling, rising | model.EDGE_FALLING, level=-100)
 
     def goals(case):
         result = case.result
@@ -716,13 +728,19 @@ def edge():
         goals['align not a multiple of 4'] = all(target % 4 != (4 * slot + phase) % 4
                                                  for slot, phase, target, _ in result.events)
         goals['tags in readout'] = len(readout_tags(result)) >= 15
+        rising_inside = lambda values: (values >= level - hysteresis) & (values < level)
+        falling_inside = lambda values: (values > -100) & (values <= -100 + hysteresis)
+        goals['rising single-sample arm at every phase'] = single_arms(
+            result, low_stream, rising_inside, single_start, single_falling, accepted) == {0, 1, 2, 3}
+        goals['falling single-sample arm at every phase'] = single_arms(
+            result, low_stream, falling_inside, single_falling, count, accepted) == {0, 1, 2, 3}
         return goals
     case.goals_of = goals
     return case
 
 
 
-def low_latency(samples):
+def band0_stream(samples):
     """Low-latency stream of band 0 alone with reset short coefficients."""
     words = words_from_samples(samples)
     lines = model.saturate(model.round_shift(model.interpolate(words), 4), 12)
@@ -738,7 +756,7 @@ def pulse_shape(sign, level, pattern, parity):
     samples = base + [0] * parity + [sign * value for value in pattern] + base
     if parity:
         samples[12] = -600 * sign
-    stream = low_latency(samples)
+    stream = band0_stream(samples)
     inside = stream >= level if sign > 0 else stream <= level
     runs = np.flatnonzero(np.diff(inside.astype(int)))
     if len(runs) != 2:
@@ -793,6 +811,17 @@ def glitch():
     for length, end in ((width - 1, None), (width, None), (1, None), (3, 0), (2, None), (4, None)):
         place_pulse(trace, length, end_phase=end)
 
+    # runs carried into the line that ends them, W - 1 and W long, ending at every phase, for an even and an odd W
+    carried_widths = {}
+    for carried_width in (width, 9):
+        carried_widths[carried_width] = trace.line + 2
+        trace.hold(-600, 4)
+        for length in (carried_width - 1, carried_width):
+            for end in range(4):
+                place_pulse(trace, length, end_phase=end)
+    carried_end = trace.line + 2
+    trace.hold(-600, 4)
+
     # holdoff: two pulses 20 lines apart
     place_pulse(trace, 3, gap=40)
     place_pulse(trace, 3, gap=20)
@@ -821,6 +850,9 @@ def glitch():
     case = band0_case('glitch', trace, count)
     case.trigger(0, above, level=100, width=width, holdoff=0, post=count - 80)
     case.arm(0)
+    for slot, carried_width in sorted((slot, carried_width) for carried_width, slot in carried_widths.items()):
+        case.trigger(slot, width=carried_width)
+    case.trigger(carried_end, width=width)
     case.trigger(zero_start, width=0)
     case.trigger(zero_end, width=width)
     case.trigger(disabled_start, 0, width=20)
@@ -844,6 +876,12 @@ def glitch():
         goals['enabled in the run'] = any(
             fired and 4 * slot + phase - run < 4 * enable_slot and slot >= enable_slot and slot in accepted
             for slot, phase, run, fired in ends)
+        bounds = [carried_widths[width], carried_widths[9], carried_end]
+        for carried_width, start, stop in ((width, bounds[0], bounds[1]), (9, bounds[1], bounds[2])):
+            runs = {(phase, run, fired, slot in accepted) for slot, phase, run, fired in ends if start <= slot < stop}
+            goals[f'carried runs of W = {carried_width}'] = all(
+                (phase, carried_width - 1, True, True) in runs and (phase, carried_width, False, False) in runs
+                for phase in range(4))
         goals['holdoff rejects'] = any(kind == model.GLITCH for _, _, kind in result.rejected)
         goals['glitches only'] = all(kind == model.GLITCH for _, kind in accepted.values())
         goals['tags in readout'] = len(readout_tags(result)) >= 8
@@ -868,6 +906,85 @@ def glitch_long():
         return {'65534 fires': (65534, True) in ends,
                 'saturated run holds': (65535, False) in ends and len(ends) == 2,
                 'one trigger': len(case.result.triggers) == 1}
+    case.goals_of = goals
+    return case
+
+
+def single_rearm(trace, sign, phase):
+    """From a fired state to a quiet level, one low-latency sample beyond the hysteresis, then a crossing."""
+    base = 50 * sign
+    trace.smooth(base, 40)
+    trace.hold(base, 12)
+    if len(trace.samples) % 2 != phase // 2 % 2:
+        trace.hold(base, 1)
+    if phase in (0, 2):
+        trace.hold(-300 * sign, 1)
+    else:
+        trace.hold(-190 * sign, 2)
+    trace.hold(base, 8)
+    trace.hold(600 * sign, 20)
+    trace.smooth(600 * sign, 2)
+
+
+def single_arms(result, stream, inside, start, end, accepted):
+    """Phases at which the edge trigger arms on one sample alone after a fire, and fires in a later line."""
+    fires = [(int(slot), int(phase), 'fire') for slot, phase in zip(*np.nonzero(result.edge_fires))]
+    arms = [(slot, phase, 'arm') for slot, phase, _ in result.edge_arms]
+    events = sorted(fires + arms)
+    found = set()
+    for before, arm, after in zip(events, events[1:], events[2:]):
+        if (before[2], arm[2], after[2]) != ('fire', 'arm', 'fire') or after[0] <= arm[0] or not start <= arm[0] < end:
+            continue
+        others = np.delete(stream[4 * arm[0]:4 * after[0] + after[1]], arm[1])
+        if inside(others).all() and (after[0], after[1]) in accepted:
+            found.add(arm[1])
+    return found
+
+
+
+def on_rounding_ties(noise, count):
+    """Samples within 16 of zero whose interpolated samples all round on a tie, (u + 8) >>> 4 with u mod 16 = 8."""
+    samples = [int(value) for value in noise.integers(-16, 15, 3)]
+    while len(samples) < 2 * count:
+        residue = (9 * (samples[-2] + samples[-1]) - samples[-3] - 8) % 16
+        samples.append(residue - 16 * int(noise.chance(0.5)))
+    return words_from_samples(samples)
+
+
+def low_latency():
+    noise = Noise(131)
+    taps = model.taps_per_phase()
+    count = 3000
+    falling_start = 1800
+    glitch_start = 2400
+    words = noise.integers(-16, 15, model.BANDS * count * 2).reshape(model.BANDS, count, 2)
+    for band in range(model.BANDS):
+        words[band, 900:1400] = on_rounding_ties(noise, 500)
+
+    # zero input leaves the edge trigger unarmed and the below-polarity run idle at each change
+    for start in (falling_start, glitch_start):
+        words[:, start - 8:start + 2] = 0
+    case = Case('low_latency', words)
+    for band in range(model.BANDS):
+        fir = noise.integers(-32768, 32767, 4 * taps).reshape(4, taps)
+        short = noise.integers(-128, 127, 4 * model.SHORT_TAPS).reshape(4, model.SHORT_TAPS)
+        case.coefficients(0, band, fir, short)
+    case.trigger(0, model.EDGE_ENABLE, level=0, hysteresis=0, holdoff=0)
+    case.trigger(falling_start, model.EDGE_ENABLE | model.EDGE_FALLING, level=-1)
+    case.trigger(glitch_start, model.EDGE_FALLING | model.GLITCH_ENABLE | model.GLITCH_BELOW, width=3)
+
+    def goals(case):
+        result = case.result
+        low_stream = result.low.reshape(-1)
+        kinds = [(slot >= falling_start, slot >= glitch_start, kind) for slot, _, kind in result.triggers]
+        ties = all((model.interpolate(case.words[band, 900:1400])[2:, 1::2] % 16 == 8).all()
+                   for band in range(model.BANDS))
+        return {'small stream': np.abs(low_stream).max() < 200,
+                'rising triggers': sum(not falling for falling, _, _ in kinds) >= 40,
+                'falling triggers': sum(falling and not glitch for falling, glitch, _ in kinds) >= 10,
+                'glitch triggers': sum(kind == model.GLITCH for _, _, kind in kinds) >= 10,
+                'every phase': {phase for _, phase, _ in result.triggers} == {0, 1, 2, 3},
+                'rounding ties': ties}
     case.goals_of = goals
     return case
 
@@ -902,7 +1019,7 @@ def hysteresis_goals(stream, fires, level, hysteresis, start, end):
 
 SCENARIOS = (default, workload, capture_full, capture_short) + tuple(
     depth_case(depth) for depth in (0, 1, 100, 255, 256)) + (
-    overflow, gaps, odd_depth, trig_gaps, edge, glitch, glitch_long, r1_tone, r4_commit, r5_fullscale)
+    overflow, gaps, odd_depth, trig_gaps, edge, low_latency, glitch, glitch_long, r1_tone, r4_commit, r5_fullscale)
 
 
 # BUILD
