@@ -54,6 +54,7 @@ export TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/cut_rows.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/top_pdn.tcl
 
 # PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/top_scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/top_pins.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/top_fences.tcl
