@@ -13,7 +13,7 @@ TOP_OBJECTS = $(FLOW_ROOT)/build/flow/gaillardia_trg/objects/ihp-sg13g2/gaillard
 PYTHON_EXE ?= python3
 
 .PHONY: flow-platform band-synth band-floorplan band-place band-abstract band-image
-.PHONY: top-bank-views top-synth top-floorplan top-place top-image
+.PHONY: top-bank-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-image
 .PHONY: check-withdrawn-shape check-withdrawn-shape-case check-floorplan check-floorplan-case
 
 # KIT
@@ -69,9 +69,21 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP_FLOW) place
 
+top-cts: top-place
+	$(TOP_FLOW) cts
+
+top-grt: top-cts
+	$(TOP_FLOW) grt
+
+top-route: top-grt
+	$(TOP_FLOW) route
+
+top-final: top-route
+	$(TOP_FLOW) finish
+
 top-image: top-place
 	$(TOP_FLOW) 3_place.odb.def do-klayout_tech do-klayout
-	$(PYTHON_EXE) $(FLOW_ROOT)/flow/scripts/layout_image.py $(TOP_RESULTS)/3_place.odb.def $(TOP_OBJECTS)/klayout.lyt $(TOP_RESULTS)/3_place.png
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/scripts/top_image.py $(TOP_RESULTS)/3_place.odb.def $(TOP_OBJECTS)/klayout.lyt $(TOP_RESULTS)/3_place.png
 
 # CHECKS
 check-withdrawn-shape:
