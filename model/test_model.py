@@ -470,6 +470,49 @@ class VectorTest(unittest.TestCase):
             (fresh / 'probe' / 'buf.memh').unlink()
             self.assertEqual(gen_cases.compare(reference, fresh), ['probe/buf.memh', 'probe/slots.memh'])
 
+    def tone_case(self, count, align):
+        words = np.zeros((model.BANDS, count, 2), np.int64)
+        words[0] = gen_cases.alternating(count, 600, start=4)
+        case = gen_cases.Case('bad', words)
+        case.trigger(0, model.EDGE_ENABLE, level=0, hysteresis=200, holdoff=0, align=align)
+        return case
+
+    def test_checks_refuse_bad_cases(self):
+        # a full queue whose head leaves four slots after the decision: the outcome depends on the exit slot
+        case = self.tone_case(700, 4 * 284)
+        with self.assertRaises(SystemExit):
+            gen_cases.build(case)
+        gen_cases.build(self.tone_case(700, 4 * 256))
+
+        # a write while streaming that moves a trigger
+        case = self.tone_case(300, 0)
+        case.write(100, model.TRIG_LEVEL, 500, gen_cases.WRITE_FLOWING)
+        with self.assertRaises(SystemExit):
+            gen_cases.build(case)
+        case = self.tone_case(300, 0)
+        case.write(100, model.band_address(1, model.DEPTH), 9, gen_cases.WRITE_FLOWING)
+        gen_cases.build(case)
+
+        # a new slope that meets an armed edge trigger (at level 100 the tone arms on p2 and fires on p0)
+        case = self.tone_case(300, 0)
+        case.trigger(0, level=100)
+        case.trigger(101, model.EDGE_ENABLE | model.EDGE_FALLING)
+        with self.assertRaises(SystemExit):
+            gen_cases.build(case)
+
+        # two arms, an arm while streaming, a goal missed
+        for bad in ('two arms', 'arm streaming', 'goal'):
+            case = self.tone_case(300, 0)
+            case.arm(0)
+            if bad == 'two arms':
+                case.arm(100)
+            elif bad == 'arm streaming':
+                case.write(100, model.CONTROL, model.ARM, gen_cases.WRITE_FLOWING)
+            else:
+                case.goals_of = lambda case: {'full readout': len(case.result.readout) == model.BUFFER_LINES}
+            with self.assertRaises(SystemExit):
+                gen_cases.build(case)
+
     def test_committed_cases_match(self):
         self.assertEqual(gen_cases.check(model.ROOT / 'tests' / 'cases'), [])
 
