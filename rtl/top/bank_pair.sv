@@ -46,11 +46,13 @@ module bank_pair (
   always_ff @(posedge line_clk or negedge top_rst_n) begin
     if (!top_rst_n) begin
       line_row <= 9'd0;
-      line_data <= 64'd0;
     end else begin
       line_row <= write_row;
-      line_data <= write_data;
     end
+  end
+
+  always_ff @(posedge line_clk) begin
+    line_data <= write_data;
   end
 
   // BANKS
@@ -101,12 +103,8 @@ module bank_pair (
   );
 
   // Bank data arrives late in the cycle: only the pair mux stands before this register
-  always_ff @(posedge capture_clk or negedge top_rst_n) begin
-    if (!top_rst_n) begin
-      read_data <= 64'd0;
-    end else begin
-      read_data <= select_high ? high_data : low_data;
-    end
+  always_ff @(posedge capture_clk) begin
+    read_data <= select_high ? high_data : low_data;
   end
 
   // CHECKS

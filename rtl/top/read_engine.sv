@@ -133,12 +133,8 @@ module read_engine (
     .gated_clk   (spine_clk)
   );
 
-  always_ff @(posedge spine_clk or negedge top_rst_n) begin
-    if (!top_rst_n) begin
-      spine_data <= 64'd0;
-    end else begin
-      spine_data <= ({64{channel_valid[0]}} & channel_data0) | ({64{channel_valid[1]}} & channel_data1) | ({64{channel_valid[2]}} & channel_data2) | ({64{channel_valid[3]}} & channel_data3);
-    end
+  always_ff @(posedge spine_clk) begin
+    spine_data <= ({64{channel_valid[0]}} & channel_data0) | ({64{channel_valid[1]}} & channel_data1) | ({64{channel_valid[2]}} & channel_data2) | ({64{channel_valid[3]}} & channel_data3);
   end
 
   // QUEUE CONTROL
@@ -194,12 +190,8 @@ module read_engine (
       .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge entry_clk or negedge top_rst_n) begin
-      if (!top_rst_n) begin
-        entry_data <= 64'd0;
-      end else begin
-        entry_data <= spine_data;
-      end
+    always_ff @(posedge entry_clk) begin
+      entry_data <= spine_data;
     end
 
     assign queue_data[entry] = entry_data;
