@@ -895,16 +895,24 @@ def glitch_long():
     trace.hold(0, 10)
     place_pulse(trace, 65534)
     width_slot = trace.line
-    place_pulse(trace, 65537)
+
+    # long enough to hold whole lines at saturation from any start phase, and a 16-bit wrap would leave 9, below W
+    place_pulse(trace, 65545)
     count = trace.line + 20
     case = band0_case('glitch_long', trace, count)
     case.trigger(0, model.GLITCH_ENABLE, level=100, width=65535)
-    case.trigger(width_slot, width=2)
+    case.trigger(width_slot, width=16)
 
     def goals(case):
         ends = [(run, fired) for _, _, run, fired in case.result.pulse_ends]
+        start = 4 * width_slot
+        inside = np.flatnonzero(case.result.low.reshape(-1)[start:] >= 100) + start
+        saturated_lines = [line for line in range(inside[0] // 4 + 1, inside[-1] // 4)
+                           if inside[0] + model.RUN_LIMIT - 3 <= 4 * line]
         return {'65534 fires': (65534, True) in ends,
                 'saturated run holds': (65535, False) in ends and len(ends) == 2,
+                'lines inside the pulse at saturation': len(saturated_lines) >= 1,
+                'a wrapping count would fire': 0 < 65545 % 65536 < 16,
                 'one trigger': len(case.result.triggers) == 1}
     case.goals_of = goals
     return case
