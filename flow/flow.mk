@@ -12,7 +12,7 @@ BAND_OBJECTS = $(FLOW_ROOT)/build/flow/gaillardia_band/objects/ihp-sg13g2/gailla
 TOP_OBJECTS = $(FLOW_ROOT)/build/flow/gaillardia_trg/objects/ihp-sg13g2/gaillardia_trg/base
 PYTHON_EXE ?= python3
 
-.PHONY: flow-platform band-synth band-floorplan band-place band-abstract band-image
+.PHONY: flow-platform band-synth band-floorplan band-place band-cts band-grt band-route band-final band-abstract band-image
 .PHONY: top-bank-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-image
 .PHONY: check-withdrawn-shape check-withdrawn-shape-case check-floorplan check-floorplan-case
 
@@ -30,6 +30,18 @@ band-floorplan: band-synth
 
 band-place: band-floorplan
 	$(BAND_FLOW) place
+
+band-cts: band-place
+	$(BAND_FLOW) cts
+
+band-grt: band-cts
+	$(BAND_FLOW) grt
+
+band-route: band-grt
+	$(BAND_FLOW) route
+
+band-final: band-route
+	$(BAND_FLOW) finish
 
 # Views are rewritten only when their source database is newer, so the top keeps its stages otherwise.
 BAND_VIEW_SOURCE ?= 3_place

@@ -32,8 +32,8 @@ export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
 # Core sized for 52% utilization after scan replacement
-export DIE_AREA = 0 0 2007.36 487.62
-export CORE_AREA = 4.80 7.56 2002.56 480.06
+export DIE_AREA = 0 0 2091.84 517.86
+export CORE_AREA = 4.80 7.56 2087.04 510.30
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/scripts/make_tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -51,3 +51,16 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/supplies.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/place_repair.tcl
+
+# CLOCK TREE
+# The library's fanout limit of 8 binds the tree too
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/band_cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/band_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export BAND_SDC = $(SDC_FILE)
+
+# REPAIR
+export HOLD_SLACK_MARGIN = 0.03
