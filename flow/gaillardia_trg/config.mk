@@ -40,9 +40,19 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-# Height: four partitions and three channels of 30 um; width: 1.6 times the height
-export DIE_AREA = 0 0 3870.72 2419.20
-export CORE_AREA = 9.60 3.78 3866.40 2415.42
+# The outline follows the partition's abstract. The core holds four partitions stacked at a pitch of their height
+# and 30 um, rounded up to the 0.42 um Metal3 pitch, in whole 3.78 um rows. The die adds one row at the south and
+# north and 4.8 um at the west and east, and is 1.6 times as wide as high.
+BAND_HEIGHT = $(shell awk '$$1 == "SIZE" { print $$4; exit }' $(BAND_VIEWS)/gaillardia_band.lef)
+TOP_OUTLINE = $(shell awk -v height=$(BAND_HEIGHT) 'BEGIN { \
+  pitch = 0.42 * int((height + 30.0) / 0.42 + 0.999999); \
+  rows = int((3 * pitch + height) / 3.78 + 0.999999); \
+  core_height = rows * 3.78; \
+  die_height = core_height + 2 * 3.78; \
+  die_width = 0.48 * int(1.6 * die_height / 0.48 + 0.5); \
+  printf "%.2f %.2f %.2f %.2f", die_width, die_height, die_width - 4.8, core_height + 3.78 }')
+export DIE_AREA = 0 0 $(word 1,$(TOP_OUTLINE)) $(word 2,$(TOP_OUTLINE))
+export CORE_AREA = 4.80 3.78 $(word 3,$(TOP_OUTLINE)) $(word 4,$(TOP_OUTLINE))
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/scripts/make_tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -60,5 +70,7 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/top_fences.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/top_fence_sides.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/top_place_repair.tcl
-export GPL_TIMING_DRIVEN = 1
+# The timing-driven placer's trial buffering stops on the scan enable net, which reaches every flop
+# (RSZ-2008, wire step options empty). Timing is repaired after legalization instead.
+export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -10,8 +10,8 @@ proc master_size { cell } {
 }
 
 # PARTITIONS
-# Band 0 at the south, flush with the core's west edge. The pitch is rounded up to the Metal3 track pitch,
-# so every copy keeps its edge pins on the top's tracks.
+# Band 0 at the south. A 20 um strip of rows west of the partitions holds the band input buffers. The pitch is
+# rounded up to the Metal3 track pitch, so every copy keeps its edge pins on the top's tracks.
 set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == gaillardia_band"] { get_full_name $cell }]]
 if { [llength $partitions] != 4 } {
   utl::error FLW 10 "Expected four partitions, found [llength $partitions]"
@@ -23,11 +23,11 @@ set partition_channel [expr { $partition_pitch - $partition_height }]
 set index 0
 foreach partition $partitions {
   place_macro -macro_name $partition \
-    -location [list $core_left [expr { $core_bottom + $index * $partition_pitch }]] \
+    -location [list [expr { $core_left + 20.16 }] [expr { $core_bottom + $index * $partition_pitch }]] \
     -orientation R0
   incr index
 }
-set partition_right [expr { $core_left + $partition_width }]
+set partition_right [expr { $core_left + 20.16 + $partition_width }]
 
 # BANKS
 # One column east of a 320 um logic column, centred on the core. Pair k holds banks 2k (u_bank_low) and
