@@ -678,6 +678,18 @@ def edge():
             trace.hold(-600, 40)
         for phase in range(4):
             single_rearm(trace, sign, phase)
+
+    # a rounding tie on p1 that lands exactly on the level, with a spike in the holdoff that fires only if it did not
+    trace.smooth(-20, 40)
+    trace.hold(-20, 40)
+    probe_start = trace.line
+    probe_lines = [probe_start + 10 + 50 * index for index in range(22)]
+    for line in probe_lines:
+        trace.hold_to(-20, 2 * line - 3)
+        trace.samples += [-4, 0, 0, -4, 0]
+        trace.hold_to(-20, 2 * line + 12)
+        trace.hold(500, 1)
+        trace.hold(-20, 1)
     count = trace.line + 40
 
     case = band0_case('edge', trace, count)
@@ -692,6 +704,7 @@ def edge():
     case.trigger(both_start - 2, rising | model.GLITCH_ENABLE | model.GLITCH_BELOW)
     case.trigger(single_start, rising)
     case.trigger(single_falling, rising | model.EDGE_FALLING, level=-100)
+    case.trigger(probe_start, rising, level=1, hysteresis=0)
 
     def goals(case):
         result = case.result
@@ -733,7 +746,10 @@ def edge():
         goals['rising single-sample arm at every phase'] = single_arms(
             result, low_stream, rising_inside, single_start, single_falling, accepted) == {0, 1, 2, 3}
         goals['falling single-sample arm at every phase'] = single_arms(
-            result, low_stream, falling_inside, single_falling, count, accepted) == {0, 1, 2, 3}
+            result, low_stream, falling_inside, single_falling, probe_start, accepted) == {0, 1, 2, 3}
+        goals['tie on the level fires'] = all((line, 1) in accepted and low_stream[4 * line + 1] == 1
+                                              for line in probe_lines)
+        goals['spike held off'] = sum(probe_start <= slot for slot, _, _ in result.rejected) == len(probe_lines)
         return goals
     case.goals_of = goals
     return case
