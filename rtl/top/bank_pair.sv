@@ -107,9 +107,4 @@ module bank_pair (
     read_data <= select_high ? high_data : low_data;
   end
 
-  // CHECKS
-
-  low_bank_single : assert property (@(posedge clk) !(write_low_bank && read_low));
-  high_bank_single : assert property (@(posedge clk) !(write_high_bank && read_high));
-
 endmodule

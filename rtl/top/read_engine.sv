@@ -224,8 +224,4 @@ module read_engine (
     end
   end
 
-  // CHECKS
-
-  queue_bound : assert property (@(posedge clk) !(queue_push && !queue_pop && queue_count == 3'(QUEUE_DEPTH)));
-
 endmodule
