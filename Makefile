@@ -7,6 +7,7 @@ LEVELS = gaillardia_band gaillardia_trg
 .PHONY: all model bench synth floorplan place signoff ci clean
 .PHONY: gds lef lib netlist spef sdc
 .PHONY: band-settings check-placed check-placed-case check-floorplan check-floorplan-case
+.PHONY: check-reset-known check-reset-known-case
 
 all: place
 
@@ -80,6 +81,21 @@ check-floorplan-case: band-settings
 	  grep -q "^FAIL $$target:" build/ci/floorplan_faults.log || { echo "not caught: $$target"; exit 1; }; \
 	done
 	echo "PASS: every planted fault was caught"
+
+# KNOWN CONTROL OUTPUTS AFTER RESET
+# Four-state run of both levels' netlists; the case cuts the sample reset synchronizer off its pin
+RESET_KNOWN_TOP ?= $(TOP_RESULTS)/1_2_yosys.v
+RESET_KNOWN_BAND ?= $(BAND_RESULTS)/1_2_yosys.v
+
+check-reset-known:
+	scripts/check_reset_known.sh $(RESET_KNOWN_TOP) $(RESET_KNOWN_BAND) build/reset_known
+
+check-reset-known-case:
+	mkdir -p build/reset_known_case
+	$(PYTHON) tests/cases/reset_known/plant_fault.py $(RESET_KNOWN_TOP) build/reset_known_case/top_fault.v
+	! scripts/check_reset_known.sh build/reset_known_case/top_fault.v $(RESET_KNOWN_BAND) build/reset_known_case > build/reset_known_case/check.log 2>&1
+	grep -q '^RESET KNOWN FAIL$$' build/reset_known_case/check.log
+	echo "PASS: the cut reset was caught"
 
 # SIGN-OFF
 # The top's levels check reads the partition's report from its default folder
