@@ -74,3 +74,15 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/top_place_repair.tcl
 # (RSZ-2008, wire step options empty). Timing is repaired after legalization instead.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# CLOCK TREE
+# The library's fanout limit of 8 binds the tree too
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(SDC_FILE)
+
+# REPAIR
+export HOLD_SLACK_MARGIN = 0.03

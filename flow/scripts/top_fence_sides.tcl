@@ -4,6 +4,24 @@
 # the nearest edge of its side.
 set block [ord::get_db_block]
 
+# Buffers, inverters and delay cells that repair or the clock tree put in a channel serve its pins, so they
+# join the channel's group
+foreach inst [$block getInsts] {
+  if { [$inst getGroup] != "NULL" || [$inst isFixed] } {
+    continue
+  }
+  if { ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
+      [lindex [$region getGroups] 0] addInst $inst
+    }
+  }
+}
+
 foreach region [$block getRegions] {
   set box [lindex [$region getBoundaries] 0]
   set members [$region getRegionInsts]
