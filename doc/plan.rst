@@ -461,6 +461,53 @@ Floorplan
 * Partitions route Metal1 to TopMetal1, with their supply pins on TopMetal1.
   The top routes signals up to TopMetal1 and adds TopMetal2 for power.
 
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition's core holds its synthesized cells after scan replacement, before any repair, and its SRAM at 52%
+(run ``band-place-4``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells, 1,824 scan flops included
+     - 446,964
+   * - FIFO SRAM, 702.83 x 136.97 um
+     - 96,267
+   * - core at 52%
+     - 1,044,675
+
+The top sets the partition's height.
+The top is 1.6 times as wide as it is tall.
+Its height is four partitions, three channels of 30.24 um and a margin of 3.78 um at each edge.
+Its width is a margin of 9.6 um at each edge, a partition, the logic column of about 320 um, the bank column of 784.48 um
+and the east strip.
+The top's own cells (about 248,000 um2 after scan replacement in its first floorplan) and the eight banks
+(1,200,818 um2) must start near 50% of the core left beside the partitions.
+A partition 517.86 um tall meets both, and its width follows from its area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - starting utilization
+   * - partition
+     - 2,091.84 x 517.86
+     - 2,082.24 x 502.74 (133 rows)
+     - 51.9%
+   * - top
+     - about 3,472 x 2,170
+     - set by the top
+     - about 49%
+
+The partition's widths are multiples of the 0.48 um site width, its heights multiples of the 0.42 um track pitch,
+and its core is a whole number of 3.78 um rows, so every copy keeps its edge pins on the top's tracks.
+The east strip takes what is left of the top's width, about 256 um.
+
 Power grid
 ----------
 

@@ -1,0 +1,6 @@
+run,date,commit,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell area um2,utilization %,note
+band-place-1,2026-12-23,4423f4a,gaillardia_band,3_place,0.55,0.00,,,,615215,53,outline 2490.72 x 551.88; check_placed failed on 4824 open supply pins of placement buffers
+band-place-2,2026-12-23,75dcaae,gaillardia_band,3_place,-0.63,-1.79,,,,431288,56,outline 2007.36 x 487.62 after the product rework; FIR half_sum paths behind sg13g2_buf_1 fanout trees
+band-place-3,2026-12-23,d986609,gaillardia_band,3_place,1.24,0.00,,,,465508,60,outline 1960.32 x 498.96; carry-save sums raised the cell area 11% so the floorplan started at 58%
+band-place-4,2026-12-23,eab2f20,gaillardia_band,3_place,1.25,0.00,,,,464579,54,outline 2091.84 x 517.86 (RTL e41309b); 51.9% at the floorplan; setup repair before legalization
+band-cts-1,2026-12-23,eab2f20,gaillardia_band,4_cts,1.23,0.00,0.03,,,500273,57,SRAM on its own branch from the root: 1.60 ns ahead at slow and 0.63 ns at fast
