@@ -4,3 +4,4 @@ band-place-2,2026-12-23,75dcaae,gaillardia_band,3_place,-0.63,-1.79,,,,431288,56
 band-place-3,2026-12-23,d986609,gaillardia_band,3_place,1.24,0.00,,,,465508,60,outline 1960.32 x 498.96; carry-save sums raised the cell area 11% so the floorplan started at 58%
 band-place-4,2026-12-23,eab2f20,gaillardia_band,3_place,1.25,0.00,,,,464579,54,outline 2091.84 x 517.86 (RTL e41309b); 51.9% at the floorplan; setup repair before legalization
 band-cts-1,2026-12-23,eab2f20,gaillardia_band,4_cts,1.23,0.00,0.03,,,500273,57,SRAM on its own branch from the root: 1.60 ns ahead at slow and 0.63 ns at fast
+top-place-1,2026-12-23,c90b90c,gaillardia_trg,3_place,-0.02,-0.03,-0.55,,,269222,49.7,die 3471.36 x 2169.72 on the partition views of band-place-4 (3_place); bank input hold left for the clock tree
