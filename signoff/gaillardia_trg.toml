@@ -73,20 +73,22 @@ modes = ["func"]
 reason = "both resets are asynchronous outside pins, each released through its own synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["scan_shift"]
-reason = "the tester holds both resets inactive while shifting, and test_mode takes the pins past the synchronizers"
-
-[[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request", "u_regs.ack", "u_reset.top_stage"]
+from = ["u_apb.request", "u_regs.ack", "u_reset.sample_ready"]
 reason = "request and acknowledge levels of the APB handshake, and the sample domain's last reset stage as its ready flag"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.held_write", "u_apb.held_addr", "u_apb.held_wdata", "u_regs.read_data"]
 reason = "held while the request is up, and taken only once the synchronized request or acknowledge has changed"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["penable", "paddr[0]", "paddr[1]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]",
+         "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]",
+         "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "the slave takes each access from psel alone, accesses are word-aligned, and no register is wider than 16 writable bits"
 
 # SCAN
 [[inserted]]
