@@ -18,7 +18,7 @@ module interpolator #(
   localparam int SHIFTED_WIDTH = FULL_WIDTH - 4;
 
   // Samples enter with inverted sign bits (an offset of 2048) and subtracted samples enter inverted,
-  // so no row needs sign extension; the constant takes back both
+  // so no row needs sign extension. The constant takes back both.
   // A narrower branch also rounds here, so its constant holds the half LSB
   localparam int ROUNDING = WIDTH < FULL_WIDTH ? 8 : 0;
   localparam logic [FULL_WIDTH-1:0] TAP_CONSTANT = FULL_WIDTH'(ROUNDING - (16 * 2048 + 2 * 4095));

@@ -1,4 +1,4 @@
-// Band mixer: moves the band to its place in the spectrum by cos(pi*k*n/4).
+// Band mixer that moves the band to its place in the spectrum by cos(pi*k*n/4).
 module mixer #(
   parameter int WIDTH = 17,
   parameter bit PRODUCT_STAGE = 1'b1
@@ -20,11 +20,11 @@ module mixer #(
   localparam logic [WIDTH-1:0] LARGEST = {1'b0, {(WIDTH - 1){1'b1}}};
 
   // The sample enters with its sign bit inverted, an offset of 2^(WIDTH-1) that the constant takes back,
-  // so the shifted copies need no sign extension; the constant also holds the rounding half LSB
+  // so the shifted copies need no sign extension. The constant also holds the rounding half LSB.
   localparam logic [PRODUCT_WIDTH-1:0] PRODUCT_CONSTANT = PRODUCT_WIDTH'(16384 - 23170 * (2 ** (WIDTH - 1)));
 
-  // A negative factor rounds with the half LSB taken off instead, and the result is inverted:
-  // -((x + 2^14) >>> 15) equals ~((x - 2^14) >>> 15)
+  // A negative factor rounds with the half LSB taken off and the result is inverted,
+  // since -((x + 2^14) >>> 15) equals ~((x - 2^14) >>> 15)
   localparam logic [PRODUCT_WIDTH-1:0] NEGATIVE_CONSTANT = PRODUCT_CONSTANT - PRODUCT_WIDTH'(32768);
 
   // Full-precision samples stay within 40,960, so only a narrower branch can overflow on negation
