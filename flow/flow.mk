@@ -12,7 +12,7 @@ BAND_OBJECTS = $(FLOW_ROOT)/build/flow/gaillardia_band/objects/ihp-sg13g2/gailla
 TOP_OBJECTS = $(FLOW_ROOT)/build/flow/gaillardia_trg/objects/ihp-sg13g2/gaillardia_trg/base
 PYTHON_EXE ?= python3
 
-.PHONY: flow-platform band-synth band-floorplan band-place band-cts band-grt band-route band-final band-abstract band-image
+.PHONY: flow-platform band-synth band-floorplan band-global-place band-place band-cts band-grt band-route band-final band-abstract band-image
 .PHONY: top-bank-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-image
 .PHONY: check-withdrawn-shape check-withdrawn-shape-case check-floorplan check-floorplan-case
 
@@ -27,6 +27,10 @@ band-synth: flow-platform
 
 band-floorplan: band-synth
 	$(BAND_FLOW) floorplan
+
+# Global placement alone, for CI's placed-database checks
+band-global-place: band-floorplan
+	$(BAND_FLOW) $(BAND_RESULTS)/3_3_place_gp.odb
 
 band-place: band-floorplan
 	$(BAND_FLOW) place

@@ -64,3 +64,7 @@ export BAND_SDC = $(SDC_FILE)
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 0.03
+
+# FILL
+# Fill goes in after routing, and decap cells carry Metal1 inside them, so fill takes only the plain fillers
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
