@@ -334,6 +334,8 @@ def run(words, writes=(), taps=None, queue_offset=QUEUE_WAIT_OFFSET):
     result.out = saturate(result.fp.sum(axis=0), 16)
     result.low = saturate(result.lt.sum(axis=0), 12)
 
+    result.short_coefficients = short_coefficients
+    result.trigger_config = trigger_config
     trigger(result, trigger_config, count, queue_offset)
     acquire(result, trigger_config, arms, count)
     return result

@@ -978,10 +978,12 @@ def on_rounding_ties(noise, count):
 def low_latency():
     noise = Noise(131)
     taps = model.taps_per_phase()
-    count = 3000
     falling_start = 1800
     glitch_start = 2400
-    words = noise.integers(-16, 15, model.BANDS * count * 2).reshape(model.BANDS, count, 2)
+    hover_start = 3000
+    count = hover_start + 4 * (HOVER_LINES + 12)
+    words = np.zeros((model.BANDS, count, 2), np.int64)
+    words[:, :hover_start] = noise.integers(-16, 15, model.BANDS * hover_start * 2).reshape(model.BANDS, -1, 2)
     for band in range(model.BANDS):
         words[band, 900:1400] = on_rounding_ties(noise, 500)
 
@@ -989,29 +991,106 @@ def low_latency():
     for start in (falling_start, glitch_start):
         words[:, start - 8:start + 2] = 0
     case = Case('low_latency', words)
+    shorts = []
     for band in range(model.BANDS):
         fir = noise.integers(-32768, 32767, 4 * taps).reshape(4, taps)
-        short = noise.integers(-128, 127, 4 * model.SHORT_TAPS).reshape(4, model.SHORT_TAPS)
-        case.coefficients(0, band, fir, short)
+        shorts.append(noise.integers(-128, 127, 4 * model.SHORT_TAPS).reshape(4, model.SHORT_TAPS))
+        case.coefficients(0, band, fir, shorts[-1])
     case.trigger(0, model.EDGE_ENABLE, level=0, hysteresis=0, holdoff=0)
     case.trigger(falling_start, model.EDGE_ENABLE | model.EDGE_FALLING, level=-1)
     case.trigger(glitch_start, model.EDGE_FALLING | model.GLITCH_ENABLE | model.GLITCH_BELOW, width=3)
+    hovers = hover_blocks(case, noise, hover_start, shorts)
 
     def goals(case):
         result = case.result
         low_stream = result.low.reshape(-1)
-        kinds = [(slot >= falling_start, slot >= glitch_start, kind) for slot, _, kind in result.triggers]
+        kinds = [(slot >= falling_start, slot >= glitch_start, kind) for slot, _, kind in result.triggers
+                 if slot < hover_start]
         ties = all((model.interpolate(case.words[band, 900:1400])[2:, 1::2] % 16 == 8).all()
                    for band in range(model.BANDS))
-        return {'small stream': np.abs(low_stream).max() < 200,
-                'rising triggers': sum(not falling for falling, _, _ in kinds) >= 40,
-                'falling triggers': sum(falling and not glitch for falling, glitch, _ in kinds) >= 10,
-                'glitch triggers': sum(kind == model.GLITCH for _, _, kind in kinds) >= 10,
-                'every phase': {phase for _, phase, _ in result.triggers} == {0, 1, 2, 3},
-                'rounding ties': ties}
+        goals = {'small stream': np.abs(low_stream).max() < 200,
+                 'rising triggers': sum(not falling for falling, _, _ in kinds) >= 40,
+                 'falling triggers': sum(falling and not glitch for falling, glitch, _ in kinds) >= 10,
+                 'glitch triggers': sum(kind == model.GLITCH for _, _, kind in kinds) >= 10,
+                 'every phase': {phase for _, phase, _ in result.triggers} == {0, 1, 2, 3},
+                 'rounding ties': ties}
+        for name, (start, end, level, crossings, falling) in hovers.items():
+            accepted = [(slot, phase) for slot, phase, _ in result.triggers if start <= slot < end]
+            goals[f'{name} hover crossings'] = accepted == [(line, 0) for line in crossings]
+            goals[f'{name} hover level'] = all(
+                low_stream[4 * line + phase] == level + (0 if line in crossings and phase == 0 else
+                                                         (1 if falling else -1))
+                for line in range(crossings[0], crossings[-1] + 1) for phase in range(4))
+        return goals
     case.goals_of = goals
     return case
 
+
+HOVER_LINES = 700
+HOVER_SPACING = 70
+
+# setting band and coefficient tap of each phase while the other bands are probed
+HOVER_SETTERS = {
+    'probe 1 3': ((2, 0), (0, 1), (2, 0), (0, 1)),
+    'probe 0': ((2, 0), (1, 1), (2, 0), (3, 3)),
+}
+
+
+def hover_blocks(case, noise, start, probe_coefficients):
+    """Bands set every sample of the stream one LSB short of the level while the probed bands carry small noise.
+
+    A setting band has a single coefficient of 127 on a tap that sees a sample taken straight from a band word,
+    so its contribution is exact. A short filter error of one LSB in a probed band then moves a trigger,
+    in every line after the holdoff, and at each crossing on the level itself.
+    """
+    blocks = []
+    for name, setters in HOVER_SETTERS.items():
+        for falling in (False, True):
+            blocks.append((name, setters, falling, start))
+            start += HOVER_LINES + 12
+    hovers = {}
+    for name, setters, falling, block_start in blocks:
+        setting = {band for band, _ in setters}
+        probes = [band for band in range(model.BANDS) if band not in setting]
+        if not falling:
+            for band in setting:
+                short = np.zeros((4, model.SHORT_TAPS), np.int64)
+                for phase, (setter, tap) in enumerate(setters):
+                    if setter == band:
+                        short[phase, tap] = 127
+                case.coefficients(block_start, band, short=short)
+            for band in probes:
+                case.coefficients(block_start, band, short=probe_coefficients[band])
+        for band in probes:
+            case.words[band, block_start + 2:block_start + HOVER_LINES + 2] = noise.integers(
+                -16, 15, 2 * HOVER_LINES).reshape(-1, 2)
+        hovers[(name, falling)] = (block_start, setters, probes)
+    rest = model.run(case.words, case.model_writes())
+    results = {}
+    for (name, falling), (block_start, setters, probes) in hovers.items():
+        lines = range(block_start + 4, block_start + HOVER_LINES)
+        stream = sum(rest.lt[band] for band in probes).reshape(-1)
+        span = stream[4 * lines[0]:4 * lines[-1] + 4]
+        level = int(span.min()) - 2 if falling else int(span.max()) + 2
+        crossings = list(range(lines[0] + 4, lines[-1] - 4, HOVER_SPACING))
+        for line in lines:
+            for phase, (band, tap) in enumerate(setters):
+                target = level if line in crossings and phase == 0 else level + (1 if falling else -1)
+                value = sample_for(int(target - stream[4 * line + phase]))
+
+                # the tap sees sample 4m + phase - tap, an even one, taken from word m - 1 with the mixer's sign
+                source = 4 * line + phase - tap
+                mixer_sign = MIXER_SIGNS[band][source % 4] * (-1) ** (band * (source // 4 % 2))
+                case.words[band, source // 4 - 1, source % 4 // 2] = mixer_sign * value
+        config = model.EDGE_ENABLE | (model.EDGE_FALLING if falling else 0)
+        case.trigger(block_start, config, level=level, hysteresis=0)
+        results[f'{name} {"falling" if falling else "rising"}'] = (block_start, block_start + HOVER_LINES + 12, level,
+                                                                  crossings, falling)
+    return results
+
+
+# sign of cos(pi*k*p/4) on the even phases
+MIXER_SIGNS = ((1, 0, 1, 0), (1, 0, 0, 0), (1, 0, -1, 0), (1, 0, 0, 0))
 
 def arms_before(result, slot, phase):
     earlier = [arm for arm in result.edge_arms if (arm[0], arm[1]) < (slot, phase)]
@@ -1126,16 +1205,19 @@ def check_trigger_changes(case):
     edge_state = (0, 0, 0)
     glitch_state = (0, 0)
     registers = model.Registers(model.taps_per_phase())
+    changes = {}
     for kind, slot, address, data, _ in case.ops:
-        if kind != WRITE or address not in (model.TRIG_CONFIG, model.TRIG_LEVEL, model.TRIG_HYSTERESIS):
-            continue
-        registers.write(address, data)
+        if kind == WRITE and address in (model.TRIG_CONFIG, model.TRIG_LEVEL, model.TRIG_HYSTERESIS):
+            changes.setdefault(slot, []).append((address, data))
+    for slot, writes in sorted(changes.items()):
+        for address, data in writes:
+            registers.write(address, data)
         edge_now = (registers.level, registers.hysteresis, registers.trig_config & model.EDGE_FALLING)
         glitch_now = (registers.level, registers.trig_config & model.GLITCH_BELOW)
         for result in case.results:
             if slot >= result.count:
                 continue
-            if edge_now != edge_state and result.armed_at[slot]:
+            if edge_now != edge_state and result.armed_at[slot] and not rearms_first(result, slot, *edge_now):
                 fire = next((line for line in range(slot, result.count) if result.edge_fires[line].any()), None)
                 if fire is not None and config_at(case, model.TRIG_CONFIG, fire) & model.EDGE_ENABLE:
                     raise SystemExit(f'{case.name}: edge trigger armed at the change of slot {slot}')
@@ -1149,6 +1231,16 @@ def check_trigger_changes(case):
                     raise SystemExit(f'{case.name}: glitch run under way at the change of slot {slot}')
         edge_state = edge_now
         glitch_state = glitch_now
+
+
+def rearms_first(result, slot, level, hysteresis, falling):
+    """After the change, a sample that would arm comes before any that hits, so both answers arm alike."""
+    for sample in result.low[slot:].reshape(-1):
+        hit = sample <= level if falling else sample >= level
+        rearm = sample > level + hysteresis if falling else sample < level - hysteresis
+        if hit or rearm:
+            return not hit
+    return True
 
 
 def fill_reads(case):

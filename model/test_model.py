@@ -493,12 +493,17 @@ class VectorTest(unittest.TestCase):
         case.write(100, model.band_address(1, model.DEPTH), 9, gen_cases.WRITE_FLOWING)
         gen_cases.build(case)
 
-        # a new slope that meets an armed edge trigger (at level 100 the tone arms on p2 and fires on p0)
+        # a new slope that meets an armed edge trigger on a hit (at level 100 the tone arms on p2 and fires on p0),
+        # and one that meets it on a sample that arms either way
+        case = self.tone_case(300, 0)
+        case.trigger(0, level=100)
+        case.trigger(101, model.EDGE_ENABLE | model.EDGE_FALLING, level=600)
+        with self.assertRaises(SystemExit):
+            gen_cases.build(case)
         case = self.tone_case(300, 0)
         case.trigger(0, level=100)
         case.trigger(101, model.EDGE_ENABLE | model.EDGE_FALLING)
-        with self.assertRaises(SystemExit):
-            gen_cases.build(case)
+        gen_cases.build(case)
 
         # two arms, an arm while streaming, a goal missed
         for bad in ('two arms', 'arm streaming', 'goal'):
