@@ -9,7 +9,7 @@ module acq_buffer (
   input  logic [63:0] pack_data,
 
   // registers
-  input  logic        arm,
+  input  logic        arm_write,
   input  logic [11:0] post_count,
   output logic [1:0]  acq_state,
   output logic        triggered,
@@ -24,6 +24,18 @@ module acq_buffer (
   localparam logic [1:0] IDLE = 2'd0;
   localparam logic [1:0] RECORDING = 2'd1;
   localparam logic [1:0] READOUT = 2'd2;
+
+  // ARM
+
+  logic arm;
+
+  always_ff @(posedge clk or negedge top_rst_n) begin
+    if (!top_rst_n) begin
+      arm <= 1'b0;
+    end else begin
+      arm <= arm_write;
+    end
+  end
 
   // RECORDING
 

@@ -84,7 +84,7 @@ module gaillardia_trg
   logic [15:0] cfg_rdata3;
   logic        depth_commit;
 
-  logic        arm;
+  logic        arm_write;
   logic [11:0] post_count;
   logic [1:0]  acq_state;
   logic        triggered;
@@ -140,7 +140,7 @@ module gaillardia_trg
     .cfg_rdata2           (cfg_rdata2),
     .cfg_rdata3           (cfg_rdata3),
     .depth_commit         (depth_commit),
-    .arm                  (arm),
+    .arm_write            (arm_write),
     .post_count           (post_count),
     .acq_state            (acq_state),
     .triggered            (triggered),
@@ -358,7 +358,7 @@ module gaillardia_trg
     .scan_en    (scan_en),
     .pack_valid (pack_valid),
     .pack_data  (pack_data),
-    .arm        (arm),
+    .arm_write  (arm_write),
     .post_count (post_count),
     .acq_state  (acq_state),
     .triggered  (triggered),

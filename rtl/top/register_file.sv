@@ -24,7 +24,7 @@ module register_file (
   output logic        depth_commit,
 
   // acquisition
-  output logic        arm,
+  output logic        arm_write,
   output logic [11:0] post_count,
   input  logic [1:0]  acq_state,
   input  logic        triggered,
@@ -162,13 +162,14 @@ module register_file (
 
   assign control_write = top_write && (word == CONTROL_WORD);
 
+  // The acquisition buffer registers the arm itself, beside the many registers that it restarts
+  assign arm_write = control_write && held_wdata[0];
+
   always_ff @(posedge clk or negedge top_rst_n) begin
     if (!top_rst_n) begin
-      arm <= 1'b0;
       depth_commit <= 1'b0;
       queue_overflow <= 1'b0;
     end else begin
-      arm <= control_write && held_wdata[0];
       depth_commit <= control_write && held_wdata[1];
       // an overflow in the cycle of a clear stays recorded
       queue_overflow <= queue_overflow_event || (queue_overflow && !(control_write && held_wdata[2]));
