@@ -76,9 +76,10 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # CLOCK TREE
-# The library's fanout limit of 8 binds the tree too
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The library's fanout limit of 8 binds the tree too. The partition's views from its placed database give its clock
+# pin 3.6 ns of clock tree path from an unbuffered clock net, and balancing against that strung 4 ns of delay
+# buffers ahead of the top's registers, so the tree leaves the macros' insertion delays out.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 100 -no_insertion_delay
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -86,3 +87,6 @@ export TOP_SDC = $(SDC_FILE)
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 0.03
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_grt_pre.tcl

@@ -38,7 +38,9 @@ insert_buffer -buffer_cell sg13g2_buf_16 -net [$root getName] -load_pins $pair_i
   -location [list [ord::dbu_to_microns [expr { $column_left - 20000 }]] [ord::dbu_to_microns [expr { ($column_bottom + $column_top) / 2 }]]] \
   -buffer_name bank_clock_trunk -net_name bank_clock
 repair_clock_nets
-source [file join [file dirname [info script]] top_fence_sides.tcl]
+
+# FENCES AGAIN
+source [file join [file dirname [info script]] top_fences.tcl]
 detailed_placement
 
 # CONSTRAINTS AFTER THE TREE

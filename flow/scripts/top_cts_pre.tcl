@@ -13,3 +13,13 @@ foreach iterm $::bank_clock_pins {
   $iterm disconnect
 }
 utl::info FLW 40 "[llength $::bank_clock_pins] bank clock pins wait for their own branches"
+
+# FENCES OFF DURING THE TREE
+# The tree builder and the legalization that follows it know no fences, so a leaf buffer of a pair's registers
+# would be pushed out of its channel. The fences are taken down here and made again after the tree.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
