@@ -23,7 +23,8 @@ The last column names the bench run (``+test=NAME``) or sign-off run that covers
        The two filters also differ in group delay.
      - ``TRIG_ALIGN`` is programmed in samples as the reference depth plus the group-delay difference.
        An eight-entry event queue with a hardware minimum holdoff of 36 lines cannot overflow up to 1,088 samples.
-     - bench ``align``: tag sample at depths 0, 100 and 256, and a tone that fires at every holdoff
+     - bench ``+test=latency`` (cases ``depth_0`` to ``depth_256``: tag sample at each depth) and ``+test=review``
+       (case ``r1_tone``: a tone that fires at every minimum holdoff)
    * - R2
      - high
      - Scan shift could reset flops. A partition's ``test_mode`` selected its reset pin, which a top reset stage
@@ -37,26 +38,26 @@ The last column names the bench run (``+test=NAME``) or sign-off run that covers
        one sample out of step while all four valids are high.
      - The FIFO counts depth in words, writes only valid words and reads on the delayed valid,
        so every band stalls on the same sample.
-     - bench ``gaps``
+     - bench ``+test=gaps`` (case ``gaps``: gaps of one and several cycles with unequal depths)
    * - R4
      - medium
      - Depths written through four APB accesses about 12 cycles apart reach the bands in different cycles,
        and valid lines come out with bands two samples apart.
      - Depths go to shadow registers and one broadcast commit applies them at the same slot in all bands.
        A summed line is valid only when all four contributions are.
-     - bench ``commit``
+     - bench ``+test=review`` (case ``r4_commit``: a depth change while data flows, checked line by line)
    * - R5
      - medium
      - Rounding wrapped at positive full scale: +32,767 rounded to 12 bits gives -2,048,
        and a FIR result rounding past +32,767 wraps to -32,768.
      - Saturate after every rounding step, in the partition's 16-bit result and in the 12-bit pack.
-     - bench ``saturate``: full-scale sine and clipped input, buffer contents against the model
+     - bench ``+test=review`` (case ``r5_fullscale``: full-scale sine and clipped input, buffer contents against the model)
    * - R6
      - medium
      - A pin-channel address register made the readout path five cycles, not four.
      - The read address goes straight from the request register to the SRAM through a read/write mux after the channel's
        write registers, and the prefetch queue bypasses into the port register when empty.
-     - bench figure ``readout_latency_cycles``
+     - bench figure ``readout_latency_cycles`` (``+test=capture``)
    * - R7
      - high
      - The top outline missed 50% utilization because the partitions were counted as macros at the top.
@@ -81,28 +82,28 @@ The last column names the bench run (``+test=NAME``) or sign-off run that covers
        if it advances on valid output, a commit from 1 to 0 leaves them inverted until reset.
      - The line parity is numbered at the partition input from reset and carried with each word through the FIFO,
        and both mixers use it.
-     - bench ``gaps``: odd depths in bands 1 and 3, and a commit between odd and even depths
+     - bench ``+test=gaps`` (case ``odd_depth``: odd depths in bands 1 and 3, and a commit from depth 1 to 0)
    * - S2
      - high
      - With ``band_valid`` high every second clock, a seven-clock alignment counted in lines tags about line 104 for a
        trigger on line 100.
      - Both paths count slots. The seven fixed cycles are a slot delay of the low-latency slot strobe,
        and ``TRIG_ALIGN`` holds only the reference depth and the group-delay difference.
-     - bench ``gaps``: tags with gaps against the model
+     - bench ``+test=gaps`` (case ``trig_gaps``: tags with gaps in ``band_valid`` against the model)
    * - S3
      - medium
      - ``presetn`` alone during an APB write clears the request while the ``clk`` side has already seen it,
        so the write could use an address and data that are zero or changing.
      - The held address, data and direction have no reset and load only when a request starts.
        ``presetn`` has a minimum length of four ``pclk`` cycles, which covers the request's removal and the acknowledge's return.
-     - bench ``reset_apb``
+     - bench ``+test=review`` and ``+test=reset_both`` (``presetn`` asserted in each cycle of an APB write into ``clk``)
    * - S4
      - medium
      - A capture that stops before the buffer has filled left the readout length open: either stale lines of an earlier
        capture were read, or a reader expecting 4,096 lines waited forever.
      - ``ACQ_COUNT`` counts the lines written since the arm, saturating at 4,096, and the readout drains exactly that many,
        oldest first. It is readable over APB.
-     - bench ``short_capture``
+     - bench ``+test=capture`` (case ``capture_short``: ``ACQ_COUNT`` read before the readout, exactly that many lines drained)
 
 The review also checked and found closing: the bank read path (6.5 ns plus derate leaves about 1 ns for the pair mux),
 the port budgets, Metal5 tracks over the banks, the logic column's vertical tracks, edge pin counts, the latency table,
