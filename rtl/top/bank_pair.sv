@@ -107,4 +107,23 @@ module bank_pair (
     read_data <= select_high ? high_data : low_data;
   end
 
+  // CHECKS
+
+  // Gate simulation powers up in a random state with the resets released, so the checks start at the first reset.
+  // Only the assertions read this flag, and synthesis removes it with them.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge top_rst_n) begin
+    if (!top_rst_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
+    end
+  end
+
+  low_bank_single : assert property (@(posedge clk) disable iff (!reset_seen) !(write_low_bank && read_low));
+  high_bank_single : assert property (@(posedge clk) disable iff (!reset_seen) !(write_high_bank && read_high));
+
 endmodule

@@ -224,4 +224,22 @@ module read_engine (
     end
   end
 
+  // CHECKS
+
+  // Gate simulation powers up in a random state with the resets released, so the checks start at the first reset.
+  // Only the assertions read this flag, and synthesis removes it with them.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge top_rst_n) begin
+    if (!top_rst_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
+    end
+  end
+
+  queue_bound : assert property (@(posedge clk) disable iff (!reset_seen) !(queue_push && !queue_pop && queue_count == 3'(QUEUE_DEPTH)));
+
 endmodule
