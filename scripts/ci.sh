@@ -38,13 +38,16 @@ step top-function signoff run signoff/gaillardia_trg.toml --only "$checks" --out
   step band-place make band-place
   step band-placed-database make check-placed
   step band-placed-case make check-placed-case
-  step floorplan-targets make check-floorplan
-  step floorplan-targets-case make check-floorplan-case
   step band-early signoff run signoff/gaillardia_band.toml --early "$band_results/3_3_place_gp.odb" --out "$out/gaillardia_band.early"
 
   # TOP SYNTHESIS
   step top-synth make top-synth
   step top-early signoff run signoff/gaillardia_trg.toml --early "$top_results/1_2_yosys.v" --out "$out/gaillardia_trg.early"
+
+  # FLOORPLAN AND SCAN TARGETS
+  # The top's outline follows the partition's abstract, which its synthesis writes
+  step floorplan-targets make check-floorplan
+  step floorplan-targets-case make check-floorplan-case
 
   # WITHDRAWN SHAPE
   step withdrawn-shape make check-withdrawn-shape
@@ -54,8 +57,8 @@ step top-function signoff run signoff/gaillardia_trg.toml --only "$checks" --out
 wait
 
 # SUMMARY
-steps=(band-function top-function band-place band-placed-database band-placed-case floorplan-targets
-  floorplan-targets-case band-early top-synth top-early withdrawn-shape withdrawn-shape-case)
+steps=(band-function top-function band-place band-placed-database band-placed-case band-early top-synth top-early
+  floorplan-targets floorplan-targets-case withdrawn-shape withdrawn-shape-case)
 passed=0
 failed=0
 echo
