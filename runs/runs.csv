@@ -5,3 +5,6 @@ band-place-3,2026-12-23,d986609,gaillardia_band,3_place,1.24,0.00,,,,465508,60,o
 band-place-4,2026-12-23,eab2f20,gaillardia_band,3_place,1.25,0.00,,,,464579,54,outline 2091.84 x 517.86 (RTL e41309b); 51.9% at the floorplan; setup repair before legalization
 band-cts-1,2026-12-23,eab2f20,gaillardia_band,4_cts,1.23,0.00,0.03,,,500273,57,SRAM on its own branch from the root: 1.60 ns ahead at slow and 0.63 ns at fast
 top-place-1,2026-12-23,c90b90c,gaillardia_trg,3_place,-0.02,-0.03,-0.55,,,269222,49.7,die 3471.36 x 2169.72 on the partition views of band-place-4 (3_place); bank input hold left for the clock tree
+top-cts-1,2026-12-23,c90b90c,gaillardia_trg,4_1_cts (failed),,,,,,,,legalization after the tree failed on 167 cells (DPL-0036): leaf buffers and dummy loads of the pair registers outside their fences
+top-cts-2,2026-12-23,c90b90c,gaillardia_trg,4_cts,-1.77,-13.92,0.03,,,,,tree balanced against the partition views' 3.6 ns clock tree path: 4 ns of delay buffers ahead of the registers; 2762 hold buffers
+top-cts-3,2026-12-23,e134907,gaillardia_trg,4_cts,0.22,0.00,-0.03,,,321357,51.4,macro insertion delays left out; banks 1.49 ns ahead of the registers at slow and 0.54 ns at fast; 468 hold buffers
