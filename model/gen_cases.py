@@ -17,7 +17,7 @@ FORMAT = 1
 NONE = 0xFFFFFFFF
 META_WORDS = 16
 MAX_SLOTS = 36864
-MAX_OPS = 512
+MAX_OPS = 1024
 CANDIDATES = 16
 CANDIDATE_SLOTS = 1024
 FLOWING_WINDOW = 16
@@ -1092,6 +1092,97 @@ def hover_blocks(case, noise, start, probe_coefficients):
 # sign of cos(pi*k*p/4) on the even phases
 MIXER_SIGNS = ((1, 0, 1, 0), (1, 0, 0, 0), (1, 0, -1, 0), (1, 0, 0, 0))
 
+
+BOUNDARY_STRETCHES = 12
+BOUNDARY_LINES = 60
+
+
+def boundary_levels(windows, on_tie):
+    """Levels whose tie, or the value just below it, the phase windows can reach with 8-bit coefficients."""
+    divisor = 1
+    for window in windows:
+        divisor = math.lcm(divisor, math.gcd(*[value for value in window if value]))
+    reach = min(127 * sum(abs(value) for value in window) for window in windows) // 2
+    residue = (64 if on_tie else 65) * pow(128, -1, divisor) % divisor
+    return [level for level in range(-(reach // 128), reach // 128 + 1) if level % divisor == residue]
+
+
+def solve_taps(noise, window, target):
+    """Signed 8-bit coefficients g with sum of g[j] * window[j] exactly target, or None."""
+    taps = [noise.integer(-128, 127) for _ in range(model.SHORT_TAPS)]
+    used = [tap for tap in range(model.SHORT_TAPS) if window[tap]]
+    pivot = used[-1]
+    if len(used) <= 2:
+        first = used[0] if len(used) == 2 else None
+        choices = list(range(-128, 128)) if first is not None else [0]
+        start = noise.integer(0, len(choices) - 1)
+        for value in choices[start:] + choices[:start]:
+            if first is not None:
+                taps[first] = value
+            rest = target - (value * window[first] if first is not None else 0)
+            if rest % window[pivot] == 0 and -128 <= rest // window[pivot] <= 127:
+                taps[pivot] = rest // window[pivot]
+                return taps
+        return None
+    for _ in range(200000):
+        taps = [noise.integer(-128, 127) for _ in range(model.SHORT_TAPS)]
+        rest = target - sum(taps[tap] * window[tap] for tap in used if tap != pivot)
+        if rest % window[pivot] == 0 and -128 <= rest // window[pivot] <= 127:
+            taps[pivot] = rest // window[pivot]
+            return taps
+    return None
+
+
+def short_boundary():
+    noise = Noise(141)
+    count = model.BANDS * BOUNDARY_STRETCHES * BOUNDARY_LINES + 20
+    words = np.zeros((model.BANDS, count, 2), np.int64)
+    stretches = []
+    for band in range(model.BANDS):
+        for index in range(BOUNDARY_STRETCHES):
+            start = 10 + BOUNDARY_LINES * (BOUNDARY_STRETCHES * band + index)
+            x = noise.integer(25, 150) * 2 + 1
+            x = x if noise.chance(0.5) else -x
+            for slot in range(start, start + BOUNDARY_LINES):
+                sign = (-1) ** slot if band in (1, 3) else 1
+                words[band, slot] = sign * x
+            stretches.append((band, start, x, index % 2 == 0))
+    case = Case('short_boundary', words)
+    case.trigger(0, 0, hysteresis=0, holdoff=0)
+    mixed = model.run(words).lt_mixer
+    plans = []
+    for band, start, x, on_tie in stretches:
+        samples = mixed[band].reshape(-1)
+        settled = start + 6
+        windows = [[int(samples[4 * settled + phase - tap]) for tap in range(model.SHORT_TAPS)] for phase in range(4)]
+        levels = boundary_levels(windows, on_tie)
+        coefficients = None
+        while levels and coefficients is None:
+            level = levels.pop(noise.integer(0, len(levels) - 1))
+            target = 128 * level - (64 if on_tie else 65)
+            solved = [solve_taps(noise, window, target) for window in windows]
+            coefficients = None if None in solved else np.array(solved, np.int64)
+        if coefficients is None:
+            raise SystemExit(f'short_boundary: no coefficients for x {x} in band {band}')
+        case.trigger(start, level=level)
+        case.coefficients(start, band, short=coefficients)
+        case.trigger(start + 12, model.EDGE_ENABLE)
+        case.trigger(start + BOUNDARY_LINES - 3, 0)
+        plans.append((band, start, level, on_tie))
+
+    def goals(case):
+        result = case.result
+        goals = {'no pulse in a stretch': not result.triggers}
+        for band, start, level, on_tie in plans:
+            lines = result.low[start + 3:start + BOUNDARY_LINES]
+            goals[f'band {band} slot {start} settled'] = (lines == (level if on_tie else level - 1)).all()
+        goals['every band on a tie and below one'] = {(band, on_tie) for band, _, _, on_tie in plans} == {
+            (band, on_tie) for band in range(model.BANDS) for on_tie in (False, True)}
+        return goals
+    case.goals_of = goals
+    return case
+
+
 def arms_before(result, slot, phase):
     earlier = [arm for arm in result.edge_arms if (arm[0], arm[1]) < (slot, phase)]
     return earlier[-1] if earlier else (None, None, None)
@@ -1122,7 +1213,7 @@ def hysteresis_goals(stream, fires, level, hysteresis, start, end):
 
 SCENARIOS = (default, workload, capture_full, capture_short) + tuple(
     depth_case(depth) for depth in (0, 1, 100, 255, 256)) + (
-    overflow, gaps, odd_depth, trig_gaps, edge, low_latency, glitch, glitch_long, r1_tone, r4_commit, r5_fullscale)
+    overflow, gaps, odd_depth, trig_gaps, edge, low_latency, short_boundary, glitch, glitch_long, r1_tone, r4_commit, r5_fullscale)
 
 
 # BUILD
