@@ -105,7 +105,7 @@ signoff: band-final top-final
 
 # CI
 # Mutants join the function checks from the first landing whose bench passes: set CI_MUTANTS = yes
-CI_MUTANTS ?= no
+CI_MUTANTS ?= yes
 
 ci:
 	CI_MUTANTS=$(CI_MUTANTS) scripts/ci.sh
