@@ -1,6 +1,12 @@
-# FENCES FROM GLOBAL ROUTING ON
-# Repair at global routing puts its buffers where the wires are, channels included, and legalizes them at once.
-# The fences therefore admit other cells from here on, while each pair's own cells stay inside.
-foreach region [[ord::get_db_block] getRegions] {
-  $region setRegionType INCLUSIVE
+# FENCES OFF FROM GLOBAL ROUTING ON
+# Repair at global routing puts its buffers where the wires are, channels included, and legalizes them at once
+# with no hook between. The legalizer keeps every cell outside a group out of a fence of either kind (a hold
+# buffer at a bank pin failed, DPL-0036), so the fences are removed here. Each pair's cells stay in their channel,
+# since legalization only moves cells a few sites from where they stand.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
 }
