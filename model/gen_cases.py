@@ -1183,6 +1183,32 @@ def short_boundary():
     return case
 
 
+
+def fir_digits():
+    noise = Noise(151)
+    taps = model.taps_per_phase()
+    half = 600
+    words = noise.integers(-2048, 2047, model.BANDS * 2 * half * 2).reshape(model.BANDS, 2 * half, 2)
+    case = Case('fir_digits', words)
+    sets = []
+    for band in range(model.BANDS):
+        fir = noise.integers(-6000, 6000, 4 * taps).reshape(4, taps) | 0x80
+
+        # the complement sets every bit that the first set leaves clear
+        case.coefficients(0, band, fir=fir)
+        case.coefficients(half, band, fir=~fir)
+        sets.append(fir)
+
+    def goals(case):
+        result = case.result
+        return {'bit 7 set first': all((fir & 0x80 != 0).all() for fir in sets),
+                'both sets within 16 bits': all((np.abs(fir) < 32768).all() and (np.abs(~fir) < 32768).all()
+                                                for fir in sets),
+                'full-range sums': (np.abs(result.out[:half]) > 12000).any() and (np.abs(result.out[half:]) > 12000).any()}
+    case.goals_of = goals
+    return case
+
+
 def arms_before(result, slot, phase):
     earlier = [arm for arm in result.edge_arms if (arm[0], arm[1]) < (slot, phase)]
     return earlier[-1] if earlier else (None, None, None)
@@ -1213,7 +1239,7 @@ def hysteresis_goals(stream, fires, level, hysteresis, start, end):
 
 SCENARIOS = (default, workload, capture_full, capture_short) + tuple(
     depth_case(depth) for depth in (0, 1, 100, 255, 256)) + (
-    overflow, gaps, odd_depth, trig_gaps, edge, low_latency, short_boundary, glitch, glitch_long, r1_tone, r4_commit, r5_fullscale)
+    overflow, gaps, odd_depth, trig_gaps, edge, low_latency, short_boundary, glitch, glitch_long, r1_tone, r4_commit, r5_fullscale, fir_digits)
 
 
 # BUILD
