@@ -355,6 +355,23 @@ Where requests meet
      - the event leaves the queue and the tag is dropped
    * - ``COMMIT`` and ``ARM`` in one write
      - both act in the same cycle
+   * - ``HOLDOFF`` write while a holdoff runs
+     - the running holdoff keeps the value taken at its accepted line, and the new value applies from the next accepted line
+   * - ``TRIG_LEVEL``, ``TRIG_HYSTERESIS`` or the slope and polarity bits written while the edge trigger is armed
+       or a glitch run is counting
+     - the armed state and the run count are kept, and only the comparisons of later lines use the new values
+   * - ``TRIG_ALIGN`` write while events wait
+     - not supported. ``TRIG_ALIGN`` must be written only while both triggers are disabled and the queue is empty,
+       which it is 300 cycles after the last trigger with the stream running.
+       Events already waiting keep their targets. A smaller value can give a new event a target behind the head of the
+       queue, which is matched only when the slot count comes round again, 65,536 slots later, and tags behind it wait.
+   * - which events the full queue drops
+     - an event leaves the queue in the cycle its target line reaches the saturation stage, so with gaps in
+       ``band_valid`` the set of dropped events depends on the gap pattern; every dropped event sets ``QUEUE_OVERFLOW``
+   * - ``POST_COUNT`` write after the first tagged line
+     - the count is taken at the first tagged line, so the write applies from the next arm
+   * - group-delay offset G for coefficient sets that are not symmetric
+     - the block only adds ``TRIG_ALIGN``; the user computes G from the programmed sets as the plan defines it
 
 Band partition ports
 --------------------
