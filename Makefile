@@ -104,7 +104,7 @@ signoff: band-final top-final
 	$(SIGNOFF) run signoff/gaillardia_trg.toml
 
 # CI
-# Mutants join the function checks from the first landing whose bench passes: set CI_MUTANTS = yes
+# Mutants join the function checks from the first landing whose bench passes (CI_MUTANTS = no leaves them out)
 CI_MUTANTS ?= yes
 
 ci:
