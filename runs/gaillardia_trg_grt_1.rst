@@ -50,7 +50,9 @@ OpenSTA on the database with the global route redone in the session (functional 
 The setup miss is the readout port's 4.3 ns input budget into the read engine.
 The hold misses come from the skew between gated branches: the packer's gate drives five levels of tree and its
 registers are clocked 1.17 ns after the queue's at the fast corner, which two delay cells do not cover.
-The tree builder does not balance one gated branch against another; ``-balance_levels`` is being tried.
+The tree builder does not balance one gated branch against another. A tree built with ``-balance_levels`` as well came
+out the same (setup skew 3.20 ns, 459 hold buffers), so the fix has to come from hold repair or from placing the packer's
+tree leaves by hand.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +69,7 @@ The tree builder does not balance one gated branch against another; ``-balance_l
      - 0
      - 0.030
      -
-     - 321,000
+     - 320,817
      - 51.4%
    * - global route (top-grt-2)
      - -0.011

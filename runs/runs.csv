@@ -8,6 +8,6 @@ top-place-1,2026-12-23,c90b90c,gaillardia_trg,3_place,-0.02,-0.03,-0.55,,,269222
 top-cts-1,2026-12-23,c90b90c,gaillardia_trg,4_1_cts (failed),,,,,,,,legalization after the tree failed on 167 cells (DPL-0036): leaf buffers and dummy loads of the pair registers outside their fences
 top-cts-2,2026-12-23,c90b90c,gaillardia_trg,4_cts,-1.77,-13.92,0.03,,,,,tree balanced against the partition views' 3.6 ns clock tree path: 4 ns of delay buffers ahead of the registers; 2762 hold buffers
 top-cts-3,2026-12-23,e134907,gaillardia_trg,4_cts,0.22,0.00,-0.03,,,321357,51.4,macro insertion delays left out; banks 1.49 ns ahead of the registers at slow and 0.54 ns at fast; 468 hold buffers
-top-cts-4,2026-12-23,40336de,gaillardia_trg,4_cts,0.03,0.00,0.03,,,,,rebuilt on newer RTL with the partition views copied aside; banks 1.63 ns ahead at slow and 0.64 ns at fast; 459 hold buffers
+top-cts-4,2026-12-23,40336de,gaillardia_trg,4_cts,0.03,0.00,0.03,,,320817,51.4,rebuilt on newer RTL with the partition views copied aside; banks 1.63 ns ahead at slow and 0.64 ns at fast; 459 hold buffers
 top-grt-1,2026-12-23,c90b90c,gaillardia_trg,5_1_grt (failed),,,,,,,,one hold buffer at a bank pin could not be legalized with the fences up (DPL-0036)
 top-grt-2,2026-12-23,40336de,gaillardia_trg,5_1_grt,-0.01,-0.01,-0.24,0,,323537,51.5,fences removed before global routing; 0 overflow; 364 antenna violations repaired to 0; gated-branch skew leaves hold misses
