@@ -63,7 +63,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export BAND_SDC = $(SDC_FILE)
 
 # REPAIR
+# Sign-off takes the maximum RC as 1.12 times the extracted capacitance, so design repair keeps a margin above that
 export HOLD_SLACK_MARGIN = 0.03
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # FILL
 # Fill goes in after routing, and decap cells carry Metal1 inside them, so fill takes only the plain fillers
