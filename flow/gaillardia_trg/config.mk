@@ -24,7 +24,9 @@ BAND_VIEWS ?= $(PROJECT_ROOT)/build/flow/gaillardia_band/results/ihp-sg13g2/gail
 BANK = RM_IHPSG13_1P_512x64_c2_bm_bist
 BANK_VIEWS = $(PROJECT_ROOT)/build/flow/gaillardia_trg/views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(BANK).lef $(BAND_VIEWS)/gaillardia_band.lef
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(BANK).gds
+# The partition's layout comes from its own finished run
+BAND_GDS ?= $(PROJECT_ROOT)/build/flow/gaillardia_band/results/ihp-sg13g2/gaillardia_band/base/6_final.gds
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(BANK).gds $(BAND_GDS)
 export ADDITIONAL_SLOW_LIBS = $(BANK_VIEWS)/$(BANK)_slow_1p08V_125C.lib $(BAND_VIEWS)/gaillardia_band_slow.lib
 export ADDITIONAL_FAST_LIBS = $(BANK_VIEWS)/$(BANK)_fast_1p32V_m55C.lib $(BAND_VIEWS)/gaillardia_band_fast.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
