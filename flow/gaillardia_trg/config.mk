@@ -88,7 +88,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(SDC_FILE)
 
 # REPAIR
-export HOLD_SLACK_MARGIN = 0.03
+# Extraction after routing took up to 60 ps from the hold that repair left at a margin of 30 ps
+export HOLD_SLACK_MARGIN = 0.08
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_grt_pre.tcl
