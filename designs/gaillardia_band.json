@@ -3,7 +3,7 @@
   "files": ["rtl/common/gaillardia_pkg.sv", "rtl/common/clock_gate.sv", "rtl/common/sram_2p_256x32.sv", "rtl/band/*.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 8.695, "target_ns": 8.695}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "tb_gaillardia_trg",
     "files": ["rtl/common/reset_sync.sv", "rtl/common/sync_2ff.sv", "rtl/common/sram_1p_512x64.sv", "rtl/top/*.sv", "tb/*.sv"],
