@@ -1,5 +1,5 @@
-Top routing 1
-=============
+Top routing 1 and 2
+===================
 
 Run ``top-route-1``, 2026-12-23, ``route`` and ``finish`` with four threads, on the global route of run
 ``top-grt-2`` (flow commit 40336de, partition views of run ``band-place-4`` copied to ``build/top_views``).
@@ -108,3 +108,55 @@ What failed or was not checked
      - 0
      - 324,065
      - 51.5%
+
+Run 2: more hold margin
+-----------------------
+
+Run ``top-route-2`` (flow commit 0c4c467) rebuilt the flow from the clock tree with a hold margin of 80 ps in place of
+30 ps. The tree's repair inserted 582 hold buffers and global routing's 73, the router ended clean again
+(violations 6165, 1054, 904, 84, 1, 1, 0, and three rounds after antenna repair down to 0), and no antenna was left.
+
+.. code-block:: text
+
+   worst slack max 0.253      tns max 0.000
+   worst slack min -0.092     tns min -0.245
+   hold  -0.092  u_acq/u_read/channel_valid[0]$_DFF_PN0_/Q -> u_acq/u_pair1/line_data[35]$_DFF_P_/SCD
+   hold  -0.033  u_band0/fp_data[22] -> u_sum/g_band[0].fp_word[22]$_DFF_P_/D
+   Total wire length = 1752112 um.
+   Net VDD  Percentage drop : 2.36 %       Net VSS  Percentage drop : 0.57 %
+
+Setup gained 40 ps, but hold did not improve. The band 0 capture misses rest on the partition's placed views, whose
+outputs carry no clock latency (``min_clock_tree_path`` 0), while the partition's registers will be clocked about
+2.2 ns after its pin once its tree is built. The scan path into pair 1's write register is real and wants a delay
+cell at its ``SCD`` pin in a hold ECO, which has not been written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS at slow (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - hold TNS (ns)
+     - router violations
+     - cell area (um2)
+     - utilization
+   * - top-route-1 (margin 0.03)
+     - 0.213
+     - 0
+     - -0.058
+     - -0.066
+     - 0
+     - 324,065
+     - 51.5%
+   * - top-route-2 (margin 0.08)
+     - 0.253
+     - 0
+     - -0.092
+     - -0.245
+     - 0
+     - 326,240
+     - 51.6%
+
+An early sign-off run on the top's placed database (``signoff run signoff/gaillardia_trg.toml --early``) gave
+SIGNOFF PARTIAL with lock, sdc, constrained and exceptions passed and nothing failed.
