@@ -524,3 +524,11 @@ Technology setup
 The flow copies the kit's ``ihp-sg13g2`` platform to the build folder, deletes every view of
 ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, and adds the ``RM_IHPSG13_2P_256x32_c2_bm_bist`` views, which the stock platform lacks.
 Nothing can then instance the withdrawn shape, and a project check shows that no netlist, DEF or database names it.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8fca84b, the RTL of both levels' first full pass to GDS.
+A later RTL change needs a reason from a report, a review finding or a failing test, and reruns both levels.
+Two measured changes wait for such a reason: the FIR summed in digit groups (40,417 to 34,619 partition cells,
+commit ceef51a, taken back before the pass) and a packer clock gate split in two, which would ease the top's hold repair.
