@@ -15,3 +15,4 @@ band-final-1,2026-12-23,d6616eb,gaillardia_band,6_final,1.24,0.00,0.04,0,0,50286
 top-route-1,2026-12-23,40336de,gaillardia_trg,6_final (GDS merge failed),0.21,0.00,-0.06,0,0,324065,51.5,routed clean (0 router violations, 0 antenna); extracted slack at slow; 4 hold misses; VDD drop 2.36% in the flow's estimate; no partition GDS yet
 band-final-2,2026-12-23,cea2dc9,gaillardia_band,6_final,1.27,0.00,0.020,0,0,503000,57,repair with 20% capacitance and slew margin; sign-off setup 1.018 ns and hold 0.020 ns; lt_data[3] flop still 300.6 fF against 300 fF over a 1055 um wire
 top-route-2,2026-12-23,0c4c467,gaillardia_trg,6_final (GDS merge needs the partition GDS),0.25,0.00,-0.09,0,0,326240,51.6,hold margin 0.08: 582 + 73 hold buffers; the scan path into pair 1 still misses by 92 ps and the band 0 capture by up to 33 ps on the partition's placed views
+band-final-3,2026-12-23,e4c5d33,gaillardia_band,6_final,1.36,0.00,0.032,0,0,506170,58,placed wires capped at 600 um (169 buffers on 146 nets); sign-off timing and layout checks all pass: setup 1.106 ns and hold 0.032 ns extracted
