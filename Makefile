@@ -7,7 +7,7 @@ LEVELS = gaillardia_band gaillardia_trg
 .PHONY: all model bench synth floorplan place signoff ci clean
 .PHONY: gds lef lib netlist spef sdc
 .PHONY: band-settings check-placed check-placed-case check-floorplan check-floorplan-case
-.PHONY: check-reset-known check-reset-known-case
+.PHONY: check-reset-known check-reset-known-case check-flat-timing
 
 all: place
 
@@ -96,6 +96,19 @@ check-reset-known-case:
 	! scripts/check_reset_known.sh build/reset_known_case/top_fault.v $(RESET_KNOWN_BAND) build/reset_known_case > build/reset_known_case/check.log 2>&1
 	grep -q '^RESET KNOWN FAIL$$' build/reset_known_case/check.log
 	echo "PASS: the cut reset was caught"
+
+# FLAT TIMING
+# The top with every partition's own netlist and parasitics, from both levels' sign-off outputs
+FLAT_BAND_OUT ?= build/signoff/gaillardia_band
+FLAT_TOP_OUT ?= build/signoff/gaillardia_trg
+
+check-flat-timing:
+	mkdir -p build/flat
+	status=0; for mode in func scan_shift; do for corner in slow fast; do \
+	  MODE=$$mode CORNER=$$corner BAND_OUT=$(FLAT_BAND_OUT) TOP_OUT=$(FLAT_TOP_OUT) PLATFORM_LIB=build/platform/ihp-sg13g2/lib \
+	    sta -no_init -exit scripts/flat_timing.tcl > build/flat/$$mode.$$corner.log 2>&1 || status=1; \
+	  grep '^FLAT ' build/flat/$$mode.$$corner.log || { echo "FAIL: no result in build/flat/$$mode.$$corner.log"; status=1; }; \
+	done; done; exit $$status
 
 # SIGN-OFF
 # The top's levels check reads the partition's report from its default folder
