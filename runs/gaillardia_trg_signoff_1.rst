@@ -6,7 +6,8 @@ at 22:29 against the partition of run ``band-final-3``.
 It was run in two parts so that the decks could start as soon as the partition's GDS existed:
 ``--only function,logic,timing,layout`` (``build/signoff_top_a``, 16 minutes) and ``--only drc,lvs,power,ir``
 (``build/signoff_top_b``).
-The checks of the project group (levels, record) ran afterwards, and are listed below.
+Once the partition had passed (``band-signoff-2``), ``--only lock,lvs,levels`` ran again (``build/signoff_top_c``):
+LVS and the levels check then passed, and the first part's LVS error (the partition not yet shown clean) went.
 
 What passed
 -----------
@@ -14,7 +15,8 @@ What passed
 Design, size (9,757 synthesized cells), bench, coverage, mutants (28 of 30, 18 of 20), gate simulation, equivalence and
 rtl, structure, crossings, placement, grid, routing (0 router violations, no signal above TopMetal1), antennas,
 corners, parasitics, sdc, constraints and exceptions all passed on their own.
-Setup slack at the slow corner is +0.081 ns.
+The kit's DRC deck found nothing in the merged GDS (84 minutes), and LVS passed.
+Setup slack at the slow corner is +0.081 ns, and the power on the workload is 24.0 mW.
 Static drop is 0.19% on each rail with the grid fed over all its straps; power and drop count the partitions only
 by their Liberty views, so both are estimates.
 
@@ -32,7 +34,6 @@ What failed
    OPEN  electrical  slew 24 pins over, worst 3.074 ns (at most 2.507); capacitance 22 pins over, worst
                    u_acq/u_read/read_bank[7]$_DFF_PN0_/Q 430.1 fF (at most 300); fanout 16 on clkbuf_0_u_sum/g_band[0].fp_clk
    OPEN  macros    fail lef/gaillardia_band: 6 differences from the LEF that the layout was made with (obstructions)
-   OPEN  lvs       error inside/gaillardia_band: nothing shows that this macro is clean
 
 Diagnosis
 ---------

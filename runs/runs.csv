@@ -18,4 +18,4 @@ top-route-2,2026-12-23,0c4c467,gaillardia_trg,6_final (GDS merge needs the parti
 band-final-3,2026-12-23,e4c5d33,gaillardia_band,6_final,1.36,0.00,0.032,0,0,506170,58,placed wires capped at 600 um (169 buffers on 146 nets); sign-off timing and layout checks all pass: setup 1.106 ns and hold 0.032 ns extracted
 band-signoff-1,2026-12-23,cea2dc9,gaillardia_band,sign-off (band-final-2),1.018,0.00,0.020,0,0,502995,57.2,whole run; one output load 300.6 fF over 300; drc lvs record passed once their pending rows went
 band-signoff-2,2026-12-23,e4c5d33,gaillardia_band,sign-off (band-final-3),1.106,0.00,0.032,0,0,506167,57.5,whole run SIGNOFF PASS
-top-signoff-1,2026-12-23,0c4c467,gaillardia_trg,sign-off (top-route-2),0.081,,-0.914,0,,326240,51.6,run in parts; hold at partition inputs and port skew from placed partition views without clock latency; 22 loads over 300 fF; DRC not finished
+top-signoff-1,2026-12-23,0c4c467,gaillardia_trg,sign-off (top-route-2),0.081,,-0.914,0,0,326240,51.6,run in parts; hold at partition inputs and port skew from placed partition views without clock latency; 22 loads over 300 fF

@@ -32,7 +32,7 @@ its flow commit.
 | level | state | verdict of the last whole sign-off run |
 | --- | --- | --- |
 | `gaillardia_band` | routed to GDS, 0 DRC, LVS clean (`band-final-3`) | SIGNOFF PASS (`band-signoff-2`) |
-| `gaillardia_trg` | routed, 0 router and antenna violations, GDS merged with the partition's (`top-route-2`) | FAIL/OPEN on hold at the partition inputs, clock port skew and slew, long-net loads, the partition abstract and the top LVS, DRC not finished (`top-signoff-1`, in two parts) |
+| `gaillardia_trg` | routed, 0 router and antenna violations, GDS merged with the partition's (`top-route-2`) | FAIL/OPEN on hold at the partition inputs, clock port skew and slew, long-net loads, and the partition abstract; DRC, LVS and levels pass (`top-signoff-1`, in parts) |
 
 Open items, each listed in signoff/pending with its figure:
 
@@ -41,8 +41,6 @@ Open items, each listed in signoff/pending with its figure:
 - Top electrical: 22 long nets over 300 fF (worst 430.1 fF), 24 pins over their slew limit, one clock buffer with
   a fanout of 16.
 - The top's copy of the partition abstract differs from the routed partition's LEF in its obstructions.
-- The top's LVS waits on its run after the partition's pass, and its DRC deck had not finished when these figures
-  were taken.
 - Flat timing across the hierarchy (`make check-flat-timing`) fails for the same cause as the top's hold: -1.029 ns
   setup at slow on `rd_ready` into the read engine's clock gates, and -0.950 ns hold.
 
