@@ -8,6 +8,7 @@ LEVELS = gaillardia_band gaillardia_trg
 .PHONY: gds lef lib netlist spef sdc
 .PHONY: band-settings check-placed check-placed-case check-floorplan check-floorplan-case
 .PHONY: check-reset-known check-reset-known-case check-flat-timing
+.PHONY: check-top-floorplan check-top-floorplan-case
 
 all: place
 
@@ -79,6 +80,31 @@ check-floorplan-case: band-settings
 	  openroad -no_init -exit scripts/check_floorplan.tcl > build/ci/floorplan_faults.log 2>&1
 	for target in utilization macro keep-out "pin side" "routing layers" scan "top outline"; do \
 	  grep -q "^FAIL $$target:" build/ci/floorplan_faults.log || { echo "not caught: $$target"; exit 1; }; \
+	done
+	echo "PASS: every planted fault was caught"
+
+# TOP FLOORPLAN AND SCAN TARGETS
+# The top's floorplan and first global placement, from the top's flow by default
+TOP_CHECK_RESULTS ?= $(TOP_RESULTS)
+TOP_CHECK_SETTINGS = build/own_checks/gaillardia_trg.settings
+TOP_CHECK_CASE = build/own_checks/top_floorplan_faults
+
+check-top-floorplan:
+	mkdir -p build/own_checks
+	$(TOP_FLOW) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-MACRO_PLACE_HALO > $(TOP_CHECK_SETTINGS)
+	FLOORPLAN_ODB=$(TOP_CHECK_RESULTS)/2_floorplan.odb PLACED_ODB=$(TOP_CHECK_RESULTS)/3_3_place_gp.odb SETTINGS=$(TOP_CHECK_SETTINGS) \
+	  openroad -no_init -exit scripts/check_top_floorplan.tcl
+
+check-top-floorplan-case:
+	mkdir -p build/own_checks
+	$(TOP_FLOW) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-MACRO_PLACE_HALO > $(TOP_CHECK_SETTINGS)
+	FLOORPLAN_ODB=$(TOP_CHECK_RESULTS)/2_floorplan.odb PLACED_ODB=$(TOP_CHECK_RESULTS)/3_3_place_gp.odb SETTINGS=$(TOP_CHECK_SETTINGS) \
+	  FAULTY_FLOORPLAN_ODB=$(TOP_CHECK_CASE).floorplan.odb FAULTY_ODB=$(TOP_CHECK_CASE).odb FAULTY_SETTINGS=$(TOP_CHECK_CASE).settings \
+	  openroad -no_init -exit tests/cases/top_floorplan_faults.tcl
+	! FLOORPLAN_ODB=$(TOP_CHECK_CASE).floorplan.odb PLACED_ODB=$(TOP_CHECK_CASE).odb SETTINGS=$(TOP_CHECK_CASE).settings \
+	  openroad -no_init -exit scripts/check_top_floorplan.tcl > $(TOP_CHECK_CASE).log 2>&1
+	for target in utilization channel stack bank "pin side" "routing layers" scan; do \
+	  grep -q "^FAIL $$target:" $(TOP_CHECK_CASE).log || { echo "not caught: $$target"; exit 1; }; \
 	done
 	echo "PASS: every planted fault was caught"
 
