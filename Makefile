@@ -8,7 +8,7 @@ LEVELS = gaillardia_band gaillardia_trg
 .PHONY: gds lef lib netlist spef sdc
 .PHONY: band-settings check-placed check-placed-case check-floorplan check-floorplan-case
 .PHONY: check-reset-known check-reset-known-case check-flat-timing
-.PHONY: check-top-floorplan check-top-floorplan-case
+.PHONY: check-top-floorplan check-top-floorplan-case report-utilization
 
 all: place
 
@@ -107,6 +107,15 @@ check-top-floorplan-case:
 	  grep -q "^FAIL $$target:" $(TOP_CHECK_CASE).log || { echo "not caught: $$target"; exit 1; }; \
 	done
 	echo "PASS: every planted fault was caught"
+
+# UTILIZATION
+# Both levels' final databases unless UTILIZATION_ODBS names others
+UTILIZATION_ODBS ?= $(BAND_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+
+report-utilization:
+	mkdir -p build/own_checks
+	$(TOP_FLOW) print-MACRO_PLACE_HALO > build/own_checks/gaillardia_trg.halo
+	ODBS="$(UTILIZATION_ODBS)" TOP_SETTINGS=build/own_checks/gaillardia_trg.halo openroad -no_init -exit scripts/report_utilization.tcl
 
 # KNOWN CONTROL OUTPUTS AFTER RESET
 # Four-state run of both levels' netlists; the case cuts the sample reset synchronizer off its pin
