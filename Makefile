@@ -9,6 +9,7 @@ LEVELS = gaillardia_band gaillardia_trg
 .PHONY: band-settings check-placed check-placed-case check-floorplan check-floorplan-case
 .PHONY: check-reset-known check-reset-known-case check-flat-timing
 .PHONY: check-top-floorplan check-top-floorplan-case report-utilization
+.PHONY: check-flat-clocks check-flat-clocks-case
 
 all: place
 
@@ -144,6 +145,42 @@ check-flat-timing:
 	    sta -no_init -exit scripts/flat_timing.tcl > build/flat/$$mode.$$corner.log 2>&1 || status=1; \
 	  grep '^FLAT ' build/flat/$$mode.$$corner.log || { echo "FAIL: no result in build/flat/$$mode.$$corner.log"; status=1; }; \
 	done; done; exit $$status
+
+# FLAT CLOCKS
+# Clock arrival at each level's registers and SRAMs at slow and fast, from both levels' sign-off outputs.
+# FLAT_CLOCKS_LEVEL = gaillardia_band times the partition alone.
+FLAT_CLOCKS_LEVEL ?= gaillardia_trg
+FLAT_BAND_NETLIST ?= $(FLAT_BAND_OUT)/layout/final.v
+FLAT_BAND_SPEF ?= $(FLAT_BAND_OUT)/parasitics/$$corner_name.spef
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_OUT)/layout/final.v
+FLAT_TOP_SPEF ?= $(FLAT_TOP_OUT)/parasitics/$$corner_name.spef
+FLAT_CLOCKS_LOGS ?= build/own_checks/flat_clocks
+FLAT_CLOCKS_CASE ?=
+
+check-flat-clocks:
+	mkdir -p $(FLAT_CLOCKS_LOGS)
+	status=0; for corner in slow fast; do \
+	  if [ $$corner = slow ]; then corner_name=slow_1p08V_125C; else corner_name=fast_1p32V_m40C; fi; \
+	  log=$(FLAT_CLOCKS_LOGS)/$(FLAT_CLOCKS_LEVEL).$$corner.log; \
+	  CORNER=$$corner PLATFORM_LIB=build/platform/ihp-sg13g2/lib BAND_NETLIST=$(FLAT_BAND_NETLIST) BAND_SPEF=$(FLAT_BAND_SPEF) \
+	    $(if $(filter gaillardia_trg,$(FLAT_CLOCKS_LEVEL)),TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF)) CASE_SCRIPT=$(FLAT_CLOCKS_CASE) \
+	    sta -no_init -exit scripts/flat_clocks.tcl > $$log 2>&1 || status=1; \
+	  grep '^CLOCK \|^FAIL' $$log; \
+	  grep -q '^FLAT CLOCKS PASS$$' $$log || { echo "FAIL: flat clocks at $$corner, see $$log"; status=1; }; \
+	done; exit $$status
+
+# One SRAM clock pin forced late, and in the flat run one partition's clock pin
+check-flat-clocks-case:
+	! $(MAKE) --no-print-directory check-flat-clocks FLAT_CLOCKS_CASE=tests/cases/flat_clocks/late_branches.tcl \
+	  FLAT_CLOCKS_LOGS=build/own_checks/flat_clocks_case > build/own_checks/flat_clocks_case.log 2>&1
+	for corner in slow fast; do \
+	  log=build/own_checks/flat_clocks_case/$(FLAT_CLOCKS_LEVEL).$$corner.log; \
+	  grep -q '^FAIL advance: \(u_band2/\)\?u_fifo/u_memory/u_macro/A_CLK ' $$log || { echo "not caught at $$corner: late SRAM clock"; exit 1; }; \
+	  if [ $(FLAT_CLOCKS_LEVEL) = gaillardia_trg ]; then \
+	    grep -q '^FAIL balance: u_band2 ' $$log || { echo "not caught at $$corner: late partition clock"; exit 1; }; \
+	  fi; \
+	done
+	echo "PASS: every planted fault was caught"
 
 # SIGN-OFF
 # The top's levels check reads the partition's report from its default folder
