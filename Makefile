@@ -9,6 +9,7 @@ LEVELS = gaillardia_band gaillardia_trg
 .PHONY: band-settings check-placed check-placed-case check-floorplan check-floorplan-case
 .PHONY: check-reset-known check-reset-known-case check-flat-timing
 .PHONY: check-top-floorplan check-top-floorplan-case report-utilization
+.PHONY: check-scan-shift check-scan-shift-case
 .PHONY: check-flat-clocks check-flat-clocks-case
 
 all: place
@@ -132,6 +133,35 @@ check-reset-known-case:
 	! scripts/check_reset_known.sh build/reset_known_case/top_fault.v $(RESET_KNOWN_BAND) build/reset_known_case > build/reset_known_case/check.log 2>&1
 	grep -q '^RESET KNOWN FAIL$$' build/reset_known_case/check.log
 	echo "PASS: the cut reset was caught"
+
+# SCAN SHIFT
+# Every chain of both levels shifted in test mode with zeros in every reset stage. The cases break the partition's
+# netlist three ways and cut test_mode from the top's reset muxes.
+SCAN_SHIFT_BAND ?= $(BAND_RESULTS)/6_final.v
+SCAN_SHIFT_TOP ?= $(TOP_RESULTS)/6_final.v
+
+check-scan-shift:
+	status=0; \
+	scripts/scan_shift.sh band $(SCAN_SHIFT_BAND) build/scan_shift/band || status=1; \
+	scripts/scan_shift.sh top $(SCAN_SHIFT_TOP) $(SCAN_SHIFT_BAND) build/scan_shift/top || status=1; \
+	exit $$status
+
+check-scan-shift-case:
+	mkdir -p build/scan_shift_case
+	$(PYTHON) tests/cases/scan_shift/plant_faults.py $(SCAN_SHIFT_BAND) $(SCAN_SHIFT_TOP) build/scan_shift_case
+	for fault in scan_enable_cut scan_input_tied test_mode_cut top_test_mode_cut; do \
+	  netlists="band build/scan_shift_case/$$fault.v"; \
+	  if [ $$fault = top_test_mode_cut ]; then netlists="top build/scan_shift_case/$$fault.v $(SCAN_SHIFT_BAND)"; fi; \
+	  ! scripts/scan_shift.sh $$netlists build/scan_shift_case/$$fault > build/scan_shift_case/$$fault.log 2>&1 \
+	    || { echo "not caught: $$fault"; exit 1; }; \
+	  echo "$$fault:"; grep -E "^FAIL|  FAIL" build/scan_shift_case/$$fault.log | head -4; \
+	done
+	for caught in "scan_enable_cut:^ +[0-9]+ +[0-9]+ +-?[0-9]+  FAIL" "scan_input_tied:^FAIL: chain [0-9]+ ends after" \
+	  "test_mode_cut:^ +[0-9]+ +[0-9]+ +-?[0-9]+  FAIL .*reset stages 0 in ones" \
+	  "top_test_mode_cut:^ +([0-9]|1[0-5]) +[0-9]+ +-?[0-9]+  FAIL .*reset stages 0 in ones"; do \
+	  grep -Eq "$${caught#*:}" build/scan_shift_case/$${caught%%:*}.log || { echo "not caught: $${caught%%:*}"; exit 1; }; \
+	done
+	echo "PASS: every planted fault was caught"
 
 # FLAT TIMING
 # The top with every partition's own netlist and parasitics, from both levels' sign-off outputs
