@@ -47,11 +47,14 @@ band-route: band-grt
 band-final: band-route
 	$(BAND_FLOW) finish
 
-# Views are rewritten only when their source database is newer, so the top keeps its stages otherwise.
+# Views are rewritten only when their source database is newer, so the top keeps its stages otherwise. CI's top
+# synthesis reads the placed partition's views. Sign-off builds the top on the routed partition's views
+# (BAND_VIEW_SOURCE = 6_final), whose clock latency the top's tree is balanced against.
 BAND_VIEW_SOURCE ?= 3_place
 
 band-abstract: band-place
-	if [ ! -f $(BAND_RESULTS)/gaillardia_band_slow.lib ] || [ $(BAND_RESULTS)/$(BAND_VIEW_SOURCE).odb -nt $(BAND_RESULTS)/gaillardia_band_slow.lib ]; then \
+	test -f $(BAND_RESULTS)/$(BAND_VIEW_SOURCE).odb || { echo "no $(BAND_VIEW_SOURCE).odb for the partition views" >&2; exit 1; }
+	if [ ! -f $(BAND_RESULTS)/gaillardia_band_slow.latency ] || [ $(BAND_RESULTS)/$(BAND_VIEW_SOURCE).odb -nt $(BAND_RESULTS)/gaillardia_band_slow.lib ]; then \
 	  for corner in fast typ slow; do \
 	    VIEW_CORNER=$$corner VIEW_SOURCE=$(BAND_VIEW_SOURCE) RESULTS_DIR=$(BAND_RESULTS) PLATFORM_DIR=$(FLOW_ROOT)/build/platform/ihp-sg13g2 PROJECT_ROOT=$(FLOW_ROOT) \
 	      openroad -no_init -exit $(FLOW_ROOT)/flow/scripts/band_views.tcl > $(BAND_LOGS)/views_$$corner.log 2>&1 || exit 1; \

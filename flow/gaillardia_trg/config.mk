@@ -16,7 +16,7 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/gaillardia_trg.func.sdc
 export SCAN_FREE = 1
 
 # PARTITION VIEWS
-# Abstract and timing views written from the partition's placed database
+# Abstract, timing views and register latency written from the partition's routed database
 BAND_VIEWS ?= $(PROJECT_ROOT)/build/flow/gaillardia_band/results/ihp-sg13g2/gaillardia_band/base
 
 # MACROS
@@ -78,10 +78,10 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # CLOCK TREE
-# The library's fanout limit of 8 binds the tree too. The partition's views from its placed database give its clock
-# pin 3.6 ns of clock tree path from an unbuffered clock net, and balancing against that strung 4 ns of delay
-# buffers ahead of the top's registers, so the tree leaves the macros' insertion delays out.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 100 -no_insertion_delay
+# The library's fanout limit of 8 binds the tree too. The banks and partitions leave the clock net for the tree
+# and get their own branches after it (top_cts_pre.tcl, top_cts_post.tcl), so the macros' insertion delays play
+# no part in it. Levels are balanced across the clock gates.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 100 -no_insertion_delay -balance_levels
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -90,6 +90,10 @@ export TOP_SDC = $(SDC_FILE)
 # REPAIR
 # Extraction after routing took up to 60 ps from the hold that repair left at a margin of 30 ps
 export HOLD_SLACK_MARGIN = 0.08
+# Long nets across the bank column came out up to 43% over the capacitance limit after extraction, and the antenna
+# diodes on them over the slew limit, so repair keeps wide margins
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 50
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_grt_pre.tcl

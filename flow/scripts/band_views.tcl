@@ -30,6 +30,22 @@ if {[file exists $results/$stage.spef]} {
   estimate_parasitics -placement
 }
 
+# REGISTER LATENCY
+# The top balances its own tree against the mean clock arrival at the partition's registers, midway between the
+# early and late derates as sign-off measures it. The SRAM's early branch is no register and stays out.
+set total 0.0
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if { [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] } {
+    continue
+  }
+  set total [expr { $total + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2 }]
+  incr count
+}
+set stream [open $results/gaillardia_band_$corner.latency w]
+puts $stream [format %.4f [expr { $total / $count }]]
+close $stream
+
 # VIEWS
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name gaillardia_band_$corner $results/gaillardia_band_$corner.lib

@@ -1,18 +1,23 @@
-# BANK CLOCKS
-# The bank clock pins leave the clock net, so that the tree builder does not balance them with the registers.
-# Each pair gets its own early branch once the tree is built.
+# BLOCK CLOCKS
+# The bank and partition clock pins leave the clock net, so that the tree builder balances the top's registers
+# alone. The banks get early branches once the tree is built, and the partitions early branches that make up for
+# their own trees.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 set ::bank_clock_pins {}
+set ::band_clock_pins {}
 foreach iterm [$clock_net getITerms] {
-  if { [[[$iterm getInst] getMaster] getName] == "RM_IHPSG13_1P_512x64_c2_bm_bist" } {
+  set master [[$iterm getInst] getMaster]
+  if { [$master getName] == "RM_IHPSG13_1P_512x64_c2_bm_bist" } {
     lappend ::bank_clock_pins $iterm
+  } elseif { [$master getName] == "gaillardia_band" } {
+    lappend ::band_clock_pins $iterm
   }
 }
-foreach iterm $::bank_clock_pins {
+foreach iterm [concat $::bank_clock_pins $::band_clock_pins] {
   $iterm disconnect
 }
-utl::info FLW 40 "[llength $::bank_clock_pins] bank clock pins wait for their own branches"
+utl::info FLW 40 "[llength $::bank_clock_pins] bank and [llength $::band_clock_pins] partition clock pins wait for their own branches"
 
 # FENCES OFF DURING THE TREE
 # The tree builder and the legalization that follows it know no fences, so a leaf buffer of a pair's registers
