@@ -65,6 +65,9 @@ foreach {lower upper} $band_pins {
     set buffer [::clock_buffer sg13g2_buf_16 [$root getName] [get_pins $name/clk] \
       [list [ord::dbu_to_microns $branch_x] [ord::dbu_to_microns $pin_y]] ${name}_clock]
     lappend leaf_inputs [get_pins [$buffer getName]/A]
+
+    # The pin lies in the partition's blocked edge, where the root's double-spaced rule overflows global routing
+    [[$buffer findITerm X] getNet] setNonDefaultRule NULL
   }
   set half_y [expr { ([lindex $lower 0] + [lindex $upper 0]) / 2 }]
   set buffer [::clock_buffer sg13g2_buf_16 [$root getName] $leaf_inputs \
