@@ -241,9 +241,72 @@ ci:
 	CI_MUTANTS=$(CI_MUTANTS) scripts/ci.sh
 
 # HAND-OFF VIEWS
-gds lef lib netlist spef sdc:
-	@echo "make $@: the flow does not reach the routed database yet, so there is no $@ view to hand off" >&2
-	@exit 1
+# Each view of every level in HANDOFF_LEVELS, from its finished flow results, in build/handoff/<level>/.
+# The partition's abstract and timing views are written afresh from its routed database, and the top's timing
+# views time the partitions by them.
+HANDOFF_LEVELS ?= $(LEVELS)
+HANDOFF = $(FLOW_ROOT)/build/handoff
+RESULTS_gaillardia_band = $(BAND_RESULTS)
+RESULTS_gaillardia_trg = $(TOP_RESULTS)
+
+handoff_source = test -f $(1) || { echo "make $@: $(1) is missing" >&2; exit 1; };
+handoff_copy = $(call handoff_source,$(1)) mkdir -p $(HANDOFF)/$(2) && cp $(1) $(HANDOFF)/$(2)/$(3) && echo "$(HANDOFF)/$(2)/$(3)";
+handoff_written = test -s $(1) || { echo "make $@: $(1) was not written, see $(2)" >&2; exit 1; }; echo "$(1)";
+
+# The partition's view script reads and writes one folder, so a work folder links the routed database
+band_views = $(call handoff_source,$(BAND_RESULTS)/6_final.odb) $(call handoff_source,$(BAND_RESULTS)/6_final.spef) \
+  mkdir -p $(HANDOFF)/work/gaillardia_band $(HANDOFF)/gaillardia_band && rm -f $(HANDOFF)/work/gaillardia_band/gaillardia_band* && \
+  ln -sf $(BAND_RESULTS)/6_final.odb $(BAND_RESULTS)/6_final.spef $(HANDOFF)/work/gaillardia_band/ && \
+  for corner in $(1); do \
+    VIEW_CORNER=$$corner VIEW_SOURCE=6_final RESULTS_DIR=$(HANDOFF)/work/gaillardia_band PLATFORM_DIR=$(FLOW_ROOT)/build/platform/ihp-sg13g2 \
+      PROJECT_ROOT=$(FLOW_ROOT) openroad -no_init -exit $(FLOW_ROOT)/flow/scripts/band_views.tcl > $(HANDOFF)/work/gaillardia_band/views_$$corner.log 2>&1 || \
+      { echo "make $@: the partition's $$corner views failed, see $(HANDOFF)/work/gaillardia_band/views_$$corner.log" >&2; exit 1; }; \
+  done;
+
+gds:
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_copy,$(RESULTS_$(level))/6_final.gds,$(level),$(level).gds))
+
+netlist:
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_copy,$(RESULTS_$(level))/6_final.v,$(level),$(level).v))
+
+spef:
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_copy,$(RESULTS_$(level))/6_final.spef,$(level),$(level).spef))
+
+sdc:
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func scan_shift,$(call handoff_copy,constraints/$(level).$(mode).sdc,$(level),$(level).$(mode).sdc)))
+
+lef:
+ifneq ($(filter gaillardia_band,$(HANDOFF_LEVELS)),)
+	$(call band_views,slow) \
+	$(call handoff_copy,$(HANDOFF)/work/gaillardia_band/gaillardia_band.lef,gaillardia_band,gaillardia_band.lef)
+endif
+ifneq ($(filter gaillardia_trg,$(HANDOFF_LEVELS)),)
+	$(call handoff_source,$(TOP_RESULTS)/6_final.odb) mkdir -p $(HANDOFF)/work $(HANDOFF)/gaillardia_trg && \
+	  rm -f $(HANDOFF)/gaillardia_trg/gaillardia_trg.lef && VIEW=lef RESULTS_DIR=$(TOP_RESULTS) OUTPUT_DIR=$(HANDOFF)/gaillardia_trg \
+	  openroad -no_init -exit flow/scripts/top_views.tcl > $(HANDOFF)/work/gaillardia_trg.lef.log 2>&1 || \
+	  { echo "make $@: the top's abstract failed, see $(HANDOFF)/work/gaillardia_trg.lef.log" >&2; exit 1; }; \
+	$(call handoff_written,$(HANDOFF)/gaillardia_trg/gaillardia_trg.lef,$(HANDOFF)/work/gaillardia_trg.lef.log)
+endif
+
+lib:
+ifneq ($(filter gaillardia_band,$(HANDOFF_LEVELS)),)
+	$(call band_views,slow typ fast) \
+	$(foreach corner,slow typ fast,$(call handoff_copy,$(HANDOFF)/work/gaillardia_band/gaillardia_band_$(corner).lib,gaillardia_band,gaillardia_band_$(corner).lib))
+endif
+ifneq ($(filter gaillardia_trg,$(HANDOFF_LEVELS)),)
+	$(call handoff_source,$(TOP_RESULTS)/6_final.odb) $(call handoff_source,$(TOP_RESULTS)/6_final.spef) \
+	$(foreach corner,slow typ fast,$(call handoff_source,$(HANDOFF)/gaillardia_band/gaillardia_band_$(corner).lib)) \
+	mkdir -p $(HANDOFF)/work $(HANDOFF)/gaillardia_trg && \
+	for corner in slow typ fast; do \
+	  rm -f $(HANDOFF)/gaillardia_trg/gaillardia_trg_$$corner.lib; \
+	  VIEW=lib VIEW_CORNER=$$corner RESULTS_DIR=$(TOP_RESULTS) OUTPUT_DIR=$(HANDOFF)/gaillardia_trg PLATFORM_DIR=$(FLOW_ROOT)/build/platform/ihp-sg13g2 \
+	    BAND_VIEWS=$(HANDOFF)/gaillardia_band BANK_VIEWS=$(TOP_VIEWS) PROJECT_ROOT=$(FLOW_ROOT) \
+	    openroad -no_init -exit flow/scripts/top_views.tcl > $(HANDOFF)/work/gaillardia_trg.$$corner.log 2>&1 || \
+	    { echo "make $@: the top's $$corner view failed, see $(HANDOFF)/work/gaillardia_trg.$$corner.log" >&2; exit 1; }; \
+	  test -s $(HANDOFF)/gaillardia_trg/gaillardia_trg_$$corner.lib || { echo "make $@: no top view at $$corner" >&2; exit 1; }; \
+	  echo "$(HANDOFF)/gaillardia_trg/gaillardia_trg_$$corner.lib"; \
+	done
+endif
 
 clean:
 	rm -rf build/flow build/platform build/signoff build/bench build/ci
