@@ -29,13 +29,12 @@ read_liberty [need $lib_dir/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner_names($
 # NETLISTS AND PARASITICS
 # Without a top netlist the partition is timed alone, from its own clock pin
 set flat [expr {[info exists ::env(TOP_NETLIST)] && $::env(TOP_NETLIST) ne ""}]
-set bands [expr {$flat ? {u_band0 u_band1 u_band2 u_band3} : {""}}]
 read_verilog [need $::env(BAND_NETLIST)]
 if {$flat} {
   read_verilog [need $::env(TOP_NETLIST)]
   link_design gaillardia_trg
   read_spef [need $::env(TOP_SPEF)]
-  foreach band $bands {
+  foreach band {u_band0 u_band1 u_band2 u_band3} {
     read_spef -path $band [need $::env(BAND_SPEF)]
   }
 } else {
@@ -61,6 +60,18 @@ proc arrival {pin} {
   expr {($early + $late) / 2.0}
 }
 
+# A pin belongs to its partition, or to the top
+proc level_of {name} {
+  global flat
+  if {!$flat} {
+    return partition
+  }
+  if {[regexp {^(u_band\d)/} $name -> band]} {
+    return $band
+  }
+  return top
+}
+
 set groups [dict create]
 set macro_pins {}
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
@@ -75,13 +86,7 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     lappend macro_pins [list $name $time]
     continue
   }
-  set group top
-  if {!$flat} {
-    set group partition
-  } elseif {[regexp {^(u_band\d)/} $name -> band]} {
-    set group $band
-  }
-  dict lappend groups $group $time
+  dict lappend groups [level_of $name] $time
 }
 
 proc summary {times} {
@@ -125,12 +130,7 @@ if {[llength $macro_pins] != $expected} {
 }
 foreach entry [lsort -index 0 -dictionary $macro_pins] {
   lassign $entry name time
-  set group top
-  if {!$flat} {
-    set group partition
-  } elseif {[regexp {^(u_band\d)/} $name -> band]} {
-    set group $band
-  }
+  set group [level_of $name]
   if {![dict exists $means $group]} continue
   set advance [expr {[dict get $means $group] - $time}]
   puts [format "CLOCK %s sram %s arrival_ns %.3f advance_ns %.3f" $corner $name $time $advance]
