@@ -17,7 +17,7 @@ export SCAN_FREE = 1
 
 # PARTITION VIEWS
 # Abstract, timing views and register latency written from the partition's routed database
-BAND_VIEWS ?= $(PROJECT_ROOT)/build/flow/gaillardia_band/results/ihp-sg13g2/gaillardia_band/base
+export BAND_VIEWS ?= $(PROJECT_ROOT)/build/flow/gaillardia_band/results/ihp-sg13g2/gaillardia_band/base
 
 # MACROS
 # Bank timing views are the kit's with the output capacitance limit corrected (flow.mk, top-bank-views)
