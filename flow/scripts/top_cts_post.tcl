@@ -251,7 +251,9 @@ for {set pass 0} {$pass < 8} {incr pass} {
 
   set late 0
   dict for {gate_name pins} $gates {
-    set excess [expr { [::pin_mean $pins] - $target }]
+    # Moving a gate up also brings its enable check forward, so the move stops short of the enable's setup slack
+    set enable_slack [get_property [get_pins $gate_name/GATE] slack_max]
+    set excess [expr { min([::pin_mean $pins] - $target, $enable_slack - 0.3) }]
     if { $excess < 0.12 } {
       continue
     }
