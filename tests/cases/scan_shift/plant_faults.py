@@ -34,7 +34,8 @@ def cut(text, nets, chosen):
 
 
 # Nets that carry test_mode, through the buffers after its port
-def test_mode_nets(cells):
+def test_mode_nets(text):
+    cells = list(instance.finditer(text))
     nets = {'test_mode'}
     grown = True
     while grown:
@@ -59,7 +60,7 @@ if len(flops) < 4:
 write('scan_enable_cut', tie(band, flops[len(flops) // 2], 'SCE', "1'b0"))
 write('scan_input_tied', tie(band, flops[len(flops) // 4], 'SCD', "1'b0"))
 
-nets = test_mode_nets(instance.finditer(band))
+nets = test_mode_nets(band)
 faulty = cut(band, nets, lambda cell: not cell.group(1).startswith('sg13g2_buf_'))
 if faulty == band:
     sys.exit(f'no cell of {band_source} takes test_mode')
@@ -69,7 +70,7 @@ write('test_mode_cut', faulty)
 # The top's reset muxes lose test_mode while the partitions keep it, so the top's reset stages drive the
 # partitions' reset pins in test mode
 top = open(top_source).read()
-nets = test_mode_nets(instance.finditer(top))
+nets = test_mode_nets(top)
 faulty = cut(top, nets, lambda cell: cell.group(2).startswith('\\u_reset/'))
 if faulty == top:
     sys.exit(f'no reset mux of {top_source} takes test_mode')
