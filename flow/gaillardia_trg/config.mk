@@ -97,3 +97,7 @@ export SLEW_MARGIN = 50
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_grt_pre.tcl
+
+# DETAILED ROUTE
+# Sizing ECO on the extracted routed database
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_route_eco.tcl
