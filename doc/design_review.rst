@@ -31,7 +31,8 @@ The last column names the bench run (``+test=NAME``) or sign-off run that covers
        (itself a scan flop) drives, so shifting a 0 into that stage cleared the partition's chains.
      - A ``test_mode`` mux after every reset synchronizer and distribution stage, at the top and in the partition,
        selects the primary pin, which scan shift holds inactive.
-     - scan shift simulation through every chain with zeros in every reset stage (first full pass)
+     - ``make check-scan-shift``: every chain of both levels shifted in test mode, with zeros and then ones in every
+       reset stage (passes on both final netlists); ``make check-scan-shift-case`` shows a cut ``test_mode`` mux failing it
    * - R3
      - high
      - With depths 2, 0, 0, 0 and the FIFO as a pure cycle delay, a one-cycle gap in ``band_valid`` leaves band 0

@@ -411,6 +411,24 @@ The library's fanout limit of 8 binds the trees, so leaf clusters stay at 8.
 The top's tree drives the four partition clock pins, the eight banks and the top's registers,
 and balances against the latency in the partition views.
 
+* The tree builder sees only the top's registers and clock gates. The banks and the partitions leave the clock net
+  before it runs and get their own branches from the root after it.
+* Each partition's clock pin has a buffer beside it, two buffers join neighbouring pairs and a trunk sits level with
+  the middle of the stack, so the four pins see the clock together.
+  Behind each pin the partition's own tree adds its register latency, which its views record for each corner
+  (about 2.0 ns at slow and 1.0 ns at fast).
+* The tree builder balances gated against free branches coarsely, leaving free registers about 0.8 ns ahead.
+  After the tree, early leaf groups get buffer stages and late gates move up the tree until every group lies within
+  0.12 ns of the median arrival at slow.
+* A chain of buffers at the root, ahead of whichever side is early, then brings the mean arrival at the top's
+  registers level with the mean at the partitions' registers, averaged over the slow and fast corners.
+  The banks hang on that chain at the last tap that still clocks them 1.5 ns ahead of the registers at slow.
+* Leaves whose registers ended up in different pin channels are split by distance, so the clock slew stays under
+  its limit.
+
+We check the result flat, with each partition's netlist and parasitics: the mean arrival at each partition's
+registers must lie within 0.5 ns of the mean at the top's registers, at the slow and at the fast corner.
+
 Only ``pclk`` and ``clk`` meet, in the APB request/acknowledge handshake.
 Each direction crosses through a two-flop synchronizer wrapper, and the address, data and direction are held in registers
 that load only when a request starts and stay stable while it is up.

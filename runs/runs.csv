@@ -19,3 +19,8 @@ band-final-3,2026-12-23,e4c5d33,gaillardia_band,6_final,1.36,0.00,0.032,0,0,5061
 band-signoff-1,2026-12-23,cea2dc9,gaillardia_band,sign-off (band-final-2),1.018,0.00,0.020,0,0,502995,57.2,whole run; one output load 300.6 fF over 300; drc lvs record passed once their pending rows went
 band-signoff-2,2026-12-23,e4c5d33,gaillardia_band,sign-off (band-final-3),1.106,0.00,0.032,0,0,506167,57.5,whole run SIGNOFF PASS
 top-signoff-1,2026-12-23,0c4c467,gaillardia_trg,sign-off (top-route-2),0.081,,-0.914,0,0,326240,51.6,run in parts; hold at partition inputs and port skew from placed partition views without clock latency; 22 loads over 300 fF
+band-final-4,2026-12-24,5532bc2,gaillardia_band,6_final,1.36,0.00,0.032,0,0,506170,58,clean checkout and empty build folder; same database as band-final-3 in 21 minutes on eight threads
+band-signoff-3,2026-12-24,5532bc2,gaillardia_band,sign-off (band-final-4),1.106,0.00,0.032,0,0,506167,57.5,whole run SIGNOFF PASS; views rewritten with the registers' mean latency (1.989 ns slow)
+top-cts-5,2026-12-24,4c98e4f,gaillardia_trg,4_cts,,,,,,,,routed partition views; partitions 0.001 ns before the top's registers at slow and 0.042 at fast; 351 hold buffers
+top-route-3,2026-12-24,4c98e4f,gaillardia_trg,6_final,0.19,0.00,,0,0,341858,52.1,rebuilt from synthesis against the routed partition; 21 minutes to GDS on eight threads
+top-signoff-2,2026-12-24,4c98e4f,gaillardia_trg,sign-off (top-route-3),-0.016,,0.016,0,0,341858,52.1,whole run; hold clocks macros pass; setup on rd_ready into two clock gates and one output load 313.6 fF left; IR 0.44% at the strap ends
