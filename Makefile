@@ -227,11 +227,23 @@ check-flat-clocks-case:
 # SIGN-OFF
 # The top is built on the routed partition's views. The top's levels check reads the partition's report from its
 # default folder.
+# The project's own checks follow on the final databases, and every verdict is listed at the end.
+SIGNOFF_CHECKS = check-reset-known check-scan-shift check-flat-timing check-flat-clocks check-top-floorplan report-utilization
+
 signoff:
 	$(MAKE) band-final
 	$(MAKE) top-final BAND_VIEW_SOURCE=6_final
-	$(SIGNOFF) run signoff/gaillardia_band.toml
-	$(SIGNOFF) run signoff/gaillardia_trg.toml
+	mkdir -p build/verdicts
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml > build/verdicts/$$level.log 2>&1 || status=1; \
+	  tail -n 1 build/verdicts/$$level.log; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check RESET_KNOWN_TOP=$(TOP_RESULTS)/6_final.v RESET_KNOWN_BAND=$(BAND_RESULTS)/6_final.v \
+	      > build/verdicts/$$check.log 2>&1; then echo "PASS $$check"; else echo "FAIL $$check, log build/verdicts/$$check.log"; status=1; fi; \
+	done; \
+	exit $$status
 
 # CI
 # Mutants join the function checks from the first landing whose bench passes (CI_MUTANTS = no leaves them out)
