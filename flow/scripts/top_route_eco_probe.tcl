@@ -1,0 +1,98 @@
+# Extraction of a copy of the routed top, in a session of its own, since extract_parasitics drops the router's
+# patches from the database it runs on. It writes the ECO's cell changes as commands for the routing session.
+# The stage's SDC is left out: its port budgets count from a register chosen before the tree was balanced, so the
+# top's SDC is read afresh once the parasitics are in, as sign-off reads it
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/eco_probe.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set eco_dir $::env(RESULTS_DIR)
+
+# EXTRACTION
+# The kit's extraction rules are nominal, so the slow corner takes 1.12 times their capacitance and the fast
+# corner 0.88 times, as sign-off does. Loads are judged on a further copy with 10% more capacitance.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $eco_dir/eco_slow.spef
+adjust_rc -cc_factor 1.1 -gndc_factor 1.1
+write_spef $eco_dir/eco_margin.spef
+adjust_rc -cc_factor [expr { 0.88 / 1.232 }] -gndc_factor [expr { 0.88 / 1.232 }]
+write_spef $eco_dir/eco_fast.spef
+
+read_spef -corner slow $eco_dir/eco_slow.spef
+read_spef -corner fast $eco_dir/eco_fast.spef
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+read_spef -corner slow $eco_dir/eco_margin.spef
+read_spef -corner fast $eco_dir/eco_fast.spef
+with_output_to_variable load_report { report_check_types -max_capacitance -violators }
+read_spef -corner slow $eco_dir/eco_slow.spef
+
+utl::info FLW 50 "Before the ECO"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_capacitance -max_slew -violators
+
+# CELL CHANGES
+# The resizer neither repairs a clock gate's enable check nor sizes by extracted loads, so the ECO sizes by hand:
+# the driver of each load within 10% of its limit, and every cell on each path with less than 0.1 ns of setup
+# slack, move up one drive strength. Flat timing of the whole chip lost about 0.06 ns more on those paths.
+set changes [dict create]
+
+proc ::stronger {cell} {
+  if { ![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $cell found function drive] } {
+    return ""
+  }
+  foreach size {2 4 8 16} {
+    if { $size > $drive && [llength [get_lib_cells -quiet */${function}_$size]] > 0 } {
+      return ${function}_$size
+    }
+  }
+  return ""
+}
+
+proc ::find_pin {name} {
+  set pin [get_pins -quiet $name]
+  if { $pin == "" } {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $pin
+}
+
+foreach line [split $load_report "\n"] {
+  if { ![string match *VIOLATED* $line] } {
+    continue
+  }
+  set pin [::find_pin [lindex $line 0]]
+  if { $pin == "" } {
+    utl::error FLW 54 "ECO: no pin [lindex $line 0] from the capacitance report"
+  }
+  set cell [get_cells -of_objects $pin]
+  dict set changes [get_full_name $cell] [::stronger [get_property $cell ref_name]]
+}
+
+foreach path [find_timing_paths -path_delay max -group_path_count 50 -sort_by_slack -slack_max 0.1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin direction] != "output" } {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if { [dict exists $changes $name] || [regexp {df|dl|lgcp|^RM_|^gaillardia} [get_property $cell ref_name]]
+         || [regexp {clock|clkbuf|clkload} $name] } {
+      continue
+    }
+    dict set changes $name [::stronger [get_property $cell ref_name]]
+  }
+}
+
+set stream [open $eco_dir/eco_changes.tcl w]
+dict for {name cell} $changes {
+  if { $cell != "" } {
+    puts $stream [list eco_resize $name $cell]
+  }
+}
+close $stream
+file delete $eco_dir/eco_slow.spef $eco_dir/eco_margin.spef $eco_dir/eco_fast.spef
