@@ -24,3 +24,7 @@ band-signoff-3,2026-12-24,5532bc2,gaillardia_band,sign-off (band-final-4),1.106,
 top-cts-5,2026-12-24,4c98e4f,gaillardia_trg,4_cts,,,,,,,,routed partition views; partitions 0.001 ns before the top's registers at slow and 0.042 at fast; 351 hold buffers
 top-route-3,2026-12-24,4c98e4f,gaillardia_trg,6_final,0.19,0.00,,0,0,341858,52.1,rebuilt from synthesis against the routed partition; 21 minutes to GDS on eight threads
 top-signoff-2,2026-12-24,4c98e4f,gaillardia_trg,sign-off (top-route-3),-0.016,,0.016,0,0,341858,52.1,whole run; hold clocks macros pass; setup on rd_ready into two clock gates and one output load 313.6 fF left; IR 0.44% at the strap ends
+top-route-4,2026-12-24,a2350ac,gaillardia_trg,6_final,0.59,0.00,,0,0,341960,52.1,sizing ECO in the routing session: 20 cells resized and 62 nets routed again; extraction there dropped the router's min-area patches
+top-signoff-3,2026-12-24,a2350ac,gaillardia_trg,sign-off (top-route-4),0.424,,0.014,0,16240,341960,52.1,whole run; timing and loads pass; 8412 Metal2 min-area router faults and 12903 M2.d DRC faults from the dropped patches
+top-route-5,2026-12-24,25c7f67,gaillardia_trg,6_final,0.49,0.00,,0,0,341920,52.1,sizing ECO probed on a copy in its own session: 9 cells resized and 23 nets routed again without violations
+top-signoff-4,2026-12-24,25c7f67,gaillardia_trg,sign-off (top-route-5),0.314,,0.016,0,0,341920,52.1,whole run SIGNOFF PASS; port skew 0.430 ns; clock slew 105.8 ps; IR 0.44% at the strap ends; 119.5 mW

@@ -15,36 +15,24 @@ registers, conflicts and resets), and the review table in doc/design_review.rst.
 
 ![Routed top: four partitions on the west, logic column, the eight banks in facing pairs, east strip](runs/images/gaillardia_trg_route.png)
 
-The picture is the routed top of run `top-route-2`, with its filler rows.
+The picture is the routed top of run `top-route-5`, with its filler rows.
 
 Status
 ------
 
-The design is **not signed off**.
-Both levels have been built at full size from committed files and routed to GDS.
-The partition `gaillardia_band` is signed off: its whole `signoff` run gives SIGNOFF PASS (`band-signoff-2`).
-The top's whole run (`top-signoff-1`) shows real misses, because the top was built against the partition's abstract
-from its placed database, which carries none of the partition's 2.26 ns clock latency; each miss stands in
-signoff/pending with its figure.
+Both levels have been built at full size from committed files, routed to GDS and run through the whole `signoff`
+command in both modes.
+The partition `gaillardia_band` gives SIGNOFF PASS (`band-signoff-3`, rebuilt from a clean checkout).
+The top `gaillardia_trg` was rebuilt against the routed partition's views, with its clock tree balanced against the
+partition's register latency, and closed by a sizing ECO on the extracted routed database (`top-route-5`).
+Its whole run gives SIGNOFF PASS (`top-signoff-4`), and signoff/pending is empty.
 The RTL is frozen at commit 8fca84b, and every figure below comes from that RTL; the run named with each figure gives
 its flow commit.
 
 | level | state | verdict of the last whole sign-off run |
 | --- | --- | --- |
-| `gaillardia_band` | routed to GDS, 0 DRC, LVS clean (`band-final-3`) | SIGNOFF PASS (`band-signoff-2`) |
-| `gaillardia_trg` | routed, 0 router and antenna violations, GDS merged with the partition's (`top-route-2`) | FAIL/OPEN on hold at the partition inputs, clock port skew and slew, long-net loads, and the partition abstract; DRC, LVS and levels pass (`top-signoff-1`, in parts) |
-
-Open items, each listed in signoff/pending with its figure:
-
-- Top hold at the partition inputs: -0.914 ns at slow, -0.550 ns at fast (`top-signoff-1`).
-- Top clock: port registers 0.819 ns from the mean arrival (at most 0.5), clock slew 388.6 ps at typical (at most 150).
-- Top electrical: 22 long nets over 300 fF (worst 430.1 fF), 24 pins over their slew limit, one clock buffer with
-  a fanout of 16.
-- The top's copy of the partition abstract differs from the routed partition's LEF in its obstructions.
-- Flat timing across the hierarchy (`make check-flat-timing`) fails for the same cause as the top's hold: -1.029 ns
-  setup at slow on `rd_ready` into the read engine's clock gates, and -0.950 ns hold.
-
-The next pass rebuilds the top against the routed partition's views, balanced against their clock latency.
+| `gaillardia_band` | routed to GDS, 0 DRC, LVS clean (`band-final-4`) | SIGNOFF PASS (`band-signoff-3`) |
+| `gaillardia_trg` | routed to GDS after the ECO, 0 router and antenna violations, GDS merged with the partition's (`top-route-5`) | SIGNOFF PASS (`top-signoff-4`) |
 
 Own checks
 ----------
@@ -53,34 +41,53 @@ Own checks
 | --- | --- | --- |
 | withdrawn 1024x64 SRAM in no netlist or floorplan, with a planted case | `make check-withdrawn-shape check-withdrawn-shape-case` | pass (CI) |
 | placed partition: macros legal, supplies connected, constraints match, no unconstrained endpoint | `make check-placed check-placed-case` | pass (CI) |
-| floorplan and scan targets: utilization, keep-outs, pin sides, macro orientation, chains, layers, top outline | `make check-floorplan check-floorplan-case` | pass (CI) |
-| no control output unknown after both resets, four-state Icarus on both levels' netlists | `make check-reset-known check-reset-known-case` | pass on the synthesized and on the final netlists |
-| flat timing of the top with each partition's netlist and parasitics, both modes, slow and fast | `make check-flat-timing` | fail, see above |
-| scan shift simulation through every chain, with zeros in every reset stage | none yet | not written |
+| partition floorplan and scan targets: utilization, keep-outs, pin sides, macro orientation, chains, layers, top outline | `make check-floorplan check-floorplan-case` | pass (CI) |
+| top floorplan and scan targets: utilization, partition stack and channels, bank orientation, pin sides, layers, 20 chains | `make check-top-floorplan check-top-floorplan-case` | pass on `top-route-5` |
+| no control output unknown after both resets, four-state Icarus on both levels' netlists | `make check-reset-known check-reset-known-case` | pass on the synthesized and final netlists |
+| scan shift through every chain of both levels, with zeros and ones in every reset stage | `make check-scan-shift check-scan-shift-case` | pass: 4 chains of 456 flops in the partition; at the top 16 partition chains, 852, 852 and 853 flops on the `clk` chains and 69 on the `pclk` chain |
+| flat timing of the top with each partition's netlist and parasitics, both modes, slow and fast | `make check-flat-timing` | pass: setup +0.257 ns at slow, hold +0.016 ns at fast (`top-signoff-4`) |
+| flat clock arrival: partition registers within 0.5 ns of the top's, SRAMs and banks 0.85 ns (slow) and 0.35 ns (fast) ahead | `make check-flat-clocks check-flat-clocks-case` | pass: partitions +0.079 ns at slow and +0.030 ns at fast (`top-signoff-4`); SRAMs and banks at least 0.711 ns ahead at fast |
+| utilization by the plan's definition at each level and stage | `make report-utilization` | partition 51.9% at the floorplan and 57.5% final, top 49.2% and 52.1% |
 
 Targets and results
 -------------------
 
 | target | specification | result | run |
 | --- | --- | --- | --- |
-| sample clock at slow, 1.08 V, 125 C | 8.695 ns | partition setup slack +1.106 ns, top +0.081 ns | `band-signoff-2`, `top-signoff-1` |
-| hold at slow and fast | 50 ps uncertainty, slack >= 0 | partition +0.032 ns, top -0.914 ns at slow and -0.550 ns at fast (open) | `band-signoff-2`, `top-signoff-1` |
+| sample clock at slow, 1.08 V, 125 C | 8.695 ns | setup slack: partition +1.106 ns, top +0.314 ns | `band-signoff-3`, `top-signoff-4` |
+| hold at slow and fast | 50 ps uncertainty, slack >= 0 | partition +0.032 ns, top +0.016 ns | `band-signoff-3`, `top-signoff-4` |
+| port skew and clock slew | registers on port paths within 0.5 ns of the mean, slew at most 150 ps at typical | top 0.430 ns and 105.8 ps | `top-signoff-4` |
 | throughput | one line per clock | 1000 lines per 1,000 cycles | bench `+test=workload` |
 | acquisition capacity | 4,096 lines | 4,096 | bench `+test=capture` |
 | readout latency | at most 5 cycles | 4 | bench `+test=capture` |
 | reconstructed output latency | at most 24 + D cycles | 19 + D | bench `+test=latency` |
 | trigger latency | within 16 cycles | 12 | bench `+test=latency` |
-| partition size | estimate 18,000 cells | 40,416 synthesized (37,637 without buffers and ties) at `TAPS_PER_PHASE` = 3 | `band-signoff-2` |
-| top size | estimate 10,000 cells | 9,757 synthesized (9,391 without buffers and ties) | `top-signoff-1` |
-| outline | 1.6:1, west to east | top die 3,471.36 x 2,169.72 um (1.60:1) | `top-place-1` |
-| utilization | 52% partition, 50% top, at start | 51.9% and 49.2% at the floorplan | `band-place-4`, `top-place-1` |
-| channels between partitions | at most 40 um | 30.24 um | `top-place-1` |
-| static IR drop | 3% in all, 1.0% partition, 2.0% top | partition 0.08%, top 0.19% with the grid fed over all its straps (estimate) | `band-signoff-2`, `top-signoff-1` |
+| partition size | estimate 18,000 cells | 40,416 synthesized (37,637 without buffers and ties) at `TAPS_PER_PHASE` = 3 | `band-signoff-3` |
+| top size | estimate 10,000 cells | 9,757 synthesized (9,391 without buffers and ties) | `top-signoff-4` |
+| outline | 1.6:1, west to east | top die 3,471.36 x 2,169.72 um (1.60:1) | `top-route-5` |
+| utilization | 52% partition, 50% top, at start | 51.9% and 49.2% at the floorplan, 57.5% and 52.1% final | `band-final-4`, `top-route-5` |
+| channels between partitions | at most 40 um | 30.24 um | `top-route-5` |
+| static IR drop | 3% in all, 1.0% partition, 2.0% top | partition 0.08%, top 0.44% fed at the 72 TopMetal2 strap ends | `band-signoff-3`, `top-signoff-4` |
 | withdrawn 1024x64 SRAM | in no netlist or floorplan | none found | CI step `withdrawn-shape` |
-| function checks | bench, coverage 90%, mutants 26/30 and 14/20 | bench passes, coverage 100% lines and branches, mutants 29/30 and 19/20 (partition), 28/30 and 18/20 (top) | `band-signoff-2`, CI |
+| function checks | bench, coverage 90%, mutants 26/30 and 14/20 | bench passes, coverage 100% lines and branches, mutants 29/30 and 19/20 (partition), 28/30 and 18/20 (top) | `band-signoff-3`, CI |
 
-The power of the partition on the workload is 23.4 mW (`band-signoff-2`).
-The top's power and drop count each partition only by its Liberty view, so they are estimates.
+The power on the workload is 23.4 mW for the partition and 119.5 mW for the top (`band-signoff-3`, `top-signoff-4`).
+The top counts each partition by its own run and each SRAM by its Liberty view, so its power is an estimate.
+
+Known limits
+------------
+
+- The hand-off SDC (`make sdc`) sources the sign-off command's `sdc.tcl` for the port budgets at the registers' mean
+  clock arrival, so an integration flow needs that file or the budgets written out for its own tree.
+- The flow's nominal extraction reads setup about 0.2 ns better than sign-off at slow, which takes 1.12 times the
+  kit's capacitance. The top's ECO extracts with that factor; the partition keeps 1.1 ns of margin instead.
+- The top's antenna check is OpenROAD's on the partition's abstract, which has no antenna values, and the kit's own
+  deck in sign-off. No antenna cells were placed beside the partition pins, and the stricter antenna deck was not run.
+- The flow reads the top's SDC once the tree is built and before its branches are balanced, so the later stages
+  time the port budgets from a reference register that ends up about 1.2 ns after the mean. Sign-off and the ECO's
+  probe read the SDC afresh; the repairs of global routing did not see the true budgets.
+- Nine read-row registers behind the read engine's row gate arrive up to 1.0 ns after the top's mean clock arrival.
+  They are on no port path, and timing passes with them.
 
 Layout of the repository
 ------------------------
@@ -113,6 +120,8 @@ SRAM and adds the two-port 256x32 views.
 | `make model` | the reference model's self-tests and the comparison of tests/cases/ with fresh vectors |
 | `make bench` | the testbench runs on the RTL, as sign-off runs them |
 | `make place` | both levels through placement |
-| `make signoff` | both levels to GDS, then `signoff` at each level |
+| `make signoff` | both levels to GDS from a clean checkout, `signoff` at each level, then the own checks; verdicts in build/verdicts |
+| `make gds lef lib netlist spef sdc` | the hand-off views of both levels in build/handoff |
+| `make power-sources` | rewrites the top's feed points at the end of its sign-off configuration from its floorplan |
 
 `build/` holds every output and is never committed.
