@@ -34,6 +34,10 @@ its flow commit.
 | `gaillardia_band` | routed to GDS, 0 DRC, LVS clean (`band-final-4`) | SIGNOFF PASS (`band-signoff-3`) |
 | `gaillardia_trg` | routed to GDS after the ECO, 0 router and antenna violations, GDS merged with the partition's (`top-route-5`) | SIGNOFF PASS (`top-signoff-4`) |
 
+A clean clone at commit 25c7f67, with an empty build folder, ran `make signoff` in 93 minutes on eight threads
+(run `make-signoff-1`): both levels gave SIGNOFF PASS, with the same figures as `band-signoff-3` and `top-signoff-4`,
+and every own check below passed.
+
 Own checks
 ----------
 
@@ -81,8 +85,11 @@ Known limits
   clock arrival, so an integration flow needs that file or the budgets written out for its own tree.
 - The flow's nominal extraction reads setup about 0.2 ns better than sign-off at slow, which takes 1.12 times the
   kit's capacitance. The top's ECO extracts with that factor; the partition keeps 1.1 ns of margin instead.
-- The top's antenna check is OpenROAD's on the partition's abstract, which has no antenna values, and the kit's own
-  deck in sign-off. No antenna cells were placed beside the partition pins, and the stricter antenna deck was not run.
+- Antennas across the partition boundary are not protected. The partition's abstract carries no antenna values, so
+  OpenROAD's check at the top and the kit's deck in sign-off both pass, but the stricter reading of the kit's deck
+  (a driver joined only through a higher metal does not count as a discharge path) finds 72 gates in the merged top
+  GDS, 52 of them over a ratio of 220 and the worst at 1,012 (`top-route-5`). Antenna cells beside the partitions'
+  inputs and beside the gates that they drive are the fix, and are not in the flow yet.
 - The flow reads the top's SDC once the tree is built and before its branches are balanced, so the later stages
   time the port budgets from a reference register that ends up about 1.2 ns after the mean. Sign-off and the ECO's
   probe read the SDC afresh; the repairs of global routing did not see the true budgets.
