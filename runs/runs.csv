@@ -29,3 +29,4 @@ top-signoff-3,2026-12-24,a2350ac,gaillardia_trg,sign-off (top-route-4),0.424,,0.
 top-route-5,2026-12-24,25c7f67,gaillardia_trg,6_final,0.49,0.00,,0,0,341920,52.1,sizing ECO probed on a copy in its own session: 9 cells resized and 23 nets routed again without violations
 top-signoff-4,2026-12-24,25c7f67,gaillardia_trg,sign-off (top-route-5),0.314,,0.016,0,0,341920,52.1,whole run SIGNOFF PASS; port skew 0.430 ns; clock slew 105.8 ps; IR 0.44% at the strap ends; 119.5 mW
 make-signoff-1,2026-12-24,25c7f67,both,sign-off (clean checkout),0.314,,0.016,0,0,,,band and top SIGNOFF PASS and all own checks pass in 93 minutes from an empty build folder
+top-antenna-1,2026-12-24,25c7f67,gaillardia_trg,5_1_grt (failed),,,,1,,,,786 boundary antenna diodes from an uncommitted hook; incremental global route overflowed after hold repair; not adopted

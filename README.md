@@ -89,7 +89,8 @@ Known limits
   OpenROAD's check at the top and the kit's deck in sign-off both pass, but the stricter reading of the kit's deck
   (a driver joined only through a higher metal does not count as a discharge path) finds 72 gates in the merged top
   GDS, 52 of them over a ratio of 220 and the worst at 1,012 (`top-route-5`). Antenna cells beside the partitions'
-  inputs and beside the gates that they drive are the fix, and are not in the flow yet.
+  inputs and beside the gates that they drive are the fix; a first trial overflowed global routing
+  (`top-antenna-1`), so they are not in the flow yet.
 - The flow reads the top's SDC once the tree is built and before its branches are balanced, so the later stages
   time the port budgets from a reference register that ends up about 1.2 ns after the mean. Sign-off and the ECO's
   probe read the SDC afresh; the repairs of global routing did not see the true budgets.
