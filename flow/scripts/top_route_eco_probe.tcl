@@ -24,6 +24,8 @@ read_spef -corner slow $eco_dir/eco_slow.spef
 read_spef -corner fast $eco_dir/eco_fast.spef
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
+# Sign-off holds every output to 300 fF at most, below the Liberty limit of the larger cells
+set_max_capacitance 0.3 [current_design]
 read_spef -corner slow $eco_dir/eco_margin.spef
 read_spef -corner fast $eco_dir/eco_fast.spef
 with_output_to_variable load_report { report_check_types -max_capacitance -violators }

@@ -15,7 +15,7 @@ registers, conflicts and resets), and the review table in doc/design_review.rst.
 
 ![Routed top: four partitions on the west, logic column, the eight banks in facing pairs, east strip](runs/images/gaillardia_trg_route.png)
 
-The picture is the routed top of run `top-route-5`, with its filler rows.
+The picture is the routed top of run `top-route-6`, with its filler rows.
 
 Status
 ------
@@ -24,19 +24,22 @@ Both levels have been built at full size from committed files, routed to GDS and
 command in both modes.
 The partition `gaillardia_band` gives SIGNOFF PASS (`band-signoff-3`, rebuilt from a clean checkout).
 The top `gaillardia_trg` was rebuilt against the routed partition's views, with its clock tree balanced against the
-partition's register latency, and closed by a sizing ECO on the extracted routed database (`top-route-5`).
-Its whole run gives SIGNOFF PASS (`top-signoff-4`), and signoff/pending is empty.
+partition's register latency, given antenna diodes on long nets across the partition boundary, and closed by a
+sizing ECO on the extracted routed database (`top-route-6`).
+Its whole run gives SIGNOFF PASS (`top-signoff-6`), and signoff/pending is empty.
 The RTL is frozen at commit 8fca84b, and every figure below comes from that RTL; the run named with each figure gives
 its flow commit.
 
 | level | state | verdict of the last whole sign-off run |
 | --- | --- | --- |
 | `gaillardia_band` | routed to GDS, 0 DRC, LVS clean (`band-final-4`) | SIGNOFF PASS (`band-signoff-3`) |
-| `gaillardia_trg` | routed to GDS after the ECO, 0 router and antenna violations, GDS merged with the partition's (`top-route-5`) | SIGNOFF PASS (`top-signoff-4`) |
+| `gaillardia_trg` | routed to GDS after the ECO, 0 router and antenna violations, GDS merged with the partition's (`top-route-6`) | SIGNOFF PASS (`top-signoff-6`) |
 
 A clean clone at commit 25c7f67, with an empty build folder, ran `make signoff` in 93 minutes on eight threads
 (run `make-signoff-1`): both levels gave SIGNOFF PASS, with the same figures as `band-signoff-3` and `top-signoff-4`,
 and every own check below passed.
+The boundary antenna diodes and the ECO probe's 300 fF load limit came after that run; the top was rebuilt with
+them from its tree stage (`top-route-6`), and the whole build from a clean checkout has not been repeated since.
 
 Own checks
 ----------
@@ -46,11 +49,11 @@ Own checks
 | withdrawn 1024x64 SRAM in no netlist or floorplan, with a planted case | `make check-withdrawn-shape check-withdrawn-shape-case` | pass (CI) |
 | placed partition: macros legal, supplies connected, constraints match, no unconstrained endpoint | `make check-placed check-placed-case` | pass (CI) |
 | partition floorplan and scan targets: utilization, keep-outs, pin sides, macro orientation, chains, layers, top outline | `make check-floorplan check-floorplan-case` | pass (CI) |
-| top floorplan and scan targets: utilization, partition stack and channels, bank orientation, pin sides, layers, 20 chains | `make check-top-floorplan check-top-floorplan-case` | pass on `top-route-5` |
+| top floorplan and scan targets: utilization, partition stack and channels, bank orientation, pin sides, layers, 20 chains | `make check-top-floorplan check-top-floorplan-case` | pass on `top-route-5` (`make-signoff-1`) |
 | no control output unknown after both resets, four-state Icarus on both levels' netlists | `make check-reset-known check-reset-known-case` | pass on the synthesized and final netlists |
 | scan shift through every chain of both levels, with zeros and ones in every reset stage | `make check-scan-shift check-scan-shift-case` | pass: 4 chains of 456 flops in the partition; at the top 16 partition chains, 852, 852 and 853 flops on the `clk` chains and 69 on the `pclk` chain |
-| flat timing of the top with each partition's netlist and parasitics, both modes, slow and fast | `make check-flat-timing` | pass: setup +0.257 ns at slow, hold +0.016 ns at fast (`top-signoff-4`) |
-| flat clock arrival: partition registers within 0.5 ns of the top's, SRAMs and banks 0.85 ns (slow) and 0.35 ns (fast) ahead | `make check-flat-clocks check-flat-clocks-case` | pass: partitions +0.079 ns at slow and +0.030 ns at fast (`top-signoff-4`); SRAMs and banks at least 0.711 ns ahead at fast |
+| flat timing of the top with each partition's netlist and parasitics, both modes, slow and fast | `make check-flat-timing` | pass: setup +0.257 ns at slow, hold +0.016 ns at fast (`top-signoff-4`, before the antenna diodes) |
+| flat clock arrival: partition registers within 0.5 ns of the top's, SRAMs and banks 0.85 ns (slow) and 0.35 ns (fast) ahead | `make check-flat-clocks check-flat-clocks-case` | pass: partitions +0.079 ns at slow and +0.030 ns at fast (`top-signoff-4`, before the antenna diodes); SRAMs and banks at least 0.711 ns ahead at fast |
 | utilization by the plan's definition at each level and stage | `make report-utilization` | partition 51.9% at the floorplan and 57.5% final, top 49.2% and 52.1% |
 
 Targets and results
@@ -58,24 +61,24 @@ Targets and results
 
 | target | specification | result | run |
 | --- | --- | --- | --- |
-| sample clock at slow, 1.08 V, 125 C | 8.695 ns | setup slack: partition +1.106 ns, top +0.314 ns | `band-signoff-3`, `top-signoff-4` |
-| hold at slow and fast | 50 ps uncertainty, slack >= 0 | partition +0.032 ns, top +0.016 ns | `band-signoff-3`, `top-signoff-4` |
-| port skew and clock slew | registers on port paths within 0.5 ns of the mean, slew at most 150 ps at typical | top 0.430 ns and 105.8 ps | `top-signoff-4` |
+| sample clock at slow, 1.08 V, 125 C | 8.695 ns | setup slack: partition +1.106 ns, top +0.497 ns | `band-signoff-3`, `top-signoff-6` |
+| hold at slow and fast | 50 ps uncertainty, slack >= 0 | partition +0.032 ns, top +0.049 ns | `band-signoff-3`, `top-signoff-6` |
+| port skew and clock slew | registers on port paths within 0.5 ns of the mean, slew at most 150 ps at typical | top 0.429 ns and 90.9 ps | `top-signoff-6` |
 | throughput | one line per clock | 1000 lines per 1,000 cycles | bench `+test=workload` |
 | acquisition capacity | 4,096 lines | 4,096 | bench `+test=capture` |
 | readout latency | at most 5 cycles | 4 | bench `+test=capture` |
 | reconstructed output latency | at most 24 + D cycles | 19 + D | bench `+test=latency` |
 | trigger latency | within 16 cycles | 12 | bench `+test=latency` |
 | partition size | estimate 18,000 cells | 40,416 synthesized (37,637 without buffers and ties) at `TAPS_PER_PHASE` = 3 | `band-signoff-3` |
-| top size | estimate 10,000 cells | 9,757 synthesized (9,391 without buffers and ties) | `top-signoff-4` |
+| top size | estimate 10,000 cells | 9,757 synthesized (9,391 without buffers and ties) | `top-signoff-6` |
 | outline | 1.6:1, west to east | top die 3,471.36 x 2,169.72 um (1.60:1) | `top-route-5` |
 | utilization | 52% partition, 50% top, at start | 51.9% and 49.2% at the floorplan, 57.5% and 52.1% final | `band-final-4`, `top-route-5` |
 | channels between partitions | at most 40 um | 30.24 um | `top-route-5` |
-| static IR drop | 3% in all, 1.0% partition, 2.0% top | partition 0.08%, top 0.44% fed at the 72 TopMetal2 strap ends | `band-signoff-3`, `top-signoff-4` |
+| static IR drop | 3% in all, 1.0% partition, 2.0% top | partition 0.08%, top 0.44% fed at the 72 TopMetal2 strap ends | `band-signoff-3`, `top-signoff-6` |
 | withdrawn 1024x64 SRAM | in no netlist or floorplan | none found | CI step `withdrawn-shape` |
 | function checks | bench, coverage 90%, mutants 26/30 and 14/20 | bench passes, coverage 100% lines and branches, mutants 29/30 and 19/20 (partition), 28/30 and 18/20 (top) | `band-signoff-3`, CI |
 
-The power on the workload is 23.4 mW for the partition and 119.5 mW for the top (`band-signoff-3`, `top-signoff-4`).
+The power on the workload is 23.4 mW for the partition and 119.5 mW for the top (`band-signoff-3`, `top-signoff-6`).
 The top counts each partition by its own run and each SRAM by its Liberty view, so its power is an estimate.
 
 Known limits
@@ -85,12 +88,13 @@ Known limits
   clock arrival, so an integration flow needs that file or the budgets written out for its own tree.
 - The flow's nominal extraction reads setup about 0.2 ns better than sign-off at slow, which takes 1.12 times the
   kit's capacitance. The top's ECO extracts with that factor; the partition keeps 1.1 ns of margin instead.
-- Antennas across the partition boundary are not protected. The partition's abstract carries no antenna values, so
-  OpenROAD's check at the top and the kit's deck in sign-off both pass, but the stricter reading of the kit's deck
-  (a driver joined only through a higher metal does not count as a discharge path) finds 72 gates in the merged top
-  GDS, 52 of them over a ratio of 220 and the worst at 1,012 (`top-route-5`). Antenna cells beside the partitions'
-  inputs and beside the gates that they drive are the fix; a first trial overflowed global routing
-  (`top-antenna-1`), so they are not in the flow yet.
+- The partition's abstract carries no antenna values, so OpenROAD's check at the top and the kit's deck in sign-off
+  pass every net across the partition boundary. The stricter reading of the kit's deck (a driver joined only through
+  a higher metal gives no discharge path) found 72 gates over the limit there, the worst at a ratio of 1,012
+  (`top-route-5`). With 374 antenna diodes on the long boundary nets it finds 4, all near the partitions' east
+  edge, the worst at 314 (`top-route-6`), so those 4 stay open. That deck is run by hand, not by `make signoff`.
+- Global routing of the top runs with `-allow_congestion`, since the boundary diodes leave three single-track
+  overflows at two pin channel mouths; detailed routing clears them.
 - The flow reads the top's SDC once the tree is built and before its branches are balanced, so the later stages
   time the port budgets from a reference register that ends up about 1.2 ns after the mean. Sign-off and the ECO's
   probe read the SDC afresh; the repairs of global routing did not see the true budgets.
