@@ -31,5 +31,5 @@ top-signoff-4,2026-12-24,25c7f67,gaillardia_trg,sign-off (top-route-5),0.314,,0.
 make-signoff-1,2026-12-24,25c7f67,both,sign-off (clean checkout),0.314,,0.016,0,0,,,band and top SIGNOFF PASS and all own checks pass in 93 minutes from an empty build folder
 top-antenna-1,2026-12-24,25c7f67,gaillardia_trg,5_1_grt (failed),,,,1,,,,786 boundary antenna diodes from an uncommitted hook; incremental global route overflowed after hold repair; not adopted
 top-antenna-2,2026-12-24,25c7f67,gaillardia_trg,sign-off (6_final),,,,3,0,,,374 diodes on long boundary nets with -allow_congestion; strict deck 4 gates over the limit; one load 302 fF over the sign-off limit above the Liberty one
-top-route-6,2026-12-24,HEADCOMMIT,gaillardia_trg,6_final,0.69,0.00,,3,0,346640,52.1,boundary antenna diodes and the ECO probe holding loads to 300 fF (39 cells resized); strict antenna deck 4 gates over the limit (worst 314)
-top-signoff-6,2026-12-24,HEADCOMMIT,gaillardia_trg,sign-off (top-route-6),0.497,,0.049,3,0,346640,52.1,whole run SIGNOFF PASS; port skew 0.429 ns; clock slew 90.9 ps; IR 0.44%; 119.5 mW
+top-route-6,2026-12-24,075cad8,gaillardia_trg,6_final,0.69,0.00,,3,0,346640,52.1,boundary antenna diodes and the ECO probe holding loads to 300 fF (39 cells resized); strict antenna deck 4 gates over the limit (worst 314)
+top-signoff-6,2026-12-24,075cad8,gaillardia_trg,sign-off (top-route-6),0.497,,0.049,3,0,346640,52.1,whole run SIGNOFF PASS; port skew 0.429 ns; clock slew 90.9 ps; IR 0.44%; 119.5 mW
