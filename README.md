@@ -52,8 +52,8 @@ Own checks
 | top floorplan and scan targets: utilization, partition stack and channels, bank orientation, pin sides, layers, 20 chains | `make check-top-floorplan check-top-floorplan-case` | pass on `top-route-5` (`make-signoff-1`) |
 | no control output unknown after both resets, four-state Icarus on both levels' netlists | `make check-reset-known check-reset-known-case` | pass on the synthesized and final netlists |
 | scan shift through every chain of both levels, with zeros and ones in every reset stage | `make check-scan-shift check-scan-shift-case` | pass: 4 chains of 456 flops in the partition; at the top 16 partition chains, 852, 852 and 853 flops on the `clk` chains and 69 on the `pclk` chain |
-| flat timing of the top with each partition's netlist and parasitics, both modes, slow and fast | `make check-flat-timing` | pass: setup +0.257 ns at slow, hold +0.016 ns at fast (`top-signoff-4`, before the antenna diodes) |
-| flat clock arrival: partition registers within 0.5 ns of the top's, SRAMs and banks 0.85 ns (slow) and 0.35 ns (fast) ahead | `make check-flat-clocks check-flat-clocks-case` | pass: partitions +0.079 ns at slow and +0.030 ns at fast (`top-signoff-4`, before the antenna diodes); SRAMs and banks at least 0.711 ns ahead at fast |
+| flat timing of the top with each partition's netlist and parasitics, both modes, slow and fast | `make check-flat-timing` | pass: setup +0.286 ns at slow, hold +0.032 ns at fast (`top-signoff-6`) |
+| flat clock arrival: partition registers within 0.5 ns of the top's, SRAMs and banks 0.85 ns (slow) and 0.35 ns (fast) ahead | `make check-flat-clocks check-flat-clocks-case` | pass: partitions +0.25 to +0.31 ns at slow and +0.15 to +0.19 ns at fast (`top-signoff-6`; +0.08 and +0.03 before the diodes and the second ECO); SRAMs and banks at least 0.711 ns ahead at fast |
 | utilization by the plan's definition at each level and stage | `make report-utilization` | partition 51.9% at the floorplan and 57.5% final, top 49.2% and 52.1% |
 
 Targets and results
