@@ -5,18 +5,18 @@ gaillardia_band,bench_readout_latency_cycles,4
 gaillardia_band,bench_recon_latency_cycles,19
 gaillardia_band,bench_stream_lines_per_kcycle,1000
 gaillardia_band,bench_trigger_latency_cycles,12
-gaillardia_band,cell_area_um2,506167
+gaillardia_band,cell_area_um2,507272
 gaillardia_band,core_area_um2,1.04683e+06
 gaillardia_band,die_area_um2,1.08328e+06
 gaillardia_band,excepted_endpoints,0
 gaillardia_band,exceptions,5
-gaillardia_band,hold_slack_ns,0.031876
+gaillardia_band,hold_slack_ns,0.034889
 gaillardia_band,period_ns,8.695
-gaillardia_band,power_mw,23.4484
-gaillardia_band,setup_slack_ns,1.10548
+gaillardia_band,power_mw,23.4489
+gaillardia_band,setup_slack_ns,1.16646
 gaillardia_band,synth_cells,40416
 gaillardia_band,timed_endpoints,9562
-gaillardia_band,wire_length_um,1.63044e+06
+gaillardia_band,wire_length_um,1.63249e+06
 gaillardia_trg,bench_acq_capacity_lines,4096
 gaillardia_trg,bench_cycles,11252
 gaillardia_trg,bench_readout_latency_cycles,4

@@ -68,6 +68,10 @@ export HOLD_SLACK_MARGIN = 0.03
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
 
+# GLOBAL ROUTE
+# An antenna diode beside each signal pin, for the nets that cross into the top
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/band_antennas.tcl
+
 # FILL
 # Fill goes in after routing, and decap cells carry Metal1 inside them, so fill takes only the plain fillers
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
