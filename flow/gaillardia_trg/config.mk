@@ -97,9 +97,7 @@ export SLEW_MARGIN = 50
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_grt_pre.tcl
-# The partition boundary's antenna diodes leave a few single-track overflows at the pin channel mouths, which
-# detailed routing clears
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # DETAILED ROUTE
 # Sizing ECO on the extracted routed database

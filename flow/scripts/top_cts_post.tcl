@@ -215,49 +215,32 @@ proc ::pin_mean {pins} {
   return [expr { $total / [llength $pins] }]
 }
 
-set left_nets {}
-for {set pass 0} {$pass < 8} {incr pass} {
+proc ::register_median {} {
   set arrivals [lsort -real [lmap pin $::register_pins { ::corner_arrival $pin slow }]]
-  set target [lindex $arrivals [expr { [llength $arrivals] / 2 }]]
-  set leaves [dict create]
+  return [lindex $arrivals [expr { [llength $arrivals] / 2 }]]
+}
+
+proc ::gated_registers {} {
   set gates [dict create]
   foreach pin $::register_pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    set gate [lindex [::clock_trace $iterm] 1]
-    if { $gate == "NULL" } {
-      dict lappend leaves [[$iterm getNet] getName] $pin
-    } else {
+    set gate [lindex [::clock_trace [sta::sta_to_db_pin $pin]] 1]
+    if { $gate != "NULL" } {
       dict lappend gates [$gate getName] $pin
     }
   }
+  return $gates
+}
 
-  set early 0
-  dict for {net_name pins} $leaves {
-    if { [::pin_mean $pins] > $target - 0.12 } {
-      continue
-    }
-    set sum_x 0
-    set sum_y 0
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      set sum_x [expr { $sum_x + $x }]
-      set sum_y [expr { $sum_y + $y }]
-    }
-    ::clock_buffer sg13g2_buf_4 $net_name $pins \
-      [list [ord::dbu_to_microns [expr { $sum_x / [llength $pins] }]] [ord::dbu_to_microns [expr { $sum_y / [llength $pins] }]]] \
-      register_clock_stage
-    incr early
-  }
-
+proc ::raise_late_gates {target} {
   set late 0
-  dict for {gate_name pins} $gates {
+  dict for {gate_name pins} [::gated_registers] {
     # Moving a gate up also brings its enable check forward, so the move stops short of the enable's setup slack
     set enable_slack [get_property [get_pins $gate_name/GATE] slack_max]
     set excess [expr { min([::pin_mean $pins] - $target, $enable_slack - 0.3) }]
     if { $excess < 0.12 } {
       continue
     }
-    set gate [$block findInst $gate_name]
+    set gate [[ord::get_db_block] findInst $gate_name]
     set clock_pin [$gate findITerm CLK]
     set nets [lindex [::clock_trace $clock_pin] 2]
     set leaf_net [lindex $nets 0]
@@ -285,9 +268,58 @@ for {set pass 0} {$pass < 8} {incr pass} {
     ::clock_buffer sg13g2_buf_8 [$tap getName] [list [get_pins $gate_name/CLK]] \
       [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] gate_clock
 
-    lappend left_nets [$leaf_net getName]
+    lappend ::left_nets [$leaf_net getName]
     incr late
   }
+  return $late
+}
+
+# Leaf buffers left without loads go, once the parasitics are no longer needed
+proc ::remove_left_leaves {} {
+  set block [ord::get_db_block]
+  foreach net_name $::left_nets {
+    set net [$block findNet $net_name]
+    while { $net != "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+      set driver [[$net getFirstOutput] getInst]
+      set parent [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $parent
+    }
+  }
+  set ::left_nets {}
+}
+
+set ::left_nets {}
+for {set pass 0} {$pass < 8} {incr pass} {
+  set target [::register_median]
+  set leaves [dict create]
+  foreach pin $::register_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { [lindex [::clock_trace $iterm] 1] == "NULL" } {
+      dict lappend leaves [[$iterm getNet] getName] $pin
+    }
+  }
+
+  set early 0
+  dict for {net_name pins} $leaves {
+    if { [::pin_mean $pins] > $target - 0.12 } {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    ::clock_buffer sg13g2_buf_4 $net_name $pins \
+      [list [ord::dbu_to_microns [expr { $sum_x / [llength $pins] }]] [ord::dbu_to_microns [expr { $sum_y / [llength $pins] }]]] \
+      register_clock_stage
+    incr early
+  }
+
+  set late [::raise_late_gates $target]
 
   estimate_parasitics -placement
   utl::info FLW 45 "Balance pass $pass: median [format %.3f $target] ns at slow, $early early leaf groups delayed, $late late gates moved up"
@@ -296,17 +328,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
   }
 }
 
-# Leaf buffers left without loads go, once the parasitics are no longer needed
-foreach net_name $left_nets {
-  set net [$block findNet $net_name]
-  while { $net != "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
-    set driver [[$net getFirstOutput] getInst]
-    set parent [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $parent
-  }
-}
+::remove_left_leaves
 estimate_parasitics -placement
 
 # TREE DELAY
@@ -430,6 +452,16 @@ source [file join [file dirname [info script]] top_fences.tcl]
 detailed_placement
 estimate_parasitics -placement
 
+# LATE GATES AGAIN
+# The fences push a gate that the tree builder left over the bank column to the column's edge, up to 400 um
+# from its branch, and the leaf split adds a stage below some gates. One more pass on the final placement moves
+# such gates up the tree again.
+set moved [::raise_late_gates [::register_median]]
+::remove_left_leaves
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 47 "$moved late gates moved up on the final placement"
+
 # ADVANCE AND BALANCE
 set bank_pins [lmap iterm $::bank_clock_pins { get_pins [[$iterm getInst] getName]/A_CLK }]
 foreach {corner minimum} {slow 0.85 fast 0.35} {
@@ -441,6 +473,12 @@ foreach {corner minimum} {slow 0.85 fast 0.35} {
   utl::info FLW 41 "Banks clocked at least [format %.3f $least] ns ahead of the registers' mean at $corner (plan: $minimum)"
   utl::info FLW 44 "Partition registers [format %.3f [expr { [::band_mean $corner] - $mean }]] ns after the top's registers' mean at $corner"
 }
+
+# CONSTRAINTS AFTER THE LAST CLOCK EDIT
+# The port budgets count from the register nearest the mean arrival, which the balance passes above have moved, so
+# the SDC is read again before repair and written with the stage
+source $::env(TOP_SDC)
+estimate_parasitics -placement
 
 # REPAIR
 repair_timing_helper

@@ -10,6 +10,3 @@ foreach region [$block getRegions] {
   }
   odb::dbRegion_destroy $region
 }
-
-# ANTENNAS AT THE PARTITION BOUNDARY
-source [file join [file dirname [info script]] top_antennas.tcl]

@@ -11,13 +11,14 @@ set eco_dir $::env(RESULTS_DIR)
 # EXTRACTION
 # The kit's extraction rules are nominal, so the slow corner takes 1.12 times their capacitance and the fast
 # corner 0.88 times, as sign-off does. Loads are judged on a further copy with 10% more capacitance.
+# Each adjust_rc scales the extracted values, not the last adjusted ones, so every factor is against nominal.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $eco_dir/eco_slow.spef
-adjust_rc -cc_factor 1.1 -gndc_factor 1.1
+adjust_rc -cc_factor 1.232 -gndc_factor 1.232
 write_spef $eco_dir/eco_margin.spef
-adjust_rc -cc_factor [expr { 0.88 / 1.232 }] -gndc_factor [expr { 0.88 / 1.232 }]
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
 write_spef $eco_dir/eco_fast.spef
 
 read_spef -corner slow $eco_dir/eco_slow.spef
