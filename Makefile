@@ -5,7 +5,7 @@ PYTHON ?= python3
 LEVELS = gaillardia_band gaillardia_trg
 
 .PHONY: all model bench synth floorplan place signoff ci clean
-.PHONY: gds lef lib netlist spef sdc
+.PHONY: gds lef lib netlist spef sdc check-handoff-case
 .PHONY: band-settings check-placed check-placed-case check-floorplan check-floorplan-case
 .PHONY: check-reset-known check-reset-known-case check-flat-timing power-sources
 .PHONY: check-top-floorplan check-top-floorplan-case report-utilization
@@ -228,7 +228,8 @@ check-flat-clocks-case:
 # The top is built on the routed partition's views. The top's levels check reads the partition's report from its
 # default folder.
 # The project's own checks follow on the final databases, and every verdict is listed at the end.
-SIGNOFF_CHECKS = check-reset-known check-scan-shift check-flat-timing check-flat-clocks check-top-floorplan report-utilization
+SIGNOFF_CHECKS = check-reset-known check-scan-shift check-flat-timing check-flat-clocks check-top-floorplan report-utilization \
+  check-withdrawn-final
 
 signoff:
 	$(MAKE) band-final
@@ -278,14 +279,66 @@ band_views = $(call handoff_source,$(BAND_RESULTS)/6_final.odb) $(call handoff_s
 gds:
 	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_copy,$(RESULTS_$(level))/6_final.gds,$(level),$(level).gds))
 
+# The flow's 6_final.v leaves out the antenna diodes, whose pins the SPEF names, so the netlist is written afresh
+HANDOFF_THREADS ?= 4
+handoff_openroad = openroad -threads $(HANDOFF_THREADS) -no_init -exit
+
 netlist:
-	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_copy,$(RESULTS_$(level))/6_final.v,$(level),$(level).v))
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_source,$(RESULTS_$(level))/6_final.odb) \
+	  mkdir -p $(HANDOFF)/work $(HANDOFF)/$(level) && rm -f $(HANDOFF)/$(level)/$(level).v && \
+	  DATABASE=$(RESULTS_$(level))/6_final.odb OUTPUT=$(HANDOFF)/$(level)/$(level).v \
+	    $(handoff_openroad) $(FLOW_ROOT)/scripts/handoff_netlist.tcl > $(HANDOFF)/work/$(level).netlist.log 2>&1 || \
+	    { echo "make $@: the $(level) netlist failed, see $(HANDOFF)/work/$(level).netlist.log" >&2; exit 1; }; \
+	  $(call handoff_written,$(HANDOFF)/$(level)/$(level).v,$(HANDOFF)/work/$(level).netlist.log))
 
+# One SPEF for each sign-off corner: slow (max RC), typical and fast (min RC)
 spef:
-	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_copy,$(RESULTS_$(level))/6_final.spef,$(level),$(level).spef))
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_source,$(RESULTS_$(level))/6_final.odb) \
+	  mkdir -p $(HANDOFF)/work $(HANDOFF)/$(level) && rm -f $(HANDOFF)/$(level)/$(level)*.spef && \
+	  LEVEL=$(level) DATABASE=$(RESULTS_$(level))/6_final.odb OUTPUT_DIR=$(HANDOFF)/$(level) \
+	  RCX_RULES=$(FLOW_ROOT)/build/platform/ihp-sg13g2/rcx_patterns.rules \
+	    $(handoff_openroad) $(FLOW_ROOT)/scripts/handoff_spef.tcl > $(HANDOFF)/work/$(level).spef.log 2>&1 || \
+	    { echo "make $@: the $(level) SPEF failed, see $(HANDOFF)/work/$(level).spef.log" >&2; exit 1; }; \
+	  $(foreach corner,slow typ fast,$(call handoff_written,$(HANDOFF)/$(level)/$(level)_$(corner).spef,$(HANDOFF)/work/$(level).spef.log)))
 
-sdc:
-	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func scan_shift,$(call handoff_copy,constraints/$(level).$(mode).sdc,$(level),$(level).$(mode).sdc)))
+# One SDC for each mode and corner, with every port budget as a number from that corner's own clock arrivals,
+# measured on the routed database with its hand-off SPEF, then read back at the same corner without the sign-off
+# scripts on the hand-off netlist
+HANDOFF_MODES = func scan_shift
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_LIBS_gaillardia_band = $(FLOW_ROOT)/build/platform/ihp-sg13g2/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_SRAM_CORNER.lib
+HANDOFF_LIBS_gaillardia_trg = $(TOP_VIEWS)/$(BANK)_SRAM_CORNER.lib $(BAND_RESULTS)/gaillardia_band_VIEW_CORNER.lib
+
+handoff_sdc_run = LEVEL=$(1) MODE=$(2) CORNER=$(3) PROJECT_ROOT=$(FLOW_ROOT) WORK_DIR=$(HANDOFF)/work \
+  PLATFORM_DIR=$(FLOW_ROOT)/build/platform/ihp-sg13g2 MACRO_LIBS="$(HANDOFF_LIBS_$(1))" DATABASE=$(RESULTS_$(1))/6_final.odb \
+  SPEF_DIR=$(HANDOFF)/$(1) NETLIST=$(HANDOFF)/$(1)/$(1).v OUTPUT=$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc SDC=$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc
+handoff_sdc_check = $(call handoff_sdc_run,$(1),$(2),$(3)) $(if $(4),SDC=$(4)) \
+  sta -threads $(HANDOFF_THREADS) -no_init -exit $(FLOW_ROOT)/scripts/handoff_sdc_check.tcl > $(5) 2>&1
+handoff_sdc_log = $(HANDOFF)/work/$(1).$(2).$$corner.sdc
+
+sdc: netlist spef
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+	  rm -f $(HANDOFF)/$(level)/$(level).$(mode).sdc $(HANDOFF)/$(level)/$(level).$(mode).*.sdc $(HANDOFF)/work/$(level).$(mode).*.measured && \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(call handoff_sdc_run,$(level),$(mode),$$corner) \
+	      $(handoff_openroad) $(FLOW_ROOT)/scripts/handoff_sdc.tcl > $(call handoff_sdc_log,$(level),$(mode)).log 2>&1 || \
+	      { echo "make $@: $(level) $(mode) at $$corner not written, see $(call handoff_sdc_log,$(level),$(mode)).log" >&2; exit 1; }; \
+	    grep 'FLW-0081' $(call handoff_sdc_log,$(level),$(mode)).log; \
+	    ! grep -n 'signoff\|at_mean_arrival\|mean_clock_arrival\|reference_pin' $(HANDOFF)/$(level)/$(level).$(mode).$$corner.sdc || \
+	      { echo "make $@: $(level).$(mode).$$corner.sdc still needs the sign-off scripts" >&2; exit 1; }; \
+	    $(call handoff_sdc_check,$(level),$(mode),$$corner,,$(call handoff_sdc_log,$(level),$(mode)).check.log); \
+	    grep '^READ\|^ENDPOINTS\|^PORTS\|^SLACK\|^PARASITICS\|^FAIL\|^SDC READ-BACK' $(call handoff_sdc_log,$(level),$(mode)).check.log; \
+	    grep -q '^SDC READ-BACK PASS' $(call handoff_sdc_log,$(level),$(mode)).check.log || \
+	      { echo "make $@: $(level) $(mode) read-back at $$corner failed, see $(call handoff_sdc_log,$(level),$(mode)).check.log" >&2; exit 1; }; \
+	    echo "$(HANDOFF)/$(level)/$(level).$(mode).$$corner.sdc"; \
+	  done;))
+
+# Every port as a pin, an obstruction on every routing layer up to the supply pins, and supply pins on the level's
+# top power layer
+HANDOFF_SUPPLY_LAYER_gaillardia_band = TopMetal1
+HANDOFF_SUPPLY_LAYER_gaillardia_trg = TopMetal2
+handoff_lef_check = DATABASE=$(RESULTS_$(1))/6_final.odb LEF=$(2) SUPPLY_LAYER=$(HANDOFF_SUPPLY_LAYER_$(1)) \
+  $(handoff_openroad) $(FLOW_ROOT)/scripts/handoff_lef.tcl > $(3) 2>&1;
 
 lef:
 ifneq ($(filter gaillardia_band,$(HANDOFF_LEVELS)),)
@@ -299,6 +352,9 @@ ifneq ($(filter gaillardia_trg,$(HANDOFF_LEVELS)),)
 	  { echo "make $@: the top's abstract failed, see $(HANDOFF)/work/gaillardia_trg.lef.log" >&2; exit 1; }; \
 	$(call handoff_written,$(HANDOFF)/gaillardia_trg/gaillardia_trg.lef,$(HANDOFF)/work/gaillardia_trg.lef.log)
 endif
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_lef_check,$(level),$(HANDOFF)/$(level)/$(level).lef,$(HANDOFF)/work/$(level).lef_check.log) \
+	  grep '^SUPPLY\|^PINS\|^OBSTRUCTIONS\|^FAIL\|^LEF' $(HANDOFF)/work/$(level).lef_check.log; \
+	  grep -q '^LEF PASS' $(HANDOFF)/work/$(level).lef_check.log || { echo "make $@: the $(level) abstract is incomplete" >&2; exit 1; };)
 
 lib:
 ifneq ($(filter gaillardia_band,$(HANDOFF_LEVELS)),)
@@ -319,6 +375,30 @@ ifneq ($(filter gaillardia_trg,$(HANDOFF_LEVELS)),)
 	  echo "$(HANDOFF)/gaillardia_trg/gaillardia_trg_$$corner.lib"; \
 	done
 endif
+
+# The top's abstract without its TopMetal2 supply shapes and one pin, and each level's functional SDC at fast with
+# one budget dropped and two loosened, from views that make lef and make sdc wrote
+HANDOFF_CASE = $(HANDOFF)/work/case
+
+check-handoff-case:
+	mkdir -p $(HANDOFF_CASE)
+	sed '/^  PIN VDD/,/^  END VDD/{/LAYER TopMetal2/s/TopMetal2/TopMetal1/}; /^  PIN band0_data\[0\]/,/^  END band0_data\[0\]/d' \
+	  $(HANDOFF)/gaillardia_trg/gaillardia_trg.lef > $(HANDOFF_CASE)/gaillardia_trg.lef
+	$(call handoff_lef_check,gaillardia_trg,$(HANDOFF_CASE)/gaillardia_trg.lef,$(HANDOFF_CASE)/lef_check.log) true
+	for fault in "^FAIL: supply pin VDD has no shape on TopMetal2" "^FAIL: band0_data\[0\] has no pin shape" "^LEF FAIL"; do \
+	  grep -q "$$fault" $(HANDOFF_CASE)/lef_check.log || { echo "not caught: $$fault"; exit 1; }; \
+	done
+	$(foreach level,$(HANDOFF_LEVELS),\
+	  sed '/^set_input_delay -clock clk -max .* $$band_inputs/d; s/^\(set_output_delay -clock clk -max\) [-0-9.]*/\1 -2.0/; \
+	    s/^\(set_output_delay -clock clk -min\) [-0-9.]*/\1 2.0/' \
+	    $(HANDOFF)/$(level)/$(level).func.fast.sdc > $(HANDOFF_CASE)/$(level).func.fast.sdc && \
+	  ! $(call handoff_sdc_check,$(level),func,fast,$(HANDOFF_CASE)/$(level).func.fast.sdc,$(HANDOFF_CASE)/$(level).check.log) && \
+	  for fault in "^FAIL unconstrained: band.* has no max path at fast" "^FAIL budget: .* max slack at fast is .* looser" \
+	    "^FAIL budget: .* min slack at fast is .* looser" "^SDC READ-BACK FAIL"; do \
+	    grep -q "$$fault" $(HANDOFF_CASE)/$(level).check.log || { echo "not caught in $(level): $$fault"; exit 1; }; \
+	  done;)
+	grep -h '^FAIL\|^LEF FAIL\|^SDC READ-BACK' $(HANDOFF_CASE)/lef_check.log $(HANDOFF_CASE)/*.check.log | sort | uniq -c | sort -rn | head -n 12
+	echo "PASS: every planted fault was caught"
 
 clean:
 	rm -rf build/flow build/platform build/signoff build/bench build/ci

@@ -15,6 +15,7 @@ PYTHON_EXE ?= python3
 .PHONY: flow-platform band-synth band-floorplan band-global-place band-place band-cts band-grt band-route band-final band-abstract band-image
 .PHONY: top-bank-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-image
 .PHONY: check-withdrawn-shape check-withdrawn-shape-case check-floorplan check-floorplan-case
+.PHONY: withdrawn-lists check-withdrawn-final check-withdrawn-final-case
 
 # KIT
 # The script compares input digests, so an unchanged kit keeps its dates and no stage reruns.
@@ -110,3 +111,59 @@ check-withdrawn-shape:
 
 check-withdrawn-shape-case:
 	! $(FLOW_ROOT)/scripts/check_withdrawn_shape.sh $(FLOW_ROOT)/tests/cases/withdrawn_shape
+
+# Both levels' netlists, databases and GDS from synthesis to the end, the kit copy, and the view lists that each
+# level's flow resolves from it
+WITHDRAWN_STAGES = 1_2_yosys.v 1_synth.odb 2_floorplan.odb 3_place.odb 6_final.odb 6_final.def 6_final.v 6_final.gds
+WITHDRAWN_BAND_RESULTS ?= $(BAND_RESULTS)
+WITHDRAWN_TOP_RESULTS ?= $(TOP_RESULTS)
+WITHDRAWN_PLATFORM ?= $(FLOW_ROOT)/build/platform/ihp-sg13g2
+WITHDRAWN_LISTS ?= $(FLOW_ROOT)/build/own_checks/withdrawn
+WITHDRAWN_VIEW_LISTS = LIB_FILES ADDITIONAL_LEFS ADDITIONAL_LIBS ADDITIONAL_GDS SC_LEF TECH_LEF
+WITHDRAWN_CASE = $(FLOW_ROOT)/build/own_checks/withdrawn_case
+
+withdrawn-lists:
+	mkdir -p $(dir $(WITHDRAWN_LISTS))
+	$(BAND_FLOW) $(addprefix print-,$(WITHDRAWN_VIEW_LISTS)) > $(WITHDRAWN_LISTS).gaillardia_band.list
+	$(TOP_FLOW) $(addprefix print-,$(WITHDRAWN_VIEW_LISTS)) > $(WITHDRAWN_LISTS).gaillardia_trg.list
+	for level in gaillardia_band gaillardia_trg; do \
+	  test $$(grep -c '^[A-Z_]*: ' $(WITHDRAWN_LISTS).$$level.list) -eq $(words $(WITHDRAWN_VIEW_LISTS)) || \
+	    { echo "FAIL: the $$level view lists were not all printed" >&2; exit 1; }; \
+	done
+
+check-withdrawn-final: withdrawn-lists
+	$(FLOW_ROOT)/scripts/check_withdrawn_shape.sh --final $(WITHDRAWN_PLATFORM) \
+	  $(addprefix $(WITHDRAWN_BAND_RESULTS)/,$(WITHDRAWN_STAGES)) $(addprefix $(WITHDRAWN_TOP_RESULTS)/,$(WITHDRAWN_STAGES)) \
+	  $(WITHDRAWN_LISTS).gaillardia_band.list $(WITHDRAWN_LISTS).gaillardia_trg.list
+
+# The case instances the shape in a copy of the top's placed database, its final netlist, its GDS and its view
+# list, takes away the partition's final DEF, and puts a LEF of the shape in a kit copy. Each must fail on its own.
+check-withdrawn-final-case: withdrawn-lists
+	rm -rf $(WITHDRAWN_CASE) && mkdir -p $(WITHDRAWN_CASE)/gaillardia_band $(WITHDRAWN_CASE)/gaillardia_trg
+	for stage in $(WITHDRAWN_STAGES); do \
+	  ln -s $(WITHDRAWN_BAND_RESULTS)/$$stage $(WITHDRAWN_CASE)/gaillardia_band/$$stage; \
+	  ln -s $(WITHDRAWN_TOP_RESULTS)/$$stage $(WITHDRAWN_CASE)/gaillardia_trg/$$stage; \
+	done
+	rm $(WITHDRAWN_CASE)/gaillardia_band/6_final.def $(WITHDRAWN_CASE)/gaillardia_trg/3_place.odb \
+	  $(WITHDRAWN_CASE)/gaillardia_trg/6_final.v $(WITHDRAWN_CASE)/gaillardia_trg/6_final.gds
+	PLACED_ODB=$(WITHDRAWN_TOP_RESULTS)/3_place.odb FAULTY_ODB=$(WITHDRAWN_CASE)/gaillardia_trg/3_place.odb \
+	  openroad -threads 1 -no_init -exit $(FLOW_ROOT)/tests/cases/withdrawn_shape/plant_database.tcl
+	sed '0,/RM_IHPSG13_1P_512x64_c2_bm_bist /s//RM_IHPSG13_1P_1024x64_c2_bm_bist /' $(WITHDRAWN_TOP_RESULTS)/6_final.v \
+	  > $(WITHDRAWN_CASE)/gaillardia_trg/6_final.v
+	$(PYTHON_EXE) $(FLOW_ROOT)/tests/cases/withdrawn_shape/plant_gds.py $(WITHDRAWN_CASE)/gaillardia_trg/6_final.gds
+	cat $(WITHDRAWN_LISTS).gaillardia_trg.list $(FLOW_ROOT)/tests/cases/withdrawn_shape/view_list.list \
+	  > $(WITHDRAWN_CASE)/gaillardia_trg.list
+	! $(FLOW_ROOT)/scripts/check_withdrawn_shape.sh --final $(WITHDRAWN_PLATFORM) \
+	  $(addprefix $(WITHDRAWN_CASE)/gaillardia_band/,$(WITHDRAWN_STAGES)) $(addprefix $(WITHDRAWN_CASE)/gaillardia_trg/,$(WITHDRAWN_STAGES)) \
+	  $(WITHDRAWN_LISTS).gaillardia_band.list $(WITHDRAWN_CASE)/gaillardia_trg.list > $(WITHDRAWN_CASE)/check.log 2>&1
+	mkdir -p $(WITHDRAWN_CASE)/platform/lef $(WITHDRAWN_CASE)/platform/lib $(WITHDRAWN_CASE)/platform/gds
+	printf 'MACRO RM_IHPSG13_1P_1024x64_c2_bm_bist\nEND RM_IHPSG13_1P_1024x64_c2_bm_bist\n' \
+	  > $(WITHDRAWN_CASE)/platform/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+	! $(FLOW_ROOT)/scripts/check_withdrawn_shape.sh --final $(WITHDRAWN_CASE)/platform $(WITHDRAWN_LISTS).gaillardia_band.list \
+	  >> $(WITHDRAWN_CASE)/check.log 2>&1
+	grep '^FAIL\|^WITHDRAWN' $(WITHDRAWN_CASE)/check.log
+	for fault in "gaillardia_band/6_final.def is missing" "gaillardia_trg/3_place.odb names" "gaillardia_trg/6_final.v names" \
+	  "gaillardia_trg/6_final.gds names" "gaillardia_trg.list names" "kit copy holds" "kit copy file .* names" "^WITHDRAWN SHAPE FAIL"; do \
+	  grep -q "$$fault" $(WITHDRAWN_CASE)/check.log || { echo "not caught: $$fault"; exit 1; }; \
+	done
+	echo "PASS: every planted fault was caught"
