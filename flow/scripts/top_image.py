@@ -38,6 +38,9 @@ kinds = {
     "fence": (4, 0xD8F0D0, 0x4C9A3C),
     "cell": (5, 0x5A5A5A, 0x5A5A5A),
     "strap": (6, 0xD2B4DE, 0xD2B4DE),
+    "metal4": (7, 0x9ED9CF, 0x9ED9CF),
+    "metal5": (8, 0xF4B6A6, 0xF4B6A6),
+    "top_metal1": (9, 0xB8D98C, 0xB8D98C),
 }
 
 picture = db.Layout()
@@ -47,9 +50,10 @@ layers = {name: picture.layer(number, 0) for name, (number, _, _) in kinds.items
 
 # OUTLINE AND INSTANCES
 picture_cell.shapes(layers["die"]).insert(top.bbox())
+# Fill and decap cells cover every free site of a routed row, so they are left out. The kit has no tap or endcap cells.
 for instance in top.each_inst():
     name = instance.cell.name
-    if name not in sizes:
+    if name not in sizes or name.startswith(("sg13g2_fill_", "sg13g2_decap_")):
         continue
     if name == "gaillardia_band":
         kind = "partition"
@@ -66,10 +70,11 @@ if top_metal2 is not None:
     for shape in top.shapes(top_metal2).each():
         picture_cell.shapes(layers["strap"]).insert(shape.bbox())
 
-# FENCES
+# FENCES AND SUPPLIES
 # The DEF's REGIONS section is not a layout shape, so the fences are read from its text
 units = 1000
 in_regions = False
+supplies = set()
 with open(layout_file) as text:
     for line in text:
         words = line.split()
@@ -78,10 +83,24 @@ with open(layout_file) as text:
         elif words[:1] == ["REGIONS"]:
             in_regions = True
         elif words[:2] == ["END", "REGIONS"]:
-            break
+            in_regions = False
         elif in_regions and words[:1] == ["-"]:
             x1, y1, x2, y2 = [int(word) / units for word in words if word.isdigit()][:4]
             picture_cell.shapes(layers["fence"]).insert(db.DBox(x1, y1, x2, y2))
+        elif words[:1] == ["-"] and re.search(r"\+ USE (POWER|GROUND)\b", line):
+            supplies.add(words[1])
+
+# SIGNAL ROUTES
+# The DEF reader keeps the net name as property 1 and maps signal and supply wires to one layer, so the supplies
+# are told apart by name. Vias stay in their own cells and are not drawn.
+for kind, number in [("metal4", 50), ("metal5", 67), ("top_metal1", 126)]:
+    routing = layout.find_layer(number, 0)
+    if routing is None:
+        continue
+    for shape in top.shapes(routing).each():
+        if shape.is_text() or shape.property(1) in supplies:
+            continue
+        picture_cell.shapes(layers[kind]).insert(shape.polygon)
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -89,7 +108,8 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.show_layout(picture, False)
 view.clear_layers()
-for name in ["die", "fence", "partition", "bank", "cell", "strap"]:
+# Metal4 carries most of the logic column's local wiring, so it is drawn under the cells to keep the column readable
+for name in ["die", "fence", "partition", "bank", "metal4", "cell", "metal5", "top_metal1", "strap"]:
     number, fill, frame = kinds[name]
     properties = lay.LayerPropertiesNode()
     properties.source = f"{number}/0@1"
