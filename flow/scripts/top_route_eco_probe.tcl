@@ -91,11 +91,48 @@ foreach path [find_timing_paths -path_delay max -group_path_count 50 -sort_by_sl
   }
 }
 
-set stream [open $eco_dir/eco_changes.tcl w]
+# The second round, after the first round's nets are routed again, mends hold alone
+if { $::env(ECO_ROUND) > 1 } {
+  set changes [dict create]
+}
+
+# HOLD
+# Repair before routing keeps its hold margin on estimated wires, and a few short paths lose it once extracted. Each
+# register data pin still under 20 ps of hold at fast gets a delay cell ahead of it, where setup can spare the cell's
+# delay at slow. The resized cells are put in first, since a stronger driver takes hold from the paths behind it.
+dict for {name cell} $changes {
+  if { $cell != "" } {
+    set inst [get_cells -quiet $name]
+    if { $inst == "" } {
+      set inst [get_cells [string map {[ \\[ ] \\]} $name]]
+    }
+    replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+  }
+}
+report_worst_slack -min -digits 3
+set hold_pins {}
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 -sort_by_slack -slack_max 0.02] {
+  set pin [get_property $path endpoint]
+  if { [get_pins -quiet [get_full_name $pin]] == "" } {
+    utl::warn FLW 56 "ECO: hold at port [get_full_name $pin] is left as it is ([format %.3f [get_property $path slack]] ns)"
+    continue
+  }
+  if { [get_property $pin slack_max] < 1.5 } {
+    utl::warn FLW 57 "ECO: [get_full_name $pin] has too little setup slack for a hold delay cell"
+    continue
+  }
+  lappend hold_pins [get_full_name $pin]
+}
+utl::info FLW 58 "[llength $hold_pins] data pins get a hold delay cell"
+
+set stream [open $eco_dir/eco_changes_$::env(ECO_ROUND).tcl w]
 dict for {name cell} $changes {
   if { $cell != "" } {
     puts $stream [list eco_resize $name $cell]
   }
+}
+foreach pin $hold_pins {
+  puts $stream [list eco_hold_delay $pin sg13g2_dlygate4sd1_1]
 }
 close $stream
 file delete $eco_dir/eco_slow.spef $eco_dir/eco_margin.spef $eco_dir/eco_fast.spef
