@@ -109,3 +109,70 @@ The last column names the bench run (``+test=NAME``) or sign-off run that covers
 The review also checked and found closing: the bank read path (6.5 ns plus derate leaves about 1 ns for the pair mux),
 the port budgets, Metal5 tracks over the banks, the logic column's vertical tracks, edge pin counts, the latency table,
 the static drop split and the partition clock tree depth.
+
+Implementation weaknesses
+-------------------------
+
+The rows L1 to L7 are weaknesses of the layout, the constraints as the flow read them and the hand-off views, each
+found in the run that its failing case names.
+The last column names the run that covers the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - high
+     - The stricter reading of the kit's antenna deck found 72 gates over the ratio of 200 on nets across the partition
+       boundary (worst 1,012, ``top-route-5``), and 4 after 374 diodes placed at the top by net length (worst
+       cumulative ratio 356, ``top-route-6``). The partition's abstract had no antenna values, so neither level's
+       repair saw the other side of those nets.
+     - An antenna diode beside each partition pin inside the partition, the pins' gate and diffusion areas in its
+       abstract, and the top's own repair by the numbers; the top's diodes by length and global routing's
+       ``-allow_congestion`` are gone.
+     - ``band-signoff-4``, ``top-route-9`` (global routing without overflow); the strict deck run ``top-antenna-4``
+       finds 5 gates on 2 nets between 200 and 220 (worst 207.1), which stand as listed rows
+   * - L2
+     - medium
+     - The flow read the top's SDC before the balance passes moved the reference register, so its repairs timed the
+       port budgets from the wrong arrival. On the global-route database of ``top-route-6`` the worst input path read
+       -0.181 ns as the flow saw it and -1.154 ns with the SDC read afresh.
+     - The SDC is read again after the last clock edit, ahead of repair.
+     - ``top-route-9`` (worst input path at global route +0.359 ns, +0.273 ns with the SDC read afresh)
+   * - L3
+     - low
+     - Nine read-row registers were clocked 0.79 to 1.00 ns after the top's mean (``top-signoff-6``), since the fences
+       pushed their clock gate 400 um from its branch after the balance passes.
+     - One more pass on the final placement moves late clock gates up the tree.
+     - ``top-route-9`` (the nine at -0.29 to -0.02 ns, the others at -0.19 to +0.26 ns)
+   * - L4
+     - medium
+     - The ECO's probe scaled its margin and fast copies of the extraction from the last adjusted values, while
+       ``adjust_rc`` scales the extracted ones, so loads were judged at 1.10 times nominal and hold at 0.71 times.
+       With the corrected 0.88, the probe found the three hold misses of ``top-signoff-7`` (worst -0.028 ns).
+     - Every factor is taken against nominal, and the ECO puts a delay cell ahead of each register pin still under
+       20 ps of hold at fast where setup can spare it.
+     - ``top-route-9``, ``top-signoff-9`` (hold +0.043 ns)
+   * - L5
+     - medium
+     - The hand-off SDC sourced the sign-off command's helper file, and a single file per mode with plain numbers is
+       exact only for setup at slow and hold at fast.
+     - One SDC per mode and corner with plain numbers, read back in OpenSTA at its corner without the helper.
+     - ``make sdc`` on ``top-route-9`` and ``band-final-5``
+   * - L6
+     - low
+     - The flow's final netlist leaves out the antenna diodes whose pins its SPEF names, so the two did not read
+       together without warnings.
+     - The hand-off netlist is written from the final database with the diodes.
+     - ``make netlist`` and the SDC read-back
+   * - L7
+     - low
+     - The withdrawn 1024x64 shape was looked for only on the partition placed in CI.
+     - ``make signoff`` looks for it in both levels' netlists, databases and GDS from synthesis to the end, and in the
+       kit copy and the flow's view lists.
+     - ``make-signoff-2``

@@ -345,35 +345,178 @@ Added stages cannot shorten the west-to-east route, so each stage holds a real c
 Size
 ----
 
-.. list-table:: Cells per partition from the first synthesis at T = 3
+The figures below are the flow's synthesis of the frozen RTL at T = 3, for the partition as signed off in run
+``band-signoff-4`` and for the top in run ``top-signoff-9``.
+A count is of standard cells, so the SRAMs and the partitions placed at the top are left out.
+
+.. list-table:: Cells per partition (run ``band-signoff-4``)
    :header-rows: 1
 
    * - unit
      - cells
-   * - 12 FIR multipliers (17 x 16, two stages)
-     - 25,308
-   * - FIR adder trees, rounding and saturation
-     - 2,845
-   * - short filter (16 products of 12 x 8)
-     - 13,332
+     - of which buffers and ties
+     - flops
+   * - polyphase crossover FIR (12 products of 17 x 16 in radix-4 rows, carry-save sums, rounding, saturation)
+     - 23,276
+     - 1,716
+     - 568
+   * - short filter (16 products of 12 x 8, carry-save sums)
+     - 11,029
+     - 841
+     - 246
    * - two mixers
-     - 3,629
+     - 2,626
+     - 123
+     - 188
    * - two interpolators
-     - 1,779
+     - 1,518
+     - 18
+     - 158
    * - configuration registers
-     - 1,310
-   * - deskew FIFO control, clock gates and ports
-     - 690
-   * - total (about 2,700 flops included)
-     - 48,900
+     - 1,340
+     - 58
+     - 345
+   * - deskew FIFO control
+     - 441
+     - 17
+     - 147
+   * - input and output registers
+     - 186
+     - 6
+     - 172
+   * - total
+     - 40,416
+     - 2,779
+     - 1,824
 
-The planned estimate was 22,000 to 25,000 cells at T = 4, against the requirements' 18,000.
-The kit has no full-adder cell, so every product bit costs four or five gates, and the first synthesis gave
-58,800 cells at T = 4.
-We therefore use T = 3, the setting nearest the requirements' estimate, which still leaves the partition at about
-2.7 times it with no function cut.
-The run record of the first synthesis gives both counts per unit.
-The top holds about 10,000 cells, of which about 2,500 are flops.
+Without buffers and ties the partition has 37,637 cells.
+Against the first synthesis (48,896 cells at T = 3, run record of the first synthesis), the products were rebuilt
+from unsigned radix-4 rows, and the FIR and short filter fell from 41,485 to 34,305 cells.
+The 51 clock gates are counted in their units.
+
+.. list-table:: Cells at the top (run ``top-signoff-9``)
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+   * - acquisition buffer: pin channel registers of the four bank pairs, read engine and prefetch queue
+     - 3,694
+     - 1,165
+   * - band sums
+     - 2,978
+     - 780
+   * - trigger unit: edge and glitch triggers, decision, holdoff and event queue
+     - 1,989
+     - 267
+   * - register file
+     - 501
+     - 140
+   * - packer
+     - 261
+     - 65
+   * - east output registers
+     - 153
+     - 136
+   * - APB slave
+     - 152
+     - 67
+   * - reset synchronizers and distribution
+     - 23
+     - 6
+   * - ties and buffers at the top level
+     - 6
+     - 0
+   * - total
+     - 9,757
+     - 2,626
+
+Without buffers and ties the top has 9,391 cells, inside the requirements' estimate of 10,000.
+
+Whole design
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesized
+     - without buffers and ties
+   * - four partitions
+     - 72,000
+     - 161,664
+     - 150,548
+   * - top
+     - 10,000
+     - 9,757
+     - 9,391
+   * - whole design
+     - 82,000
+     - 171,421
+     - 159,939
+
+The planned size of the whole design is therefore about 171,000 synthesized cells, 2.1 times the requirements' 82,000.
+Sign-off counts 159,939 cells over all levels without buffers and ties (``top-signoff-9``).
+After placement, repair and the clock trees it counts 41,883 instances in the partition and 17,263 at the top.
+The partition's 37,637 cells lie 4.5% above the specification's ceiling of 36,000 (twice its estimate), and sign-off's
+size check passes them against its own bound of 54,000.
+
+Cause of the excess
+~~~~~~~~~~~~~~~~~~~
+
+The whole excess is in the partition, and 85% of the partition is the two filters (34,305 of 40,416 cells).
+Their products are radix-4 rows, and all rows of a phase are reduced by full adders to carry-save form.
+The RTL writes each full adder as an XOR and a majority expression.
+The kit has no full-adder cell, and no XOR3 or majority cell either.
+The platform gives the flow no adder map, so its synthesis never extracts the full adders, and with ``ABC_AREA = 1``
+ABC's area script maps each one as loose gates, typically two XNOR2 for the sum and three NAND2 or AOI gates for
+the carry.
+The synthesis report shows this mix: the partition has 4,268 XNOR2 and 13,849 NAND2 cells, and the FIR alone
+2,579 XNOR2 and 8,662 NAND2.
+
+We measured the share of the adders with Yosys on each filter module alone, outside the flow but with its settings,
+once as the flow maps it and once with the full and half adders extracted (``extract_fa``) and kept as one cell each
+(run ``band-size-1``).
+
+.. list-table:: Adders in the filters (standalone synthesis, flow settings)
+   :header-rows: 1
+
+   * - unit
+     - adders
+     - cells as in the flow (without buffers and ties)
+     - cells with one cell per adder (without buffers and ties)
+     - gates per full adder
+   * - FIR
+     - 2,326
+     - 20,927 (19,343)
+     - 10,759 (9,731)
+     - 5.1
+   * - short filter
+     - 1,310
+     - 10,954 (10,100)
+     - 5,772 (5,225)
+     - 4.7
+
+The standalone runs give the short filter within 1% of the flow's count and the FIR 10% below it.
+The 3,636 adders take about 18,000 cells, nearly half of the partition.
+The estimate of 18,000 cells assumed about 690 cells per FIR product, against 2,109 in the first synthesis.
+
+Recovery
+~~~~~~~~
+
+* A full-adder cell would take about 14,500 cells out of each partition, to about 23,000 without buffers and ties.
+  The kit has none, and the flow would also need an adder map for it.
+* The FIR summed in digit groups (commit ceef51a) gave 34,619 cells against 40,417 (14% less, both counts with the
+  SRAM) with setup slack +0.70 ns at placement.
+  It is an RTL change, so it waits for a reason under the freeze, and both levels must then be rebuilt.
+  The same change was not tried on the short filter.
+* T is already at the lowest allowed setting of 3.
+* The ABC speed script and Yosys' Booth mapping both gave more cells (run record of the first synthesis).
+
+Neither step alone brings the partition to 18,000, and their savings overlap because the digit groups also remove
+full adders.
+No function was cut to reduce the size.
 
 Clocking
 --------

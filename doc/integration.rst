@@ -1,0 +1,325 @@
+Gaillardia-TRG integration notes
+================================
+
+Gaillardia-TRG is the trigger and reconstruction engine of a four-band digitizer in IHP SG13G2, clocked at 115 MHz,
+which restores four band streams and sums them into a full-precision output stream and a low-latency trigger stream.
+It is delivered as one hard block, ``gaillardia_trg`` (3,471.36 x 2,169.72 um), which holds four placed copies of the
+hardened partition ``gaillardia_band`` and eight 512x64 SRAM banks.
+
+Every figure below comes from the final runs: the partition's database of run ``band-final-5``, signed off in run
+``band-signoff-4``, and the top's database of run ``top-route-9``, signed off in run ``top-signoff-9``.
+Both sign-off runs give SIGNOFF PASS.
+What is seen at the ports and registers is specified in the Gaillardia-TRG interface specification, and these notes do
+not repeat it.
+
+Deliverables
+------------
+
+``make gds lef lib netlist spef sdc`` writes the views of both levels into ``build/handoff/gaillardia_trg/`` and
+``build/handoff/gaillardia_band/``.
+The integration flow needs the top's views, and the partition's views are supplied for flat analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - made by
+     - read back by
+   * - GDS
+     - ``<level>.gds``, the top merged with the partition's own layout
+     - the flow's merge step
+     - KLayout, in the sign-off DRC and LVS of each level
+   * - LEF
+     - ``<level>.lef``
+     - OpenROAD ``write_abstract_lef``; the partition's pins carry gate and diffusion areas
+     - OpenROAD, by the abstract check of ``make lef`` (pins, obstructions, supply layer); the partition's abstract
+       also by the top's flow and sign-off
+   * - Liberty
+     - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
+     - OpenROAD ``write_timing_model``, one corner per session
+     - the partition's views by the top's flow and sign-off; the top's views by no other tool
+   * - netlist
+     - ``<level>.v``, with the antenna diodes that the SPEF names
+     - OpenROAD ``write_verilog`` from the final database
+     - OpenSTA, in the SDC read-back
+   * - SPEF
+     - ``<level>_slow.spef`` (maximum RC), ``<level>_typ.spef``, ``<level>_fast.spef`` (minimum RC)
+     - OpenROAD extraction with the kit's rules, scaled by 1.12 and 0.88 for slow and fast
+     - OpenSTA, in the SDC read-back
+   * - SDC
+     - ``<level>.<mode>.<corner>.sdc`` for the modes ``func`` and ``scan_shift`` and each corner
+     - each port budget resolved to a plain number against the clock at that corner
+     - OpenSTA at that corner, without the sign-off scripts; port slacks equal sign-off's within 0.1 ps
+
+The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
+Both levels are timed at all three corners in both modes on extracted parasitics, with 5% OCV on cells and nets.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - functional
+     - scan shift
+     - mean register arrival after the pin, slow / typical / fast
+   * - ``clk``
+     - south edge, x = 2,207.52 um, Metal2
+     - 8.695 ns (115 MHz)
+     - 40 ns
+     - 2.845 / 1.833 / 1.268 ns
+   * - ``pclk``
+     - south edge, x = 2,186.40 um, Metal2
+     - 20 ns (50 MHz), asynchronous to ``clk``
+     - 40 ns
+     - 0.710 / 0.455 / 0.308 ns
+
+The chip's clock tree should treat the mean arrival as the block's insertion delay (``top-signoff-9``).
+The uncertainty is 0.29 ns for setup and 0.05 ns for hold.
+The worst clock slew is 99.6 ps at the typical corner (limit 150 ps).
+
+The top's own registers on ``clk`` lie between 2.616 and 3.127 ns at slow.
+The partitions and SRAMs hang on their own branches from the root, with these offsets in the flat analysis of
+``top-route-9`` (each partition's netlist and parasitics of ``band-final-5``, ``make check-flat-clocks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - slow
+     - fast
+     - plan
+   * - partition registers against the top's mean
+     - +0.133 to +0.144 ns (2.978 to 2.989 ns after the pin)
+     - +0.068 to +0.077 ns (1.335 to 1.345 ns)
+     - within 0.5 ns
+   * - acquisition banks, ahead of the top's mean
+     - 2.003 to 2.025 ns
+     - 0.904 to 0.924 ns
+     - at least 0.85 and 0.35 ns
+   * - FIFO SRAMs, ahead of their partition's registers
+     - 1.627 ns
+     - 0.710 ns
+     - at least 0.85 and 0.35 ns
+
+On its own, the partition's registers sit 2.262 ns (slow), 1.460 ns (typical) and 1.009 ns (fast) after its clock pin
+on sign-off parasitics (``band-signoff-4``).
+Its Liberty views carry the mean latency on the flow's extraction, 1.994, 1.334 and 0.962 ns, and the top's tree
+is balanced against those.
+
+Port budgets
+------------
+
+Every budget is referred to the mean clock arrival at the top's registers, so the far-side register must be clocked
+at that arrival for the budget to hold.
+The minimum delay is 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - functional
+     - scan shift
+     - clock
+   * - west
+     - ``band_valid``, ``band0_data`` .. ``band3_data``
+     - input 3.5 ns
+     - input 3.5 ns
+     - ``clk``
+   * - east
+     - ``out_*``, ``trig_*``
+     - output 3.9 ns
+     - output 3.9 ns
+     - ``clk``
+   * - north
+     - ``rd_ready``, ``rd_valid``, ``rd_data``
+     - 4.3 ns in and out
+     - 4.3 ns in and out
+     - ``clk``
+   * - south
+     - APB
+     - 11.0 ns in and out
+     - 11.0 ns in and out
+     - ``pclk``
+   * - south
+     - ``scan_in``, ``scan_out`` (chain 19 on ``pclk``)
+     - 4.5 ns in and out
+     - 10.0 ns in and out
+     - ``clk``, ``pclk``
+
+The reset pins are bounded by one period of their own clock from the pin to the first synchronizer stages, with no
+hold check.
+Port registers lie within 0.110 ns of the mean on ``clk`` (153 registers) and 0.429 ns on ``pclk`` (64 registers) at
+slow, against limits of 0.5 and 0.6 ns (``top-signoff-9``).
+
+Inside the block the partition's own budgets are 3.8 ns on its band inputs and 4.5 ns on every other port,
+and 12 ns on its scan ports in shift, referred to its own mean register arrival.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - position (um)
+   * - west
+     - ``band<b>_data``, level with partition b; ``band_valid`` beside band 0
+     - Metal3
+     - y = 288.12 to 330.96, 836.22 to 879.06, 1,384.32 to 1,427.16 and 1,932.42 to 1,975.26 for bands 0 to 3
+   * - east
+     - ``out_*``, ``trig_*``
+     - Metal3
+     - y = 795.06 to 1,397.34
+   * - north
+     - ``rd_*``
+     - Metal2
+     - x = 2,422.56 to 3,450.72
+   * - south
+     - APB, ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_*``, ``test_mode``
+     - Metal2
+     - x = 2,137.44 to 3,450.72
+   * - west and east
+     - ``VDD``, ``VSS``
+     - TopMetal2
+     - the ends of the supply straps (Power)
+
+Signals route Metal2 to TopMetal1, and TopMetal2 carries only the supply.
+Each band input is one straight Metal3 run to its partition, whose input registers sit against the west edge.
+The partition's band pins are on its west edge below its SRAM and all its other pins on its east edge, on Metal3.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the SRAM arrays.
+TopMetal2 straps 6.0 um wide run west to east over the whole die, 36 for each net at a pitch of 60 um, with the two
+nets 30 um apart.
+The chip grid must feed both ends of every strap, which gives 72 feed points per net at x = 3.00 and
+x = 3,468.36 um.
+Sign-off takes its sources from exactly those points, listed in the top's sign-off configuration under ``[power]``.
+Inside, the straps join the partitions' TopMetal1 straps (2.2 um wide at a pitch of 75.6 um), the top's own TopMetal1
+and Metal1 rails, and Metal5 grids over the banks.
+
+The static drop limit of 3% is shared between the levels, since their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - worst drop
+     - run
+   * - partition
+     - 1.0%
+     - 0.081% (0.97 mV) on VSS, 0.062% on VDD
+     - ``band-signoff-4``
+   * - top
+     - 2.0%
+     - 0.333% (3.99 mV) on VSS, 0.287% on VDD
+     - ``top-signoff-9``
+
+The drops take ideal supplies at the feed points, so the chip grid ahead of them is not counted.
+On the workload test the block draws 119.1 mW at the typical corner (``top-signoff-9``).
+That figure counts each partition by its own run (23.4 mW, ``band-signoff-4``) and each SRAM by its Liberty view,
+so it is an estimate.
+
+Scan
+----
+
+The block has 20 chains with no compression, and every flop of both levels is on one of them (9,922 in all).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - level
+     - clock
+     - flops each
+     - order
+   * - 4b to 4b+3
+     - partition b
+     - ``clk``
+     - 456
+     - one horizontal strip each from the south, west through the upper half and back east, both ends on the
+       partition's east edge
+   * - 16, 17, 18
+     - top
+     - ``clk``
+     - 852, 852, 853
+     - 40 um columns from west to east, up one column and down the next
+   * - 19
+     - top
+     - ``pclk``
+     - 69
+     - as chains 16 to 18
+
+Chain 18 is the longest, so one load takes 853 shift cycles.
+The chains are stitched on the first global placement.
+The scan shift check passed through every chain on both levels' final netlists of ``band-final-5`` and ``top-route-9``.
+
+* ``scan_en`` high selects the scan input of every scan flop and holds every clock gate open.
+* ``test_mode`` high bypasses the reset synchronizers and distribution stages, so ``rst_n`` and ``presetn`` drive the
+  resets directly. The tester must hold both resets inactive (high) while shifting.
+* Both controls must be low in functional operation.
+* Shift runs both clocks at 25 MHz. Chain 19 shifts on ``pclk``, so the tester must pulse both clocks.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asynchronous and active low, and may be asserted in any order or together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - alone
+   * - ``rst_n``
+     - 10 ``clk`` cycles
+     - clears the sample domain, keeps the SRAM contents and the APB slave, and APB accesses during it end with
+       ``pslverr``
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - clears the APB slave, and streams, triggers, recording and readout keep running
+
+The sample domain leaves reset three ``clk`` edges after ``rst_n`` rises.
+The exact outcome of each case is given in the Gaillardia-TRG interface specification, section Resets.
+The testbench runs each reset alone in mid-traffic and both together at these lengths (``+test=reset_alone`` and
+``+test=reset_both`` in ``top-signoff-9``).
+
+Programming restrictions
+------------------------
+
+The interface specification states these restrictions, under Where requests meet and Integration notes.
+
+* ``TRIG_ALIGN`` must be written only while both triggers are disabled and the event queue is empty, which it is
+  300 cycles after the last trigger with the stream running.
+  A write while events wait is not supported.
+* ``TRIG_ALIGN`` above 1,088 samples can overflow the event queue, and an overflowed event is pulsed but not tagged.
+* A coefficient write while data flows can mix old and new coefficients in the lines in flight (up to five in the FIR
+  and two in the short filter), so the stream must be stopped or those lines discarded.
+* A depth takes effect only at ``COMMIT``, and every band's output is invalid until D new words have been written.
+* ``band_valid`` and the four data buses must come from one source and arrive together.
+* The readout port has no last-line signal, so ``ACQ_COUNT`` gives the readout length.
+* The group-delay offset of coefficient sets that are not symmetric is computed by the user.
+
+Known limits
+------------
+
+* Each hand-off SDC holds the port budgets as plain numbers at one corner, referred to the mean register arrival of
+  ``top-route-9`` at that corner. A chip tree that clocks the block differently must shift them.
+* The flow's nominal extraction reads setup about 0.2 ns better than sign-off at slow, which takes 1.12 times the
+  kit's capacitance. The top's ECO extracts with that factor, and the partition keeps 1.1 ns of margin instead.
+* Under the stricter reading of the kit's antenna deck, which is run by hand and is not part of sign-off, 5 gates on
+  2 nets of the top lie between the ratios of 200 and 220 (worst 207.1, ``top-route-9``): a data input of bank
+  ``u_pair3/u_bank_low`` and the repeater after partition 3's ``lt_data[13]``. The reading allows such gates as listed
+  rows. Every partition pin carries an antenna diode, and the partition's abstract gives each pin's gate and
+  diffusion area.
+* The partition's ``scan_en`` pin has no diode of its own, since repair put a buffer at the pin; its abstract gives the
+  buffer's gate area.
