@@ -33,3 +33,14 @@ top-antenna-1,2026-12-24,25c7f67,gaillardia_trg,5_1_grt (failed),,,,1,,,,786 bou
 top-antenna-2,2026-12-24,25c7f67,gaillardia_trg,sign-off (6_final),,,,3,0,,,374 diodes on long boundary nets with -allow_congestion; strict deck 4 gates over the limit; one load 302 fF over the sign-off limit above the Liberty one
 top-route-6,2026-12-24,075cad8,gaillardia_trg,6_final,0.69,0.00,,3,0,346640,52.1,boundary antenna diodes and the ECO probe holding loads to 300 fF (39 cells resized); strict antenna deck 4 gates over the limit (worst 314)
 top-signoff-6,2026-12-24,075cad8,gaillardia_trg,sign-off (top-route-6),0.497,,0.049,3,0,346640,52.1,whole run SIGNOFF PASS; port skew 0.429 ns; clock slew 90.9 ps; IR 0.44%; 119.5 mW
+band-final-5,2026-12-24,e176297,gaillardia_band,6_final,1.42,0.00,,0,0,507272,57.7,from global routing of band-final-4 with an antenna diode beside each of the 196 signal pins; abstract with pin antenna areas
+band-signoff-4,2026-12-24,e176297,gaillardia_band,sign-off (band-final-5),1.166,0.00,0.035,0,0,507272,57.7,whole run SIGNOFF PASS with the outline goal; views 1.994 ns mean latency at slow
+top-route-7,2026-12-24,2228309,gaillardia_trg,6_final,0.38,0.00,,0,0,340020,,no diodes by length and no -allow_congestion (0 overflow); SDC read after the last clock edit; late gates moved again; strict antenna deck 5 gates at 204.9 to 207.1 (top-antenna-3)
+top-signoff-7,2026-12-24,2228309,gaillardia_trg,sign-off (top-route-7),0.411,,-0.028,0,0,340020,,SIGNOFF FAIL on hold alone at three pin-channel registers of bank pair 1; register clock skew 0.529 ns against 1.224
+top-route-8,2026-12-24,6bc880b,gaillardia_trg,5_2_route (stopped),,,,0,,,,ECO with one hold round: 6 delay cells; the probe then read read_data[27] at -0.016 ns after rerouting; stopped before sign-off
+top-route-9,2026-12-24,6bc880b,gaillardia_trg,6_final,0.38,0.00,,0,0,340138,,ECO in two rounds: 60 cells resized and 7 hold delay cells; 89 antenna diodes by the top's repair; strict antenna deck 5 gates at 204.9 to 207.1 (top-antenna-4)
+top-signoff-8,2026-12-24,6bc880b,gaillardia_trg,sign-off (top-route-9),0.393,,0.043,0,0,340138,,lvs failed: the first GDS merge read the technology LEF by a moved variant path and lost 225073 via shapes; merged again
+top-signoff-9,2026-12-24,6bc880b,gaillardia_trg,sign-off (top-route-9),0.393,,0.043,0,0,340138,,whole run SIGNOFF PASS with the outline goal; port skew 0.429 ns; clock slew 99.6 ps; IR 0.33%; 119.1 mW
+band-size-1,2026-12-24,e176297,gaillardia_band,synthesis (filter modules alone),,,,,,,,Yosys on crossover_fir and short_filter with the flow's settings, as mapped and with extract_fa; 2326 and 1310 adders at about 5 gates each; not a flow run
+top-antenna-3,2026-12-24,2228309,gaillardia_trg,strict antenna deck (top-route-7 GDS),,,,,,,,run-time strict copy of the kit's antenna deck: 5 gates on 2 nets with cumulative ratios 204.9 and 207.1 (4 gates up to 356 on top-route-6)
+top-antenna-4,2026-12-24,6bc880b,gaillardia_trg,strict antenna deck (top-route-9 GDS),,,,,,,,5 gates on 2 nets: bank u_pair3/u_bank_low data input 207.1 and the repeater after lt_data3[13] 204.9; none over 220
