@@ -44,3 +44,4 @@ top-signoff-9,2026-12-24,6bc880b,gaillardia_trg,sign-off (top-route-9),0.393,,0.
 band-size-1,2026-12-24,e176297,gaillardia_band,synthesis (filter modules alone),,,,,,,,Yosys on crossover_fir and short_filter with the flow's settings, as mapped and with extract_fa; 2326 and 1310 adders at about 5 gates each; not a flow run
 top-antenna-3,2026-12-24,2228309,gaillardia_trg,strict antenna deck (top-route-7 GDS),,,,,,,,run-time strict copy of the kit's antenna deck: 5 gates on 2 nets with cumulative ratios 204.9 and 207.1 (4 gates up to 356 on top-route-6)
 top-antenna-4,2026-12-24,6bc880b,gaillardia_trg,strict antenna deck (top-route-9 GDS),,,,,,,,5 gates on 2 nets: bank u_pair3/u_bank_low data input 207.1 and the repeater after lt_data3[13] 204.9; none over 220
+make-signoff-2,2026-12-24,3932ffe,both,sign-off (clean checkout),0.393,,0.043,0,0,,,band and top SIGNOFF PASS with the outline goals and all own checks pass in 131 minutes from an empty build folder; same databases as band-final-5 and top-route-9; release 1.0
