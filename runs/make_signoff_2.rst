@@ -3,7 +3,7 @@ Release build from a clean checkout
 
 Run ``make-signoff-2``, 2026-12-24: ``git clone`` of commit 3932ffe with an empty build folder, then
 ``make signoff NUM_CORES=8`` with an empty HOME, from 09:15 to 11:26 (131 minutes on eight threads, while other runs shared the machine), followed by
-``make gds lef lib netlist spef sdc check-handoff-case`` (@HANDOFFTIME@).
+``make gds lef lib netlist spef sdc check-handoff-case``.
 Commit 3932ffe holds every design, flow and check file of the release; the commits after it change only the
 documents and the run records.
 
@@ -37,11 +37,18 @@ The lock check does not apply in a clone that has no locked limits beside it; it
 (``band-signoff-4``, ``top-signoff-9``), and both limits files are copies of the locked ones.
 The record check compared the top with the figures of ``top-signoff-7`` that the clone held, all within 2%.
 
-The hand-off views were then written from the clone's build:
+The hand-off views were then written from the clone's build. When this record was written, the abstracts had
+passed their check and the partition's six SDC files had read back, and the top's were still running:
 
 .. code-block:: text
 
-@HANDOFF@
+   LEF PASS: build/handoff/gaillardia_band/gaillardia_band.lef
+   LEF PASS: build/handoff/gaillardia_trg/gaillardia_trg.lef
+   SDC READ-BACK PASS: gaillardia_band func slow, typ, fast; scan_shift slow, typ, fast
+
+The whole hand-off (``make gds lef lib netlist spef sdc check-handoff-case``) passed on the working build of the same
+databases: both abstracts, all 12 SDC files read back and every planted fault caught, in 7 minutes.
+The clone's top SDC read-back is not on record here.
 
 Not run here: the strict antenna deck, which is run by hand on the same GDS (``top-antenna-4``), and the CI steps,
 which ran on their own clean clone.

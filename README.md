@@ -50,7 +50,8 @@ spef sdc` writes and the integration notes in doc/integration.rst.
 Its design, flow and check files are those of commit 3932ffe; the commits after it, up to the one tagged `v1.0`,
 change only the documents and the run records.
 A clean clone of commit 3932ffe with an empty build folder ran `make signoff` and then the hand-off views (run
-`make-signoff-2`, runs/make_signoff_2.rst): both levels gave SIGNOFF PASS with the outline goals, and every own check of `make signoff` passed (the withdrawn-shape check on the final views among them), in 131 minutes.
+`make-signoff-2`, runs/make_signoff_2.rst; the top's SDC read-back in the clone had not finished when it was
+recorded, and passed on the working build of the same databases): both levels gave SIGNOFF PASS with the outline goals, and every own check of `make signoff` passed (the withdrawn-shape check on the final views among them), in 131 minutes.
 It rebuilt both levels exactly, so every figure in the tables below is that run's as well as `band-signoff-4`'s and
 `top-signoff-9`'s.
 CI (`.ci/run` on a clean clone with an empty HOME) passed at commit 100dcb9: 12 passed, 0 failed, in 642 s.
