@@ -117,6 +117,7 @@ check-withdrawn-shape-case:
 WITHDRAWN_STAGES = 1_2_yosys.v 1_synth.odb 2_floorplan.odb 3_place.odb 6_final.odb 6_final.def 6_final.v 6_final.gds
 WITHDRAWN_BAND_RESULTS ?= $(BAND_RESULTS)
 WITHDRAWN_TOP_RESULTS ?= $(TOP_RESULTS)
+WITHDRAWN_TOP_STAGES ?= $(WITHDRAWN_STAGES)
 WITHDRAWN_PLATFORM ?= $(FLOW_ROOT)/build/platform/ihp-sg13g2
 WITHDRAWN_LISTS ?= $(FLOW_ROOT)/build/own_checks/withdrawn
 WITHDRAWN_VIEW_LISTS = LIB_FILES ADDITIONAL_LEFS ADDITIONAL_LIBS ADDITIONAL_GDS SC_LEF TECH_LEF
@@ -133,7 +134,7 @@ withdrawn-lists:
 
 check-withdrawn-final: withdrawn-lists
 	$(FLOW_ROOT)/scripts/check_withdrawn_shape.sh --final $(WITHDRAWN_PLATFORM) \
-	  $(addprefix $(WITHDRAWN_BAND_RESULTS)/,$(WITHDRAWN_STAGES)) $(addprefix $(WITHDRAWN_TOP_RESULTS)/,$(WITHDRAWN_STAGES)) \
+	  $(addprefix $(WITHDRAWN_BAND_RESULTS)/,$(WITHDRAWN_STAGES)) $(addprefix $(WITHDRAWN_TOP_RESULTS)/,$(WITHDRAWN_TOP_STAGES)) \
 	  $(WITHDRAWN_LISTS).gaillardia_band.list $(WITHDRAWN_LISTS).gaillardia_trg.list
 
 # The case instances the shape in a copy of the top's placed database, its final netlist, its GDS and its view
