@@ -23,21 +23,22 @@
      end
    end
  
-@@ -83,6 +84,18 @@
+@@ -83,6 +84,19 @@
      assign entry_kind[e] = kind;
    end
  
 +  // ORDER AGAINST THE NEWEST ENTRY
 +
 +  logic [15:0] newest_line;
-+  logic [15:0] line_step;
++  logic [12:0] newest_margin;          // last sample of the newest line less the new target
 +
 +  // After TRIG_ALIGN is lowered, a new target can lie at or before the newest entry's line. The head is matched by
 +  // equality, so such an event would never be tagged and would hold back every later tag; it is dropped as an
-+  // overflow instead. Waiting targets lie within 520 lines of each other, so the sign of the difference orders them.
++  // overflow instead. A waiting line lies within 520 lines of a new one, so 13 bits of the sample difference order
++  // them. The difference is formed from the target's operands, which keeps one carry chain on the push path.
 +  assign newest_line = entry_line[3'(write_pointer - 4'd1)];
-+  assign line_step = target[17:2] - newest_line;
-+  assign behind = ~empty & (line_step == 16'd0 | line_step[15]);
++  assign newest_margin = {newest_line[10:0], 2'b11} - {push_line[10:0], push_sample} - 13'(trig_align);
++  assign behind = ~empty & ~newest_margin[12];
 +
    // FULL-PRECISION SLOT COUNT
  

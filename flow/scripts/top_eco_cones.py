@@ -296,11 +296,14 @@ def main():
             raise SystemExit(f'{name}: outputs changed ({", ".join(outputs)}); their loads lie outside the module')
 
         # NEW CONES
-        # A net of the patched cones whose function some release net already has is taken from that net, and
-        # only the logic in front of the rest is copied
+        # A net of the patched cones whose logic a release net already has, gate for gate, is taken from that net,
+        # and only the logic in front of the rest is copied. Random patterns cannot decide this: a wide equality
+        # is almost never true under them and would match any other such net.
+        old_structure = {}
+        new_structure = {}
         release_nets = {}
         for net in sorted(old.driver):
-            release_nets.setdefault(old.value(net, old_memo), net)
+            release_nets.setdefault(old.signature(net, old_structure), net)
         cone = set()
         boundary = {}
         inside = set()
@@ -312,7 +315,7 @@ def main():
             driver = new.driver.get(net)
             if driver is None:
                 raise SystemExit(f'{name}: {net} has no driver in the patched netlist')
-            match = release_nets.get(new.value(net, new_memo))
+            match = release_nets.get(new.signature(net, new_structure))
             if driver[0] == 'inst' and new.is_logic(driver[1]) and match is None:
                 inside.add(net)
                 cone.add(driver[1])
