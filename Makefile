@@ -231,7 +231,8 @@ check-flat-clocks-case:
 
 # SIGN-OFF
 # The top is built on the routed partition's views, and the ECO of release 1.1 on the top's routed database.
-# The top's levels check reads the partition's report from its default folder.
+# The top's and the ECO's levels checks read the partition's report from its default folder, so both run after it;
+# the ECO stage runs beside the partition's sign-off, and the top's sign-off beside the ECO's.
 # The project's own checks follow on the final databases, the release's and the ECO's, and every verdict is listed
 # at the end.
 SIGNOFF_LEVELS = $(LEVELS) gaillardia_trg_eco
@@ -247,13 +248,18 @@ ECO_CHECK_SETTINGS = RESET_KNOWN_TOP=$(ECO_RESULTS)/6_final.v RESET_KNOWN_BAND=$
 signoff:
 	$(MAKE) band-final
 	$(MAKE) top-final BAND_VIEW_SOURCE=6_final
-	$(MAKE) eco-layout BAND_VIEW_SOURCE=6_final
 	mkdir -p build/verdicts
 	status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml > build/verdicts/$$level.log 2>&1 || status=1; \
-	  tail -n 1 build/verdicts/$$level.log; \
-	done; \
+	$(MAKE) eco-layout BAND_VIEW_SOURCE=6_final > build/verdicts/eco-layout.log 2>&1 & eco=$$!; \
+	$(SIGNOFF) run signoff/gaillardia_band.toml > build/verdicts/gaillardia_band.log 2>&1 || status=1; \
+	$(SIGNOFF) run signoff/gaillardia_trg.toml > build/verdicts/gaillardia_trg.log 2>&1 & top=$$!; \
+	if wait $$eco; then \
+	  $(SIGNOFF) run signoff/gaillardia_trg_eco.toml > build/verdicts/gaillardia_trg_eco.log 2>&1 || status=1; \
+	else \
+	  echo "FAIL the ECO stage, log build/verdicts/eco-layout.log" > build/verdicts/gaillardia_trg_eco.log; status=1; \
+	fi; \
+	wait $$top || status=1; \
+	for level in $(SIGNOFF_LEVELS); do tail -n 1 build/verdicts/$$level.log; done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check $(RELEASE_CHECK_SETTINGS) > build/verdicts/$$check.log 2>&1; then \
 	    echo "PASS $$check"; else echo "FAIL $$check, log build/verdicts/$$check.log"; status=1; fi; \

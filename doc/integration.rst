@@ -298,9 +298,12 @@ Programming restrictions
 
 The interface specification states these restrictions, under Where requests meet and Integration notes.
 
-* ``TRIG_ALIGN`` must be written only while both triggers are disabled and the event queue is empty, which it is
-  300 cycles after the last trigger with the stream running.
-  A write while events wait is not supported.
+* ``TRIG_ALIGN`` can be written at any time. Waiting events keep their targets, and the value applies to triggers
+  pulsed two or more cycles after the write takes effect. A lowered value drops each trigger whose target line is at
+  or before that of the newest waiting event, with a pulse, no tag and ``STATUS.QUEUE_OVERFLOW`` set.
+  To keep every tag, lower it to no less than 137 samples below the value that the newest waiting event took, or
+  keep both triggers disabled until the queue is empty (300 cycles after the last trigger with the stream running).
+  After an overflow, write ``CLEAR`` and arm again.
 * ``TRIG_ALIGN`` above 1,088 samples can overflow the event queue, and an overflowed event is pulsed but not tagged.
 * A coefficient write while data flows can mix old and new coefficients in the lines in flight (up to five in the FIR
   and two in the short filter), so the stream must be stopped or those lines discarded.

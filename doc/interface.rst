@@ -124,6 +124,54 @@ With ``band_valid`` held high, one line leaves per cycle.
 Its content is the sum of the four bands, each delayed by its own depth in words.
 ``trig_pulse`` rises 12 cycles after the word whose line fired the trigger, with ``trig_sample`` in the same cycle.
 
+Trigger events
+--------------
+
+An accepted trigger on low-latency line i at sample p is pulsed on ``trig_pulse`` with ``trig_sample = p``.
+Its target sample is ``4*i + p + TRIG_ALIGN`` and its target line is the target divided by 4, rounded down.
+It enters the event queue of eight entries, and the event leaves the queue when the full-precision line of its target
+line reaches the saturation stage, which tags that line if it is valid (plan, Trigger decision, holdoff and alignment).
+
+A trigger takes the ``TRIG_ALIGN`` value that the register holds two cycles before its ``trig_pulse``.
+A write takes effect at one ``clk`` edge between the setup phase and ``pready``, as every register write does
+(APB transfer), so the new value applies to each trigger pulsed two or more cycles after that edge.
+Events already waiting keep their targets.
+
+An accepted trigger does not enter the queue in two cases:
+
+* the queue holds eight events (only possible with ``TRIG_ALIGN`` above 1,088), or
+* its target line is at or before the target line of the last event that entered the queue.
+
+The trigger is then pulsed as usual, no line is tagged for it, and ``STATUS.QUEUE_OVERFLOW`` is set.
+The target lines in the queue therefore rise strictly from head to tail, and every event leaves on its own target line.
+No target lies before the line that is at the saturation stage when its event enters, so nothing waits past its line.
+If the last event has already left, its line lies before any new target, so the outcome does not depend on gaps in
+``band_valid`` or on the cycle in which the event left.
+Both cases share ``QUEUE_OVERFLOW`` because software sees the same outcome (a pulse without a tag) and recovers the
+same way (``CLEAR`` and a new ``ARM``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - state at the ``TRIG_ALIGN`` write
+     - outcome
+   * - queue empty
+     - nothing is dropped by the write, since the last event's line lies before any new target
+   * - events waiting, value at or above the one that the newest event took
+     - new events enter behind the waiting ones, since accepted lines lie at least 36 lines apart
+   * - events waiting, value d samples below the one that the newest event took
+     - a trigger whose target line is at or before the newest event's is pulsed, not tagged, and sets
+       ``QUEUE_OVERFLOW``. Only a trigger accepted less than (d + 7) / 4 lines after the newest event can be dropped,
+       so a lowering by 137 samples or less drops nothing.
+   * - both triggers disabled
+     - nothing is accepted, and waiting events leave on their lines. The value applies to the triggers accepted
+       after the next enable, which are compared with the events still waiting then.
+   * - an accepted trigger pulsed during the write's access
+     - the trigger takes either value, since the effect edge can be any edge of the access, and the queue rule applies
+       to the value it took
+
+Release 1.0 required ``TRIG_ALIGN`` to be written only with both triggers disabled and the event queue empty.
+
 Readout port
 ------------
 
@@ -172,7 +220,7 @@ Top registers
      - RO
      - 0
      - 1:0 ``ACQ_STATE`` (0 idle, also after a readout has drained; 1 recording; 2 readout), 4 ``TRIGGERED`` (a tagged line recorded since the arm),
-       5 ``QUEUE_OVERFLOW`` (sticky)
+       5 ``QUEUE_OVERFLOW`` (sticky until ``CLEAR``, set by an accepted trigger that did not enter the event queue)
    * - 0x010
      - ``TRIG_CONFIG``
      - RW
@@ -348,9 +396,12 @@ Where requests meet
    * - trigger within the holdoff
      - neither pulsed nor tagged
    * - event queue full
-     - only possible with ``TRIG_ALIGN`` above 1,088; the new event is pulsed but not tagged, and ``QUEUE_OVERFLOW`` is set
+     - only possible with ``TRIG_ALIGN`` above 1,088. The new event is pulsed but not tagged, and ``QUEUE_OVERFLOW`` is
+       set, as for a target at or before the newest event's line (Trigger events).
    * - two events on one line
-     - cannot happen, since the holdoff is at least 36 lines
+     - two accepted triggers are at least 36 lines apart. After ``TRIG_ALIGN`` is lowered, a new target can fall on
+       the line of the newest waiting event or before it, and that trigger is pulsed but not tagged, with
+       ``QUEUE_OVERFLOW`` set (Trigger events).
    * - tag on a line that is not valid
      - the event leaves the queue and the tag is dropped
    * - ``COMMIT`` and ``ARM`` in one write
@@ -361,10 +412,9 @@ Where requests meet
        or a glitch run is counting
      - the armed state and the run count are kept, and only the comparisons of later lines use the new values
    * - ``TRIG_ALIGN`` write while events wait
-     - not supported. ``TRIG_ALIGN`` must be written only while both triggers are disabled and the queue is empty,
-       which it is 300 cycles after the last trigger with the stream running.
-       Events already waiting keep their targets. A smaller value can give a new event a target behind the head of the
-       queue, which is matched only when the slot count comes round again, 65,536 slots later, and tags behind it wait.
+     - events already waiting keep their targets, and the value applies to triggers pulsed two or more cycles after
+       the write takes effect. A trigger whose target line is at or before the newest waiting event's is pulsed but
+       not tagged, and ``QUEUE_OVERFLOW`` is set (Trigger events).
    * - which events the full queue drops
      - an event leaves the queue in the cycle its target line reaches the saturation stage, so with gaps in
        ``band_valid`` the set of dropped events depends on the gap pattern; every dropped event sets ``QUEUE_OVERFLOW``

@@ -240,10 +240,15 @@ D_ref is the depth of the reference band.
 G is the group delay of the programmed FIR less that of the short filter, in output samples, rounded half up.
 For symmetric coefficient sets G is ``(T - 4) / 2`` rounded half up, and for the reset coefficients it is 0.
 
-An event waits at most ``TRIG_ALIGN/4`` lines plus the seven cycles of the pipeline difference.
+An event waits at most ``TRIG_ALIGN/4`` lines plus the seven cycles of the pipeline difference, with the value it took.
 For ``TRIG_ALIGN`` up to 1,088 samples (depth 256 and G up to 64) that is at most 279 slots,
 and with a minimum holdoff of 36 lines no more than eight events are ever waiting.
-A larger ``TRIG_ALIGN`` can overflow the queue: the new event is then dropped and ``STATUS.QUEUE_OVERFLOW`` is set.
+An accepted trigger does not enter the queue when the queue is full, which only ``TRIG_ALIGN`` above 1,088 can cause,
+or when its target line is at or before that of the last event that entered, which only a lowered ``TRIG_ALIGN``
+can cause. It is pulsed but not tagged, and ``STATUS.QUEUE_OVERFLOW`` is set.
+The target lines in the queue therefore rise strictly from head to tail, and since no target lies before the line at the
+saturation stage when its event enters, the head always leaves on its own line.
+An event that has already left lies on a line before any new target, so the order test does not depend on gaps.
 
 Acquisition buffer
 ~~~~~~~~~~~~~~~~~~

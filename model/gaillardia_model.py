@@ -356,6 +356,7 @@ def trigger(result, trigger_config, count, queue_offset=QUEUE_WAIT_OFFSET):
     result.rejected = []
     result.events = []
     result.dropped = []
+    result.dropped_behind = []
     result.queue_peak = 0
     result.armed_at = np.zeros(count, bool)
     result.run_at = np.zeros(count, np.int64)
@@ -408,15 +409,25 @@ def trigger(result, trigger_config, count, queue_offset=QUEUE_WAIT_OFFSET):
         target = 4 * slot + phase + align
         result.triggers.append((slot, phase, kind))
 
+        # Compared with the last event that entered, whether it still waits or not: one that has left lies on a
+        # line before the decision, so before any new target.
+        if behind_newest(result.events, target):
+            result.dropped.append((slot, phase, target, kind))
+            result.dropped_behind.append((slot, phase, target, kind))
+            continue
+
         # an event leaves when its line passes the packer, queue_offset slots after the decision
         waiting = [event for event in result.events if event[2] // 4 > slot - queue_offset]
-        if waiting and waiting[-1][2] > target:
-            raise ValueError(f'slot {slot}: target {target} behind a waiting event, outside the model')
         if len(waiting) >= QUEUE_ENTRIES:
             result.dropped.append((slot, phase, target, kind))
             continue
         result.queue_peak = max(result.queue_peak, len(waiting) + 1)
         result.events.append((slot, phase, target, kind))
+
+
+def behind_newest(events, target):
+    """The target line is at or before the line of the last event that entered the queue."""
+    return bool(events) and target // 4 <= events[-1][2] // 4
 
 
 # ACQUISITION

@@ -20,6 +20,7 @@ MAX_SLOTS = 36864
 MAX_OPS = 1024
 CANDIDATES = 16
 CANDIDATE_SLOTS = 1024
+ALIGN_LEAD = 12
 FLOWING_WINDOW = 16
 
 # op kinds
@@ -28,6 +29,8 @@ READ = 1
 WAIT = 2
 COMMIT_FLOWING = 3
 WRITE_FLOWING = 4
+ALIGN_FLOWING = 5
+CANDIDATE_KINDS = (COMMIT_FLOWING, ALIGN_FLOWING)
 
 # an event leaves the queue between one and eight slots after the decision on its target line
 QUEUE_OFFSETS = range(1, model.QUEUE_WAIT_OFFSET + 1)
@@ -109,13 +112,13 @@ class Case:
     def arm(self, slot, commit=False):
         self.write(slot, model.CONTROL, model.ARM | (model.COMMIT if commit else 0))
 
-    def model_writes(self, commit_slot=None):
+    def model_writes(self, candidate_slot=None):
         writes = []
         for kind, slot, address, data, _ in self.ops:
             if kind in (WRITE, WRITE_FLOWING):
                 writes.append((slot, address, data))
-            elif kind == COMMIT_FLOWING:
-                writes.append((commit_slot, address, data))
+            elif kind in CANDIDATE_KINDS:
+                writes.append((candidate_slot, address, data))
         return writes
 
 
@@ -455,6 +458,124 @@ def r4_commit():
         first = [int(np.argmax(result.out_valid[400 + index:])) for index, result in enumerate(case.results)]
         return {'invalid for the deepest band': first == [12] * CANDIDATES,
                 'triggers': len(case.result.triggers) >= 10}
+    case.goals_of = goals
+    return case
+
+
+def waiting_at(result, slot):
+    """Events in the queue with the stream stopped before slot."""
+    return [event for event in result.events if event[0] < slot and event[2] // 4 >= slot]
+
+
+def align_write():
+    noise = Noise(163)
+    count = CANDIDATE_SLOTS
+    pulses = []
+    line = 20
+    while line < count - 40:
+        pulses.append(line)
+        line += noise.integer(38, 60)
+    words = np.zeros((model.BANDS, count, 2), np.int64)
+    for band in range(model.BANDS):
+        words[band] = band_noise(noise, count, 20)
+    words[0] -= 800
+    for line in pulses:
+        words[0, line:line + 8] += 1600
+    case = Case('align_write', words)
+    case.trigger(0, model.EDGE_ENABLE, level=0, hysteresis=300, align=480)
+    case.arm(0)
+
+    # raised and then lowered while events wait, so the next triggers aim at or before the newest event
+    raised = noise.integer(150, 200)
+    case.trigger(raised, align=1000)
+    lowered = noise.integer(300, 340)
+    case.trigger(lowered, align=40)
+    case.read(lowered, model.STATUS, 0x20)
+    result = model.run(case.words, case.model_writes())
+
+    # of those triggers the third is moved one line past the newest and enters, and the fourth onto that line
+    newest_line = max(target // 4 for slot, _, target, _ in result.events if slot < lowered)
+    behind = result.dropped_behind
+    next_after = noise.integer(behind[1][0] + 1, behind[2][0] - 1)
+    case.trigger(next_after, align=4 * (newest_line + 1) - 4 * behind[2][0] - behind[2][1])
+    same_line = noise.integer(behind[2][0] + 1, behind[3][0] - 1)
+    case.trigger(same_line, align=4 * (newest_line + 1) - 4 * behind[3][0] - behind[3][1] + noise.integer(0, 3))
+    lowered_after = noise.integer(behind[3][0] + 1, behind[3][0] + 20)
+    case.trigger(lowered_after, align=40)
+    result = model.run(case.words, case.model_writes())
+
+    # raised with the queue empty and the triggers armed
+    after = next(slot for slot, _, _ in result.triggers if slot > 580)
+    empty = noise.integer(after + 20, after + 34)
+    case.read(empty, model.STATUS, 0x20)
+    case.trigger(empty, align=400)
+
+    # lowered with both triggers disabled while events wait, and raised once the queue has drained
+    disabled = noise.integer(empty + 60, empty + 90)
+    case.write(disabled, model.CONTROL, model.CLEAR)
+    case.read(disabled, model.STATUS, 0x20)
+    case.trigger(disabled, 0)
+    disabled_write = noise.integer(disabled + 5, disabled + 15)
+    case.trigger(disabled_write, align=160)
+    result = model.run(case.words, case.model_writes())
+    last_line = max(target // 4 for slot, _, target, _ in result.events if slot < disabled)
+    enabled = noise.integer(last_line + 10, last_line + 30)
+    case.trigger(enabled, align=240)
+    case.trigger(enabled, model.EDGE_ENABLE)
+    result = model.run(case.words, case.model_writes())
+
+    # lowered while streaming, started six slots after a trigger, which can then take either value
+    window = next(slot for slot, _, _ in result.triggers if slot > enabled + 30)
+    case.write(window + 6, model.TRIG_ALIGN, 120, ALIGN_FLOWING)
+
+    # the last trigger aims 2,047 samples out while the newest event waits on a line a few slots before its decision,
+    # the widest distance between a new target and a waiting line
+    result = model.run(case.words, case.model_writes(first_candidate_slot(case)))
+    last, before, earlier = result.triggers[-1], result.triggers[-2], result.triggers[-3]
+    near_line = last[0] - noise.integer(2, 5)
+    case.trigger(noise.integer(earlier[0] + 1, before[0] - 1), align=4 * (near_line - before[0]) - before[1])
+    case.trigger(noise.integer(before[0] + 1, near_line), align=2047)
+    case.trigger(0, post=count - 24 - result.first_tagged)
+    case.read(count, model.STATUS, 0x20)
+
+    def goals(case):
+        result = case.result
+        reads = [op[3] & 0x20 for op in case.ops if op[0] == READ]
+        config = {op[1]: op[3] for op in case.ops if op[2] == model.TRIG_CONFIG}
+        tagged = {(line >> 48) & 0xFFF for line in result.readout if line >> 63}
+        entered = {slot for slot, _, _, _ in result.events}
+        after_drops = [target // 4 % model.BUFFER_LINES in tagged for slot, _, target, _ in result.events
+                       if slot > result.dropped_behind[-1][0] and target // 4 <= result.stop_slot]
+        window_targets = {next(target for slot, _, target, _ in other.events if slot == window)
+                          for other in case.results}
+        return {'raised while events wait': bool(waiting_at(result, raised)),
+                'lowered while events wait': bool(waiting_at(result, lowered)),
+                'two dropped behind the newest': len(result.dropped_behind) >= 2,
+                'one line past the newest enters': any(slot > next_after and target // 4 == newest_line + 1
+                                                       for slot, _, target, _ in result.events),
+                'on the line of the newest dropped': any(target // 4 == newest_line + 1
+                                                         for _, _, target, _ in result.dropped_behind),
+                'lowered, still past the newest': bool(waiting_at(result, lowered_after)) and next(
+                    slot for slot, _, _ in result.triggers if slot > lowered_after) in entered,
+                'every drop by the order rule': result.dropped == result.dropped_behind,
+                'tagged after the drops': len(after_drops) >= 4 and all(after_drops),
+                'queue empty, triggers armed': not waiting_at(result, empty) and config_at(
+                    case, model.TRIG_CONFIG, empty) == model.EDGE_ENABLE,
+                'triggers disabled, events waiting': bool(waiting_at(result, disabled_write)),
+                'triggers disabled, queue empty': not waiting_at(result, enabled) and config[disabled] == 0,
+                'waiting event leaves while disabled': any(disabled <= target // 4 < enabled
+                                                           for _, _, target, _ in result.events),
+                'nothing accepted while disabled': result.edge_fires[disabled:enabled].any() and not any(
+                    disabled <= slot < enabled for slot, _, _ in result.triggers),
+                'overflow read and cleared': reads == [0, 0x20, 0, 0],
+                'either value inside the window': len(window_targets) == 2,
+                'both outcomes read out': len({tuple(other.readout) for other in case.results}) == 2,
+                'far target past a waiting line': result.events[-1][0] == last[0]
+                                                  and result.events[-2][2] // 4 == near_line
+                                                  and result.events[-1][2] - (4 * near_line + 3) > 2048,
+                'every tag in the readout': all(target // 4 % model.BUFFER_LINES in tagged
+                                                for _, _, target, _ in result.events
+                                                if target // 4 <= result.stop_slot)}
     case.goals_of = goals
     return case
 
@@ -1239,7 +1360,8 @@ def hysteresis_goals(stream, fires, level, hysteresis, start, end):
 
 SCENARIOS = (default, workload, capture_full, capture_short) + tuple(
     depth_case(depth) for depth in (0, 1, 100, 255, 256)) + (
-    overflow, gaps, odd_depth, trig_gaps, edge, low_latency, short_boundary, glitch, glitch_long, r1_tone, r4_commit, r5_fullscale, fir_digits)
+    overflow, gaps, odd_depth, trig_gaps, edge, low_latency, short_boundary, glitch, glitch_long, r1_tone, r4_commit, r5_fullscale, fir_digits,
+    align_write)
 
 
 # BUILD
@@ -1247,15 +1369,16 @@ SCENARIOS = (default, workload, capture_full, capture_short) + tuple(
 def build(case):
     case.ops.sort(key=lambda op: op[1])
     check_ops(case)
-    flowing = [op for op in case.ops if op[0] == COMMIT_FLOWING]
+    flowing = [op for op in case.ops if op[0] in CANDIDATE_KINDS]
     if flowing:
-        start = flowing[0][1]
+        start = first_candidate_slot(case)
         case.candidates = CANDIDATES
         case.results = [model.run(case.words, case.model_writes(start + k)) for k in range(CANDIDATES)]
     else:
         case.results = [model.run(case.words, case.model_writes())]
     case.result = case.results[0]
     case.lines = [slot_lines(result) for result in case.results]
+    check_candidates(case)
     check_queue(case)
     check_flowing_writes(case)
     check_trigger_changes(case)
@@ -1272,17 +1395,35 @@ def check_ops(case):
     if len(case.ops) > MAX_OPS:
         problems.append(f'{len(case.ops)} ops')
     arms = [op for op in case.ops if op[2] == model.CONTROL and op[3] is not None and op[3] & model.ARM]
-    flowing = [op for op in case.ops if op[0] == COMMIT_FLOWING]
+    flowing = [op for op in case.ops if op[0] in CANDIDATE_KINDS]
     if len(arms) > 1 or any(op[0] != WRITE for op in arms):
         problems.append('more than one ARM, or an ARM not written with the stream stopped')
     if len(flowing) > 1:
-        problems.append('more than one commit while streaming')
-    if flowing and (arms or case.slot_count > CANDIDATE_SLOTS or flowing[0][2:4] != [model.CONTROL, model.COMMIT]):
-        problems.append('commit while streaming: COMMIT alone, no ARM, at most 1024 slots')
+        problems.append('more than one write with candidates')
+    if flowing and case.slot_count > CANDIDATE_SLOTS:
+        problems.append('write with candidates: at most 1024 slots')
+    if flowing and flowing[0][0] == COMMIT_FLOWING and (arms or flowing[0][2:4] != [model.CONTROL, model.COMMIT]):
+        problems.append('commit while streaming: COMMIT alone, no ARM')
+    if flowing and flowing[0][0] == ALIGN_FLOWING and flowing[0][2] != model.TRIG_ALIGN:
+        problems.append('TRIG_ALIGN write while streaming: TRIG_ALIGN alone')
     if any(not 0 <= op[1] <= case.slot_count for op in case.ops):
         problems.append('op outside the slots')
     if problems:
         raise SystemExit(f'{case.name}: ' + ', '.join(problems))
+
+
+def check_candidates(case):
+    # Candidates of a TRIG_ALIGN write may differ in tags alone, which only the readout shows, so the capture must
+    # stop at one slot and read the same samples whichever value a trigger took.
+    if not any(op[0] == ALIGN_FLOWING for op in case.ops):
+        return
+    reference = case.results[0]
+    for result in case.results[1:]:
+        same = (result.triggers == reference.triggers and result.dropped == reference.dropped
+                and result.stop_slot == reference.stop_slot and len(result.readout) == len(reference.readout)
+                and all((line ^ other) & (1 << 48) - 1 == 0 for line, other in zip(result.readout, reference.readout)))
+        if not same:
+            raise SystemExit(f'{case.name}: candidates differ in more than the tags of the readout')
 
 
 def same_outcome(left, right):
@@ -1309,9 +1450,7 @@ def check_flowing_writes(case):
             moved[index][1] = op[1] + delay
             probe = Case(case.name, case.words)
             probe.ops = moved
-            flowing = [other for other in moved if other[0] == COMMIT_FLOWING]
-            commit_slot = flowing[0][1] if flowing else None
-            result = model.run(case.words, probe.model_writes(commit_slot))
+            result = model.run(case.words, probe.model_writes(first_candidate_slot(probe)))
             if slot_lines(result) != case.lines[0]:
                 raise SystemExit(f'{case.name}: write at slot {op[1]} changes the ports when {delay} slots late')
 
@@ -1445,7 +1584,8 @@ def write_case(case, folder):
     if case.candidates:
         for index, lines in enumerate(case.lines):
             write_memh(folder / f'slots_{index:02d}.memh',
-                       f'{case.name}: ports by slot, commit before slot {commit_slot(case) + index}', lines)
+                       f'{case.name}: ports by slot, {candidate_name(case)} before slot '
+                       f'{first_candidate_slot(case) + index}', lines)
     else:
         write_memh(folder / 'slots.memh', f'{case.name}: out_valid, trig_pulse, trig_sample, tag, out_data by slot',
                    case.lines[0])
@@ -1454,8 +1594,16 @@ def write_case(case, folder):
                    [f'{line:016x}' for line in case.result.readout])
 
 
-def commit_slot(case):
-    return next(op[1] for op in case.ops if op[0] == COMMIT_FLOWING)
+def first_candidate_slot(case):
+    """A TRIG_ALIGN write reaches triggers that were decided before the bench starts it, so its candidates lead."""
+    op = next((op for op in case.ops if op[0] in CANDIDATE_KINDS), None)
+    if op is None:
+        return None
+    return op[1] - ALIGN_LEAD if op[0] == ALIGN_FLOWING else op[1]
+
+
+def candidate_name(case):
+    return 'TRIG_ALIGN write' if any(op[0] == ALIGN_FLOWING for op in case.ops) else 'commit'
 
 
 def generated_folders(root):

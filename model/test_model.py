@@ -380,6 +380,88 @@ class AlignmentTest(unittest.TestCase):
         self.assertNotEqual(check_tag_alignment(model.run, 20, 80 + offset + 2, False, fir, short, 1), [])
 
 
+# TRIG_ALIGN WRITES
+# Rising edge at L = 100, H = 20 on one sample of a line, every other sample armed below the hysteresis.
+# Each scenario: fires (line, phase), changes (slot, TRIG_CONFIG, TRIG_ALIGN), targets that enter, targets dropped.
+ALIGN_SCENARIOS = {
+    'lowered behind the newest': ([(1, 0), (40, 1), (120, 2)], [(0, 1, 400), (20, 1, 0)], [404, 482], [161]),
+    'lowered onto the newest line': ([(1, 0), (40, 3)], [(0, 1, 400), (20, 1, 243)], [404], [406]),
+    'lowered one line past it': ([(1, 0), (40, 3)], [(0, 1, 400), (20, 1, 245)], [404, 408], []),
+    'lowered, still after': ([(1, 0), (40, 1)], [(0, 1, 400), (20, 1, 300)], [404, 461], []),
+    'raised': ([(1, 0), (40, 1), (80, 2)], [(0, 1, 100), (20, 1, 800)], [104, 961, 1122], []),
+    'queue empty': ([(1, 0), (40, 1)], [(0, 1, 100), (35, 1, 0)], [104, 161], []),
+    'disabled, lowered while waiting': ([(1, 0), (40, 1), (90, 0), (130, 2)],
+                                        [(0, 1, 400), (20, 0, 400), (50, 0, 0), (80, 1, 0)], [404, 522], [360]),
+    'disabled, queue empty': ([(1, 0), (40, 1), (120, 0)], [(0, 1, 40), (20, 0, 40), (60, 0, 0), (100, 1, 0)],
+                              [44, 480], []),
+}
+
+
+def align_writes(trigger, fires, changes):
+    result = model.Result()
+    result.low = np.full((max(line for line, _ in fires) + 20, 4), -100)
+    for line, phase in fires:
+        result.low[line, phase] = 200
+    config = [(slot, enable, 100, 20, 0, 0, align, 0) for slot, enable, align in changes]
+    trigger(result, config, len(result.low))
+    return result
+
+
+def check_align_writes(trigger):
+    failures = []
+    for name, (fires, changes, entered, dropped) in ALIGN_SCENARIOS.items():
+        result = align_writes(trigger, fires, changes)
+        targets = [target for _, _, target, _ in result.events]
+        behind = [target for _, _, target, _ in result.dropped_behind]
+        if targets != entered or behind != dropped:
+            failures.append(f'{name}: entered {targets}, dropped {behind}')
+    return failures
+
+
+class AlignWriteTest(unittest.TestCase):
+    def test_order_rule(self):
+        self.assertEqual(check_align_writes(model.trigger), [])
+        strict = lambda events, target: bool(events) and target // 4 < events[-1][2] // 4
+        with mock.patch.object(model, 'behind_newest', strict):
+            self.assertNotEqual(check_align_writes(model.trigger), [])
+        with mock.patch.object(model, 'behind_newest', lambda events, target: False):
+            self.assertNotEqual(check_align_writes(model.trigger), [])
+
+    def test_disabled_accepts_nothing(self):
+        fires, changes, _, _ = ALIGN_SCENARIOS['disabled, lowered while waiting']
+        result = align_writes(model.trigger, fires, changes)
+        self.assertEqual([slot for slot, _, _ in result.triggers], [1, 90, 130])
+        self.assertTrue(result.edge_fires[40, 1])
+
+    def test_empty_queue_never_drops(self):
+        # the first event waits until line 251 and leaves by 259, so no value written after that drops the next one
+        for align in range(0, 2048, 5):
+            late = align_writes(model.trigger, [(1, 0), (260, 0)], [(0, 1, 1000), (259, 1, align)])
+            self.assertEqual(late.dropped, [])
+
+        # while it waits, every value below 208 drops a trigger at line 200
+        early = [align for align in range(0, 2048, 5) if align_writes(
+            model.trigger, [(1, 0), (200, 0)], [(0, 1, 1000), (199, 1, align)]).dropped]
+        self.assertEqual(early, list(range(0, 208, 5)))
+
+    def test_tags_and_overflow(self):
+        """Dropped events leave no tag and set QUEUE_OVERFLOW until CLEAR, and later events are tagged."""
+        count = 400
+        words = np.zeros((model.BANDS, count, 2), np.int64)
+        words[0] = -800
+        for line in (20, 80, 140, 260):
+            words[0, line:line + 8] = 800
+        writes = [(0, model.TRIG_CONFIG, model.EDGE_ENABLE), (0, model.TRIG_HYSTERESIS, 300),
+                  (0, model.TRIG_ALIGN, 800), (60, model.TRIG_ALIGN, 0), (300, model.CONTROL, model.CLEAR)]
+        result = model.run(words, writes)
+        self.assertEqual([slot for slot, _, _, _ in result.dropped_behind], [80, 140])
+        slot, phase, _ = result.triggers[3]
+        self.assertEqual(sorted(result.tags), [result.events[0][2] // 4, 4 * slot + phase >> 2])
+        self.assertEqual(model.read_register(result, 60, model.STATUS) & 0x20, 0)
+        self.assertEqual(model.read_register(result, 100, model.STATUS) & 0x20, 0x20)
+        self.assertEqual(model.read_register(result, 300, model.STATUS) & 0x20, 0)
+
+
 class AcquisitionTest(unittest.TestCase):
     def capture(self, count, trigger_slot, post):
         words = np.zeros((model.BANDS, count, 2), np.int64)
@@ -503,6 +585,17 @@ class VectorTest(unittest.TestCase):
         case = self.tone_case(300, 0)
         case.trigger(0, level=100)
         case.trigger(101, model.EDGE_ENABLE | model.EDGE_FALLING)
+        gen_cases.build(case)
+
+        # a streaming TRIG_ALIGN write that drops a trigger in some candidates alone, one that writes another
+        # register, and a raise, which drops nothing
+        for address, value in ((model.TRIG_ALIGN, 0), (model.TRIG_LEVEL, 800)):
+            case = self.tone_case(300, 400)
+            case.write(150, address, value, gen_cases.ALIGN_FLOWING)
+            with self.assertRaises(SystemExit):
+                gen_cases.build(case)
+        case = self.tone_case(300, 400)
+        case.write(150, model.TRIG_ALIGN, 800, gen_cases.ALIGN_FLOWING)
         gen_cases.build(case)
 
         # two arms, an arm while streaming, a goal missed

@@ -26,9 +26,9 @@ reason = "the 20 release cells of the event queue's write pointer, overflow and 
 
 # ECO GOALS
 # The edit list holds 270 cells (the patched cones less the logic that the release already has, gate for gate); the
-# stage may add a hold delay cell or an antenna diode to them, up to 10% more. Only cells of the release cones (34)
-# may go, and no release cell is resized or moved. The stage routes 403 nets again (every net of a new cell and
-# every release net that lost a pin), and detailed routing may rewire up to as many neighbours.
+# stage may add fanout buffers, hold delay cells or antenna diodes to them, up to 10% more. Only cells of the release
+# cones (34) may go, and no release cell is resized or moved. The stage routes 424 nets again (every net of a new
+# cell and every release net that lost a pin), and detailed routing may rewire up to as many neighbours.
 [[goal]]
 figure = "cells_added"
 max = 297
@@ -47,4 +47,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 806
+max = 848

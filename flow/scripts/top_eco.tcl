@@ -146,10 +146,6 @@ foreach name $removed_cells {
 # PLACEMENT
 # Each new cell starts at the mean of the placed pins it connects to, and legalization then moves only the new
 # cells, into sites freed of fill around them
-set eco_names [dict create]
-foreach inst $::eco_cells {
-  dict set eco_names [$inst getName] 1
-}
 for {set pass 0} {$pass < 6} {incr pass} {
   foreach inst $::eco_cells {
     set xs {}
@@ -188,8 +184,44 @@ if { [llength $unplaced] > 0 } {
   utl::error FLW 69 "ECO: no placed neighbour for [join $unplaced {, }]"
 }
 
+# REPAIR OF THE NEW NETS
+# The patched cones come from synthesis without fanout repair and add loads to release nets, so slew, capacitance and
+# fanout are repaired on the nets that the ECO touched alone: every other net is held. Release cells stay free,
+# since a buffer goes in by rewiring their input pins; the figures below count any that repair resized.
+set touched [dict create]
+foreach inst $::eco_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set held {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && ![dict exists $touched [$net getName]] && ![dict exists $rerouted [$net getName]] } {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+estimate_parasitics -placement
+repair_design
+foreach object $held {
+  $object setDoNotTouch 0
+}
+set new_cells {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $start_cells [$inst getName]] } {
+    lappend new_cells $inst
+    if { ![$inst isPlaced] } {
+      utl::error FLW 75 "ECO: repair left [$inst getName] unplaced"
+    }
+  }
+}
+utl::info FLW 76 "ECO: [expr { [llength $new_cells] - [llength $::eco_cells] }] cells added by repair"
+
 set margin [ord::microns_to_dbu $::env(ECO_FILL_MARGIN)]
-set boxes [lmap inst $::eco_cells { $inst getBBox }]
+set boxes [lmap inst $new_cells { $inst getBBox }]
 set x_low [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
 set y_low [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
 set x_high [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
@@ -215,7 +247,7 @@ utl::info FLW 70 "ECO: $freed fill cells taken out of\
 
 set locked {}
 foreach inst [$block getInsts] {
-  if { ![dict exists $eco_names [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+  if { [dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -228,7 +260,7 @@ check_placement -verbose
 
 # ROUTING
 # Every net of a new cell, and every release net that lost pins, is routed again
-foreach inst $::eco_cells {
+foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net != "NULL" && ![$net isSpecial] } {
