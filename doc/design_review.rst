@@ -5,6 +5,8 @@ The architecture was reviewed before any design work by reviewers who had no par
 and the plan.
 They worked concrete cases through it and reported faults with a failing case, and the plan was fixed as below.
 A second review of the plan added the cases S1 to S4.
+The release 1.1 change that lets ``TRIG_ALIGN`` be written while events wait was reviewed in the same way
+and added the cases E1 to E5.
 The last column names the bench run (``+test=NAME``) or sign-off run that covers each row.
 
 .. list-table::
@@ -105,6 +107,56 @@ The last column names the bench run (``+test=NAME``) or sign-off run that covers
      - ``ACQ_COUNT`` counts the lines written since the arm, saturating at 4,096, and the readout drains exactly that many,
        oldest first. It is readable over APB.
      - bench ``+test=capture`` (case ``capture_short``: ``ACQ_COUNT`` read before the readout, exactly that many lines drained)
+   * - E1
+     - medium
+     - The integration notes say that the queue is empty 300 cycles after the last trigger with the stream running,
+       and offer that wait before a lowering as a way to keep every tag. This holds only up to 1,088 samples.
+       With ``TRIG_ALIGN`` at 2,047 the event of a trigger on line 1 waits for line 512, so after a write of 0 and a
+       new enable a trigger on line 320 is pulsed without a tag and sets ``QUEUE_OVERFLOW``.
+     - With the stream running an event leaves at most (``TRIG_ALIGN`` + 3) / 4, rounded down, plus 5 cycles after
+       its ``trig_pulse``, which is 277 cycles at 1,088 and 517 at 2,047.
+       The notes give that bound for the value that the last event took, or 520 cycles for any value.
+     - model self-test ``AlignWriteTest`` once it holds this case (2,047 on line 1, 0 written before line 310,
+       the trigger on line 320 dropped)
+   * - E2
+     - medium
+     - The order test reads line bits 10:0, so its 13-bit difference wraps at every multiple of 2,048 lines, the wrap
+       of the line count at 65,536 included. Case ``align_write`` ends at slot 1,024 with every target below line 1,488.
+       A compare of the 11-bit line fields that ignores the sign of the difference passes every run of the ECO bench,
+       although it drops a trigger on line 2,050 behind an event waiting for line 2,047, and lets a lowered target on
+       line 4,079 enter behind an event waiting for line 4,108, which then holds back every later tag.
+     - A case of about 4,300 slots without a streaming write has a trigger on line 2,013 at 136 samples (target line
+       2,047) and the next on line 2,050, then a trigger on line 4,038 at 280 samples (target line 4,108) and one on
+       line 4,079 at 0, which is dropped. ``STATUS`` is read after each pair and the readout holds every tag.
+       The wrap at 65,536 needs no case of its own, since the compare sees only bits 10:0.
+     - bench ``+test=align_write`` once it runs that case with and without gaps
+   * - E3
+     - low
+     - An overflow recorded at the ``clk`` edge at which a ``CLEAR`` takes effect has no outcome in the interface
+       specification, where ``QUEUE_OVERFLOW`` is only sticky until ``CLEAR``. The RTL keeps the bit set.
+       Release 1.1 makes an overflow the normal result of a lowering and ``CLEAR`` the recovery, so software meets
+       this case.
+     - A row under Where requests meet states that an overflow in the cycle that ``CLEAR`` takes effect stays set.
+       Software reads ``STATUS`` after the ``CLEAR`` to know whether a trigger was lost since.
+     - not covered by a test: the bench writes ``CLEAR`` only with the stream stopped, and the model works by slot,
+       not by cycle
+   * - E4
+     - low
+     - The table of ``TRIG_ALIGN`` writes in the interface specification says that with a value at or above the
+       newest event's, new events enter behind the waiting ones. Above 1,088 samples the queue can be full, and a
+       trigger at the same or a higher value is then pulsed without a tag, as case ``overflow`` shows at 2,047.
+     - The row adds that this holds unless the queue holds eight events, which only a value above 1,088 allows.
+     - bench ``+test=apb`` (case ``overflow``: a full queue at 2,047)
+   * - E5
+     - low
+     - ``ID`` reads 0x4754_0100 after the ECO as before, so software cannot tell release 1.1 from 1.0.
+       A driver that lowers ``TRIG_ALIGN`` while events wait, as 1.1 allows, holds back every later tag for 65,536
+       slots on a 1.0 part.
+     - None in release 1.1: its ECO is held to the event queue, and a new ``ID`` would change the register file's
+       read path in the routed top as well. The integration notes tell software that a 1.0 part needs the 1.0 rule
+       (write ``TRIG_ALIGN`` with both triggers disabled and the queue empty). Open for the next change of the
+       register file.
+     - not covered; listed under Known limits in the README
 
 The review also checked and found closing: the bank read path (6.5 ns plus derate leaves about 1 ns for the pair mux),
 the port budgets, Metal5 tracks over the banks, the logic column's vertical tracks, edge pin counts, the latency table,

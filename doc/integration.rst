@@ -12,6 +12,19 @@ Both sign-off runs give SIGNOFF PASS.
 What is seen at the ports and registers is specified in the Gaillardia-TRG interface specification, and these notes do
 not repeat it.
 
+Release 1.1
+-----------
+
+Release 1.1 delivers the top after a functional ECO of its event queue, so that ``TRIG_ALIGN`` can be written at any
+time (Programming restrictions below). Its hand-off views come from the ECO's database (run ``top-eco-4``, signed
+off in ``top-eco-signoff-1``). Ports, pins, outline, placement of every release cell and the clock tree are those of
+release 1.0, which the ECO's sign-off holds frozen, and the partition is unchanged.
+The block's figures change only where these notes give a release 1.1 value: setup slack at slow is +0.098 ns
+(+0.393 ns in 1.0), on a new path inside the block from the queue's write pointer to its entry clock gates, hold
++0.045 ns, and port skew on ``clk`` 0.115 ns at slow (0.110 ns); the port budgets and clock arrivals stand.
+A part of release 1.0 still needs the 1.0 rule: ``TRIG_ALIGN`` written with both triggers disabled and the queue
+empty. ``ID`` reads 0x4754_0100 in both releases.
+
 Deliverables
 ------------
 
@@ -302,8 +315,9 @@ The interface specification states these restrictions, under Where requests meet
   pulsed two or more cycles after the write takes effect. A lowered value drops each trigger whose target line is at
   or before that of the newest waiting event, with a pulse, no tag and ``STATUS.QUEUE_OVERFLOW`` set.
   To keep every tag, lower it to no less than 137 samples below the value that the newest waiting event took, or
-  keep both triggers disabled until the queue is empty (300 cycles after the last trigger with the stream running).
-  After an overflow, write ``CLEAR`` and arm again.
+  keep both triggers disabled until the queue is empty. With the stream running the last event leaves at most
+  (T + 3) / 4 lines, rounded down, plus 5 cycles after its ``trig_pulse``, where T is the value it took: 277 cycles
+  at 1,088 and 520 cycles for any value. After an overflow, write ``CLEAR``, read ``STATUS`` again, and arm again.
 * ``TRIG_ALIGN`` above 1,088 samples can overflow the event queue, and an overflowed event is pulsed but not tagged.
 * A coefficient write while data flows can mix old and new coefficients in the lines in flight (up to five in the FIR
   and two in the short filter), so the stream must be stopped or those lines discarded.

@@ -158,7 +158,8 @@ same way (``CLEAR`` and a new ``ARM``).
    * - queue empty
      - nothing is dropped by the write, since the last event's line lies before any new target
    * - events waiting, value at or above the one that the newest event took
-     - new events enter behind the waiting ones, since accepted lines lie at least 36 lines apart
+     - new events enter behind the waiting ones, since accepted lines lie at least 36 lines apart, unless the queue
+       holds eight events, which only a value above 1,088 allows
    * - events waiting, value d samples below the one that the newest event took
      - a trigger whose target line is at or before the newest event's is pulsed, not tagged, and sets
        ``QUEUE_OVERFLOW``. Only a trigger accepted less than (d + 7) / 4 lines after the newest event can be dropped,
@@ -415,6 +416,9 @@ Where requests meet
      - events already waiting keep their targets, and the value applies to triggers pulsed two or more cycles after
        the write takes effect. A trigger whose target line is at or before the newest waiting event's is pulsed but
        not tagged, and ``QUEUE_OVERFLOW`` is set (Trigger events).
+   * - overflow in the cycle in which ``CLEAR`` takes effect
+     - ``QUEUE_OVERFLOW`` stays set, so software reads ``STATUS`` after a ``CLEAR`` to learn whether a trigger was
+       lost since
    * - which events the full queue drops
      - an event leaves the queue in the cycle its target line reaches the saturation stage, so with gaps in
        ``band_valid`` the set of dropped events depends on the gap pattern; every dropped event sets ``QUEUE_OVERFLOW``

@@ -45,3 +45,8 @@ band-size-1,2026-12-24,e176297,gaillardia_band,synthesis (filter modules alone),
 top-antenna-3,2026-12-24,2228309,gaillardia_trg,strict antenna deck (top-route-7 GDS),,,,,,,,run-time strict copy of the kit's antenna deck: 5 gates on 2 nets with cumulative ratios 204.9 and 207.1 (4 gates up to 356 on top-route-6)
 top-antenna-4,2026-12-24,6bc880b,gaillardia_trg,strict antenna deck (top-route-9 GDS),,,,,,,,5 gates on 2 nets: bank u_pair3/u_bank_low data input 207.1 and the repeater after lt_data3[13] 204.9; none over 220
 make-signoff-2,2026-12-24,3932ffe,both,sign-off (clean checkout),0.393,,0.043,0,0,,,band and top SIGNOFF PASS with the outline goals and all own checks pass in 131 minutes from an empty build folder; same databases as band-final-5 and top-route-9; release 1.0
+top-eco-1,2026-12-24,3292fb7,gaillardia_trg,ECO stage (release top-route-9),,,,,,,,first patch and nets matched by random patterns: 296 cells; equivalence fails on 157 registers
+top-eco-2,2026-12-24,6736fd6,gaillardia_trg,ECO stage (release top-route-9),-0.856,,0.045,,,,,gate-for-gate matching: 387 cells; two carry chains in series miss setup at the probe
+top-eco-3,2026-12-24,6736fd6,gaillardia_trg,ECO stage and sign-off without function,0.384,,0.045,,0,,,one 13-bit carry chain: 270 cells; equivalence and frozen pass; 15 pins over fanout 8
+top-eco-4,2026-12-24,bbbc2bf,gaillardia_trg,ECO stage (release top-route-9),0.098,,0.045,,0,342620,,fanout repaired on the touched nets: 291 cells added; 20 removed; 0 moved; 424 nets routed again; 0 router and antenna violations
+top-eco-signoff-1,2026-12-24,bbbc2bf,gaillardia_trg_eco,sign-off (top-eco-4),0.098,,0.045,0,0,342620,,whole run --record SIGNOFF PASS; frozen and goals pass; 742 nets rerouted; all own checks pass on the ECO database
