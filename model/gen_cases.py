@@ -580,6 +580,94 @@ def align_write():
     return case
 
 
+def newest_outcomes(result):
+    """Each accepted trigger with the target line of the last event that entered before it, and whether it entered."""
+    entered = {(slot, phase) for slot, phase, _, _ in result.events}
+    outcomes = []
+    newest = None
+    for slot, phase, target, _ in sorted(result.events + result.dropped_behind):
+        if newest is not None:
+            outcomes.append((slot, target // 4, newest, (slot, phase) in entered))
+        if (slot, phase) in entered:
+            newest = target // 4
+    return outcomes
+
+
+def align_wrap():
+    noise = Noise(229)
+    count = 4300
+    words = np.zeros((model.BANDS, count, 2), np.int64)
+    for band in range(model.BANDS):
+        words[band] = band_noise(noise, count, 20)
+    words[0] -= 800
+
+    # The order test sees bits 10:0 of the lines, so its difference wraps at every multiple of 2,048. Three pulses
+    # lead up to line 2,048, the third firing on line 2,048 or 2,049, and four pulses straddle line 4,096.
+    starts = [noise.integer(1964, 1970)]
+    starts.append(starts[-1] + noise.integer(38, 41))
+    starts.append(2048)
+    starts.append(noise.integer(3994, 3999))
+    for _ in range(2):
+        starts.append(starts[-1] + noise.integer(38, 42))
+    starts.append(starts[-1] + noise.integer(40, 50))
+    for start in starts:
+        words[0, start:start + 8] += 1600
+    case = Case('align_wrap', words)
+    case.trigger(0, model.EDGE_ENABLE, level=0, hysteresis=300)
+    triggers = model.run(case.words, case.model_writes()).triggers
+    decisions = [slot for slot, _, _ in triggers]
+
+    def aim(index, line):
+        slot, phase, _ = triggers[index]
+        return 4 * line + noise.integer(0, 3) - 4 * slot - phase
+
+    def between(index):
+        return noise.integer(decisions[index] + 2, decisions[index + 1] - 3)
+
+    # LINE 2,048
+    # the first event waits on line 2,047, a lowered trigger aims at or just before it and is dropped, and the
+    # trigger decided past the boundary enters while that event still waits
+    case.trigger(0, align=aim(0, 2047), post=count - 24 - 2047)
+    case.arm(0)
+    case.trigger(between(0), align=aim(1, noise.integer(2044, 2047)))
+    cleared = noise.integer(decisions[1] + 2, decisions[2] - 4)
+    case.read(cleared, model.STATUS, 0x20)
+    case.write(cleared + 1, model.CONTROL, model.CLEAR)
+    case.read(decisions[2] + noise.integer(20, 40), model.STATUS, 0x20)
+
+    # LINE 4,096
+    # the newest event waits past the boundary while two triggers before it are decided, the first lowered but still
+    # past it, which enters, and the second lowered onto a line before the boundary, which is dropped; the last one
+    # enters and is tagged only if nothing is left stuck behind the head
+    case.trigger(between(2), align=aim(3, noise.integer(4096, 4099)))
+    case.trigger(between(3), align=aim(4, noise.integer(4104, 4112)))
+    case.trigger(between(4), align=aim(5, decisions[5] + noise.integer(1, 3)))
+    case.read(between(5), model.STATUS, 0x20)
+    case.read(count, model.STATUS, 0x20)
+
+    def goals(case):
+        result = case.result
+        reads = [op[3] & 0x20 for op in case.ops if op[0] == READ]
+        tagged = {(line >> 48) & 0xFFF for line in result.readout if line >> 63}
+        outcomes = newest_outcomes(result)
+        drop_4096 = max(slot for slot, _, _, _ in result.dropped_behind)
+        return {'entry across line 2,048 while the newest waits': any(
+                    entered and 2048 <= slot <= newest + 2 and newest < 2048 for slot, _, newest, entered in outcomes),
+                'drop just before line 2,048': any(
+                    not entered and 2040 <= line <= newest < 2048 for _, line, newest, entered in outcomes),
+                'entry across line 4,096': any(
+                    entered and slot < 4096 <= newest for slot, _, newest, entered in outcomes),
+                'drop across line 4,096': any(
+                    not entered and line < 4096 <= newest for _, line, newest, entered in outcomes),
+                'entry after the drop at line 4,096': any(slot > drop_4096 for slot, _, _, _ in result.events),
+                'every drop by the order rule': result.dropped == result.dropped_behind,
+                'overflow read, cleared and read again': reads == [0x20, 0, 0x20, 0x20],
+                'every tag in the readout': len(tagged) == len(result.events) and all(
+                    target // 4 % model.BUFFER_LINES in tagged for _, _, target, _ in result.events)}
+    case.goals_of = goals
+    return case
+
+
 def r5_fullscale():
     count = 1000
     taps = model.taps_per_phase()
@@ -1361,7 +1449,7 @@ def hysteresis_goals(stream, fires, level, hysteresis, start, end):
 SCENARIOS = (default, workload, capture_full, capture_short) + tuple(
     depth_case(depth) for depth in (0, 1, 100, 255, 256)) + (
     overflow, gaps, odd_depth, trig_gaps, edge, low_latency, short_boundary, glitch, glitch_long, r1_tone, r4_commit, r5_fullscale, fir_digits,
-    align_write)
+    align_write, align_wrap)
 
 
 # BUILD

@@ -54,7 +54,8 @@ The partitions do not change. The hand-off views of release 1.1 come from the EC
 database and goals on the change (`top-eco-signoff-1`: SIGNOFF PASS, setup +0.098 ns, hold +0.045 ns).
 The new bench run `+test=align_write` fails on the release RTL and passes on the patched RTL.
 
-RELEASE-RUN-PENDING
+The release run, `make signoff` and then the hand-off views from a clean clone of commit dad6e16 with an empty build
+folder (`make-signoff-3`), had not finished when this was written; its verdicts are not on record here.
 
 Release 1.0
 -----------
