@@ -116,8 +116,8 @@ The last column names the bench run (``+test=NAME``) or sign-off run that covers
      - With the stream running an event leaves at most (``TRIG_ALIGN`` + 3) / 4, rounded down, plus 5 cycles after
        its ``trig_pulse``, which is 277 cycles at 1,088 and 517 at 2,047.
        The notes give that bound for the value that the last event took, or 520 cycles for any value.
-     - model self-test ``AlignWriteTest`` once it holds this case (2,047 on line 1, 0 written before line 310,
-       the trigger on line 320 dropped)
+     - model self-test ``AlignWriteTest.test_drain_after_the_largest_value`` (2,047 on line 1, then 0: triggers on
+       lines 320 and 512 dropped, 513 tagged)
    * - E2
      - medium
      - The order test reads line bits 10:0, so its 13-bit difference wraps at every multiple of 2,048 lines, the wrap
@@ -129,7 +129,8 @@ The last column names the bench run (``+test=NAME``) or sign-off run that covers
        2,047) and the next on line 2,050, then a trigger on line 4,038 at 280 samples (target line 4,108) and one on
        line 4,079 at 0, which is dropped. ``STATUS`` is read after each pair and the readout holds every tag.
        The wrap at 65,536 needs no case of its own, since the compare sees only bits 10:0.
-     - bench ``+test=align_write`` once it runs that case with and without gaps
+     - bench ``+test=align_write`` (case ``align_wrap``, with and without gaps; the 11-bit compare fails it at both
+       boundaries)
    * - E3
      - low
      - An overflow recorded at the ``clk`` edge at which a ``CLEAR`` takes effect has no outcome in the interface

@@ -183,13 +183,15 @@
      end
      $display("case %s: %0d slots, %0d valid lines, %0d trigger pulses, %0d readouts, last %0d lines, cycle %0d",
               case_name, slot_count, out_lines, trig_pulses, readouts_done, last_read_total, cycle);
-@@ -2076,6 +2158,10 @@
+@@ -2076,6 +2158,12 @@
          run_case("glitch_long", 0, 0);
        end
        "apb": test_apb();
 +      "align_write": begin
 +        run_case("align_write", 0, 1);
 +        run_case("align_write", 1, 4);
++        run_case("align_wrap", 0, 0);
++        run_case("align_wrap", 1, 4);
 +      end
        "gaps": test_gaps();
        "review": test_review();

@@ -601,8 +601,8 @@ def align_wrap():
         words[band] = band_noise(noise, count, 20)
     words[0] -= 800
 
-    # The order test sees bits 10:0 of the lines, so its difference wraps at every multiple of 2,048. Three pulses
-    # lead up to line 2,048, the third firing on line 2,048 or 2,049, and four pulses straddle line 4,096.
+    # The order test sees bits 10:0 of the lines, so its difference wraps at every multiple of 2,048 lines.
+    # Three pulses lead up to line 2,048, the third firing on line 2,048 or 2,049, and four follow around line 4,096.
     starts = [noise.integer(1964, 1970)]
     starts.append(starts[-1] + noise.integer(38, 41))
     starts.append(2048)
@@ -625,20 +625,22 @@ def align_wrap():
         return noise.integer(decisions[index] + 2, decisions[index + 1] - 3)
 
     # LINE 2,048
-    # the first event waits on line 2,047, a lowered trigger aims at or just before it and is dropped, and the
-    # trigger decided past the boundary enters while that event still waits
+    # The first event waits on line 2,047. A lowered trigger aims at or just before that line and is dropped,
+    # and the trigger decided past the boundary enters while the event still waits.
     case.trigger(0, align=aim(0, 2047), post=count - 24 - 2047)
     case.arm(0)
     case.trigger(between(0), align=aim(1, noise.integer(2044, 2047)))
     cleared = noise.integer(decisions[1] + 2, decisions[2] - 4)
     case.read(cleared, model.STATUS, 0x20)
     case.write(cleared + 1, model.CONTROL, model.CLEAR)
-    case.read(decisions[2] + noise.integer(20, 40), model.STATUS, 0x20)
+    after_entry = decisions[2] + noise.integer(20, 40)
+    case.read(after_entry, model.STATUS, 0x20)
+    case.write(after_entry + 1, model.CONTROL, model.CLEAR)
 
     # LINE 4,096
-    # the newest event waits past the boundary while two triggers before it are decided, the first lowered but still
-    # past it, which enters, and the second lowered onto a line before the boundary, which is dropped; the last one
-    # enters and is tagged only if nothing is left stuck behind the head
+    # The newest event waits past the boundary while two triggers before it are decided. The first is lowered but
+    # still aims past that event and enters, and the second aims before the boundary and is dropped. The last
+    # trigger is tagged only if the drop left nothing behind the head.
     case.trigger(between(2), align=aim(3, noise.integer(4096, 4099)))
     case.trigger(between(3), align=aim(4, noise.integer(4104, 4112)))
     case.trigger(between(4), align=aim(5, decisions[5] + noise.integer(1, 3)))

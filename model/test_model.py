@@ -418,6 +418,36 @@ def check_align_writes(trigger):
     return failures
 
 
+def late_drain(second_line):
+    """TRIG_ALIGN 2,047 for a trigger on line 1, both triggers disabled, then 0 and enabled before second_line."""
+    count = 600
+    words = np.zeros((model.BANDS, count, 2), np.int64)
+    words[0] = -800
+    # A small first sample keeps the interpolated sample ahead of it under the level, so the plateau fires on
+    # sample 0 of line 1. A step from -800 fires on sample 0 of the line after its first word.
+    words[0, 0] = (700, 2047)
+    words[0, 1:8] = 2000
+    words[0, second_line - 1:second_line + 7] = 1600
+    writes = [(0, model.TRIG_CONFIG, model.EDGE_ENABLE), (0, model.TRIG_LEVEL, 600), (0, model.TRIG_HYSTERESIS, 300),
+              (0, model.TRIG_ALIGN, 2047), (2, model.TRIG_CONFIG, 0), (second_line - 10, model.TRIG_ALIGN, 0),
+              (second_line - 10, model.TRIG_CONFIG, model.EDGE_ENABLE)]
+    return model.run(words, writes)
+
+
+def check_late_drain():
+    """The first event waits for line 512, so a trigger on line 320 or 512 is dropped and one on line 513 enters."""
+    failures = []
+    for line, entered in ((320, False), (512, False), (513, True)):
+        result = late_drain(line)
+        tagged = sorted(result.tags)
+        overflow = model.read_register(result, line + 1, model.STATUS) & 0x20
+        if [(slot, phase) for slot, phase, _ in result.triggers] != [(1, 0), (line, 0)]:
+            failures.append(f'line {line}: triggers {result.triggers}')
+        elif tagged != ([512, line] if entered else [512]) or overflow != (0 if entered else 0x20):
+            failures.append(f'line {line}: tags on {tagged}, QUEUE_OVERFLOW {overflow >> 5}')
+    return failures
+
+
 class AlignWriteTest(unittest.TestCase):
     def test_order_rule(self):
         self.assertEqual(check_align_writes(model.trigger), [])
@@ -460,6 +490,14 @@ class AlignWriteTest(unittest.TestCase):
         self.assertEqual(model.read_register(result, 60, model.STATUS) & 0x20, 0)
         self.assertEqual(model.read_register(result, 100, model.STATUS) & 0x20, 0x20)
         self.assertEqual(model.read_register(result, 300, model.STATUS) & 0x20, 0)
+
+    def test_drain_after_the_largest_value(self):
+        # the event of line 1 waits 511 lines, far past the 300 cycles that suffice up to 1,088 samples
+        self.assertEqual(check_late_drain(), [])
+        strict = lambda events, target: bool(events) and target // 4 < events[-1][2] // 4
+        for rule in (strict, lambda events, target: False):
+            with mock.patch.object(model, 'behind_newest', rule):
+                self.assertNotEqual(check_late_drain(), [])
 
 
 class AcquisitionTest(unittest.TestCase):

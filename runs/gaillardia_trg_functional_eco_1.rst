@@ -184,4 +184,6 @@ Not checked
 -----------
 
 - The strict antenna deck was not run on the ECO's GDS; the sign-off antenna check passes.
-- A bench case that crosses a 2,048-line boundary of the 13-bit difference is added after this run (review row E2).
+- Case `align_wrap`, which crosses the 2,048 and 4,096-line boundaries of the 13-bit difference (review row E2), was
+  added to `+test=align_write` after this run; it passes on the patched RTL (bench and gate simulation of the ECO
+  configuration, run `top-eco-bench-2`).
