@@ -50,3 +50,4 @@ top-eco-2,2026-12-24,6736fd6,gaillardia_trg,ECO stage (release top-route-9),-0.8
 top-eco-3,2026-12-24,6736fd6,gaillardia_trg,ECO stage and sign-off without function,0.384,,0.045,,0,,,one 13-bit carry chain: 270 cells; equivalence and frozen pass; 15 pins over fanout 8
 top-eco-4,2026-12-24,bbbc2bf,gaillardia_trg,ECO stage (release top-route-9),0.098,,0.045,,0,342620,,fanout repaired on the touched nets: 291 cells added; 20 removed; 0 moved; 424 nets routed again; 0 router and antenna violations
 top-eco-signoff-1,2026-12-24,bbbc2bf,gaillardia_trg_eco,sign-off (top-eco-4),0.098,,0.045,0,0,342620,,whole run --record SIGNOFF PASS; frozen and goals pass; 742 nets rerouted; all own checks pass on the ECO database
+top-eco-bench-2,2026-12-24,d061292,gaillardia_trg_eco,bench and gate simulation (top-eco-4),,,,,,,,design 14/14; bench 16/16 with case align_wrap added to +test=align_write; gatesim 24/24 on the ECO netlist
