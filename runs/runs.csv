@@ -51,3 +51,4 @@ top-eco-3,2026-12-24,6736fd6,gaillardia_trg,ECO stage and sign-off without funct
 top-eco-4,2026-12-24,bbbc2bf,gaillardia_trg,ECO stage (release top-route-9),0.098,,0.045,,0,342620,,fanout repaired on the touched nets: 291 cells added; 20 removed; 0 moved; 424 nets routed again; 0 router and antenna violations
 top-eco-signoff-1,2026-12-24,bbbc2bf,gaillardia_trg_eco,sign-off (top-eco-4),0.098,,0.045,0,0,342620,,whole run --record SIGNOFF PASS; frozen and goals pass; 742 nets rerouted; all own checks pass on the ECO database
 top-eco-bench-2,2026-12-24,d061292,gaillardia_trg_eco,bench and gate simulation (top-eco-4),,,,,,,,design 14/14; bench 16/16 with case align_wrap added to +test=align_write; gatesim 24/24 on the ECO netlist
+make-signoff-3,2026-12-24,dad6e16,all,sign-off (clean checkout),0.098,,0.045,0,0,342620,,band; top and ECO top SIGNOFF PASS and all own checks pass on both top databases in 148 minutes from an empty build folder; databases identical to band-final-5; top-route-9 and top-eco-4; hand-off of release 1.1 complete (12 SDC read back); release 1.1

@@ -54,8 +54,17 @@ The partitions do not change. The hand-off views of release 1.1 come from the EC
 database and goals on the change (`top-eco-signoff-1`: SIGNOFF PASS, setup +0.098 ns, hold +0.045 ns).
 The new bench run `+test=align_write` fails on the release RTL and passes on the patched RTL.
 
-The release run, `make signoff` and then the hand-off views from a clean clone of commit dad6e16 with an empty build
-folder (`make-signoff-3`), had not finished when this was written; its verdicts are not on record here.
+Release 1.1 is commit 5b4513e, with the design, flow and check files of commit dad6e16; the commits between them add
+the bench case `align_wrap` and a model self-test (review rows E1 and E2, run `top-eco-bench-2` on the same RTL and
+netlist), the documents and the run records, and the commits after 5b4513e change only the documents and the run
+records.
+A clean clone of commit dad6e16 with an empty build folder ran `make signoff` and the hand-off views (run
+`make-signoff-3`, runs/make_signoff_3.rst): the partition, the release top and the ECO top gave SIGNOFF PASS, with
+databases identical to `band-final-5`, `top-route-9` and `top-eco-4`, so every figure in the tables below is that
+run's as well; and every own check passed on the release's and on the ECO's databases, in 148 minutes.
+The hand-off views came from the ECO's database, with both abstracts checked, all 12 SDC files read back and every
+planted fault caught.
+CI (`.ci/run` on a clean clone with an empty HOME) passed at commit 5b4513e: 13 passed, 0 failed, in 684 s.
 
 Release 1.0
 -----------
