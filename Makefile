@@ -230,12 +230,11 @@ check-flat-clocks-case:
 	echo "PASS: every planted fault was caught"
 
 # SIGN-OFF
-# The top is built on the routed partition's views, and the ECO of release 1.1 on the top's routed database.
-# The top's and the ECO's levels checks read the partition's report from its default folder, so both run after it;
-# the ECO stage runs beside the partition's sign-off, and the top's sign-off beside the ECO's.
-# The project's own checks follow on the final databases, the release's and the ECO's, and every verdict is listed
-# at the end.
-SIGNOFF_LEVELS = $(LEVELS) gaillardia_trg_eco
+# The top is built on the routed partition's views. Its levels check reads the partition's report from its default
+# folder, so it runs after the partition's sign-off. When eco/ holds a patch, the ECO stage runs on the routed top
+# beside the partition's sign-off, its own sign-off beside the top's, and the own checks repeat on its database.
+# The project's own checks follow on the final databases, and every verdict is listed at the end.
+SIGNOFF_LEVELS = $(LEVELS) $(if $(ECO_PATCHES),gaillardia_trg_eco)
 SIGNOFF_CHECKS = check-reset-known check-scan-shift check-flat-timing check-flat-clocks check-top-floorplan report-utilization \
   check-withdrawn-final
 RELEASE_CHECK_SETTINGS = RESET_KNOWN_TOP=$(TOP_RESULTS)/6_final.v RESET_KNOWN_BAND=$(BAND_RESULTS)/6_final.v
@@ -249,22 +248,28 @@ signoff:
 	$(MAKE) band-final
 	$(MAKE) top-final BAND_VIEW_SOURCE=6_final
 	mkdir -p build/verdicts
-	status=0; \
-	$(MAKE) eco-layout BAND_VIEW_SOURCE=6_final > build/verdicts/eco-layout.log 2>&1 & eco=$$!; \
+	status=0; eco=; \
+	if [ -n "$(ECO_PATCHES)" ]; then \
+	  $(MAKE) eco-layout BAND_VIEW_SOURCE=6_final > build/verdicts/eco-layout.log 2>&1 & eco=$$!; \
+	fi; \
 	$(SIGNOFF) run signoff/gaillardia_band.toml > build/verdicts/gaillardia_band.log 2>&1 || status=1; \
 	$(SIGNOFF) run signoff/gaillardia_trg.toml > build/verdicts/gaillardia_trg.log 2>&1 & top=$$!; \
-	if wait $$eco; then \
-	  $(SIGNOFF) run signoff/gaillardia_trg_eco.toml > build/verdicts/gaillardia_trg_eco.log 2>&1 || status=1; \
-	else \
-	  echo "FAIL the ECO stage, log build/verdicts/eco-layout.log" > build/verdicts/gaillardia_trg_eco.log; status=1; \
+	if [ -n "$$eco" ]; then \
+	  if wait $$eco; then \
+	    $(SIGNOFF) run signoff/gaillardia_trg_eco.toml > build/verdicts/gaillardia_trg_eco.log 2>&1 || status=1; \
+	  else \
+	    echo "FAIL the ECO stage, log build/verdicts/eco-layout.log" > build/verdicts/gaillardia_trg_eco.log; status=1; \
+	  fi; \
 	fi; \
 	wait $$top || status=1; \
 	for level in $(SIGNOFF_LEVELS); do tail -n 1 build/verdicts/$$level.log; done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check $(RELEASE_CHECK_SETTINGS) > build/verdicts/$$check.log 2>&1; then \
 	    echo "PASS $$check"; else echo "FAIL $$check, log build/verdicts/$$check.log"; status=1; fi; \
-	  if $(MAKE) --no-print-directory $$check $(ECO_CHECK_SETTINGS) > build/verdicts/eco.$$check.log 2>&1; then \
-	    echo "PASS $$check on the ECO"; else echo "FAIL $$check on the ECO, log build/verdicts/eco.$$check.log"; status=1; fi; \
+	  if [ -n "$(ECO_PATCHES)" ]; then \
+	    if $(MAKE) --no-print-directory $$check $(ECO_CHECK_SETTINGS) > build/verdicts/eco.$$check.log 2>&1; then \
+	      echo "PASS $$check on the ECO"; else echo "FAIL $$check on the ECO, log build/verdicts/eco.$$check.log"; status=1; fi; \
+	  fi; \
 	done; \
 	exit $$status
 
@@ -281,9 +286,9 @@ ci:
 # views time the partitions by them.
 HANDOFF_LEVELS ?= $(LEVELS)
 HANDOFF = $(FLOW_ROOT)/build/handoff
-# Release 1.1 hands off the top that the ECO wrote
+# With an ECO in eco/, the top that the ECO stage wrote is handed off
 RESULTS_gaillardia_band = $(BAND_RESULTS)
-RESULTS_gaillardia_trg = $(ECO_RESULTS)
+RESULTS_gaillardia_trg = $(if $(ECO_PATCHES),$(ECO_RESULTS),$(TOP_RESULTS))
 
 handoff_source = test -f $(1) || { echo "make $@: $(1) is missing" >&2; exit 1; };
 handoff_copy = $(call handoff_source,$(1)) mkdir -p $(HANDOFF)/$(2) && cp $(1) $(HANDOFF)/$(2)/$(3) && echo "$(HANDOFF)/$(2)/$(3)";

@@ -13,7 +13,7 @@
     "files": ["tb/*.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=workload", "+test=capture +seed=2", "+test=latency", "+test=edge", "+test=glitch", "+test=apb", "+test=gaps +seed=1", "+test=gaps +seed=2", "+test=review", "+test=reset_alone +seed=3", "+test=reset_both +seed=4"]
+    "plusargs": ["+test=workload", "+test=capture +seed=2", "+test=latency", "+test=edge", "+test=glitch", "+test=apb", "+test=gaps +seed=1", "+test=gaps +seed=2", "+test=review", "+test=reset_alone +seed=3", "+test=reset_both +seed=4", "+test=align_write"]
   },
   "spec": "doc/interface.rst",
   "model": "model/gaillardia_model.py",

@@ -1,3 +1,6 @@
+# The ECO flow runs on release 2.0's routed top once eco/ holds a patch and signoff/gaillardia_trg_eco.toml its
+# sign-off configuration. Release 2.0 itself has none.
+ECO_PATCHES = $(sort $(wildcard $(FLOW_ROOT)/eco/*.patch))
 ECO_SOURCE = $(FLOW_ROOT)/build/eco/src
 ECO_FLOW = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/gaillardia_trg_eco/config.mk WORK_HOME=$(FLOW_ROOT)/build/flow/gaillardia_trg_eco
 ECO_RESULTS = $(FLOW_ROOT)/build/flow/gaillardia_trg_eco/results/ihp-sg13g2/gaillardia_trg/base
@@ -12,7 +15,7 @@ ECO_WITHDRAWN_STAGES = 1_2_yosys.v 1_synth.odb 6_final.odb 6_final.def 6_final.v
 eco-source:
 	rm -rf $(ECO_SOURCE).new && mkdir -p $(ECO_SOURCE).new
 	cp -r $(FLOW_ROOT)/rtl $(FLOW_ROOT)/tb $(ECO_SOURCE).new/
-	for patch in $(sort $(wildcard $(FLOW_ROOT)/eco/*.patch)); do \
+	for patch in $(ECO_PATCHES); do \
 	  patch -s -p1 --no-backup-if-mismatch -d $(ECO_SOURCE).new < $$patch || { echo "make $@: $$patch does not apply" >&2; exit 1; }; \
 	done
 	if diff -r -q $(ECO_SOURCE) $(ECO_SOURCE).new > /dev/null 2>&1; then rm -rf $(ECO_SOURCE).new; \

@@ -32,11 +32,15 @@ mkdir -p "$out/results"
 step band-function signoff run signoff/gaillardia_band.toml --only "$checks" --out "$out/gaillardia_band.function" &
 step top-function signoff run signoff/gaillardia_trg.toml --only "$checks" --out "$out/gaillardia_trg.function" &
 
-# The ECO's patched RTL and bench, in the copy that make eco-source writes
+# An ECO's patched RTL and bench, in the copy that make eco-source writes, once eco/ holds a patch
 eco_function() {
   make eco-source && signoff run signoff/gaillardia_trg_eco.toml --only "$checks" --out "$out/gaillardia_trg_eco.function"
 }
-step eco-function eco_function &
+eco_steps=()
+if compgen -G "eco/*.patch" >/dev/null; then
+  eco_steps=(eco-function)
+  step eco-function eco_function &
+fi
 
 # PARTITION THROUGH GLOBAL PLACEMENT
 # The top's synthesis reads the partition's views from its placed database
@@ -63,7 +67,7 @@ step eco-function eco_function &
 wait
 
 # SUMMARY
-steps=(band-function top-function eco-function band-place band-placed-database band-placed-case band-early top-synth top-early
+steps=(band-function top-function "${eco_steps[@]}" band-place band-placed-database band-placed-case band-early top-synth top-early
   floorplan-targets floorplan-targets-case withdrawn-shape withdrawn-shape-case)
 passed=0
 failed=0
