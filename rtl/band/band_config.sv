@@ -13,7 +13,7 @@ module band_config
   input  logic                                 primed,
   input  logic [1:0]                           band,
   output logic [8:0]                           depth_next,
-  output logic [3:0][TAPS_PER_PHASE-1:0][15:0] fir_coefficients,
+  output logic [3:0][TAPS_PER_PHASE-1:0][15:0] fir_coefficients,   // radix-4 form
   output logic [3:0][3:0][7:0]                 short_coefficients,
   output logic [15:0]                          read_data
 );
@@ -53,9 +53,15 @@ module band_config
   end
 
   // FIR COEFFICIENTS
+  // Each FIR coefficient is held in radix-4 form, with bit 2k+1 the sign of digit k and bit 2k set when the digit
+  // is +-1, so the FIR decodes no coefficient in its product stage. The form is its own inverse.
+  function automatic logic [15:0] radix4_form(logic [15:0] value);
+    return value ^ ({value[14:0], 1'b0} & 16'h5555);
+  endfunction
+
   for (genvar phase = 0; phase < 4; phase++) begin : g_fir_phase
     for (genvar tap = 0; tap < TAPS_PER_PHASE; tap++) begin : g_fir_tap
-      localparam logic [15:0] RESET_VALUE = tap == 0 ? 16'd32767 : 16'd0;
+      localparam logic [15:0] RESET_VALUE = radix4_form(tap == 0 ? 16'd32767 : 16'd0);
 
       logic        coefficient_clk;
       logic [15:0] coefficient;
@@ -71,7 +77,7 @@ module band_config
         if (!rst_n) begin
           coefficient <= RESET_VALUE;
         end else begin
-          coefficient <= write_data;
+          coefficient <= radix4_form(write_data);
         end
       end
 
@@ -118,7 +124,7 @@ module band_config
     end else if (address[7:5] == FIR_PAGE) begin
       for (int tap = 0; tap < TAPS_PER_PHASE; tap++) begin
         if (address[2:0] == 3'(tap)) begin
-          read_value = fir_coefficients[address[4:3]][tap];
+          read_value = radix4_form(fir_coefficients[address[4:3]][tap]);
         end
       end
     end else if (address[7:4] == SHORT_PAGE) begin

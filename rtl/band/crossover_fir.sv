@@ -8,7 +8,7 @@ module crossover_fir
   input  logic                                   in_valid,
   input  logic                                   in_primed,
   input  logic [3:0][16:0]                       in_line,
-  input  logic [3:0][TAPS_PER_PHASE-1:0][15:0]   coefficients,
+  input  logic [3:0][TAPS_PER_PHASE-1:0][15:0]   coefficients,   // radix-4 form
   output logic                                   out_valid,      // a primed line
   output logic [3:0][15:0]                       out_line
 );
@@ -20,44 +20,44 @@ module crossover_fir
   localparam int SUM_WIDTH = 32 + $clog2(TAPS + 1);
   localparam int ROUNDED_WIDTH = SUM_WIDTH - 15;
 
-  // Eight radix-4 rows and one row of negation bits per tap, and one row of constants
-  localparam int ROWS = 9 * TAPS + 1;
+  // The eight radix-4 digits of each coefficient are added in four groups of two, each over all taps of a phase
+  localparam int GROUPS = 4;
+  localparam int DIGITS = 8 / GROUPS;
+  localparam int GROUP_WIDTH = 16 + 2 * DIGITS + $clog2(TAPS + 1);
 
-  // Sign constants of the eight rows of every product, and the rounding half LSB, modulo the sum width
-  function automatic logic [SUM_WIDTH-1:0] constant_row();
-    logic [SUM_WIDTH-1:0] value;
+  // Sign constants of the rows of every product in a group, modulo the group width
+  function automatic logic [GROUP_WIDTH-1:0] group_constant();
+    logic [GROUP_WIDTH-1:0] value;
 
-    value = SUM_WIDTH'(16384);
+    value = '0;
     for (int tap = 0; tap < TAPS; tap++) begin
-      for (int digit = 0; digit < 8; digit++) begin
-        value = value - (SUM_WIDTH'(1) << (17 + 2 * digit));
+      for (int digit = 0; digit < DIGITS; digit++) begin
+        value = value - (GROUP_WIDTH'(1) << (17 + 2 * digit));
       end
     end
     return value;
   endfunction
 
-  localparam logic [SUM_WIDTH-1:0] CONSTANT_ROW = constant_row();
+  localparam logic [GROUP_WIDTH-1:0] GROUP_CONSTANT = group_constant();
+  localparam logic [GROUP_WIDTH-1:0] ROUNDING = GROUP_WIDTH'(16384);
 
-  logic [HISTORY-1:0][16:0]              history;        // v[4m-1] first
-  logic [HISTORY+3:0][16:0]              window;         // v[4m+3] down to v[4m-TAPS+1]
-  logic [16:0]                           coefficient_bits;
-  logic [3:0][ROWS-1:0][SUM_WIDTH-1:0]   rows;
-  logic [3:0][SUM_WIDTH-1:0]             tree_sum;
-  logic [3:0][SUM_WIDTH-1:0]             tree_carry;
-  logic [3:0][SUM_WIDTH-1:0]             saved_sum;
-  logic [3:0][SUM_WIDTH-1:0]             saved_carry;
-  logic [SUM_WIDTH-1:0]                  total [4];
-  logic [3:0][ROUNDED_WIDTH-1:0]         rounded;
-  logic [3:0][15:0]                      saturated;
-  logic [3:0][15:0]                      delayed;
-  logic [3:0][15:0]                      waiting;
-  logic [4:0]                            stage_valid;
-  logic [4:0]                            stage_primed;
-  logic                                  history_clk;
-  logic                                  rounded_clk;
-  logic                                  saturated_clk;
-  logic                                  delayed_clk;
-  logic                                  output_clk;
+  logic [HISTORY-1:0][16:0]                history;        // v[4m-1] first
+  logic [HISTORY+3:0][16:0]                window;         // v[4m+3] down to v[4m-TAPS+1]
+  logic [3:0][TAPS-1:0][16:0]              taps;           // v[4m+p-j], one copy for each phase
+  logic [16:0]                             coefficient_bits;
+  logic [GROUP_WIDTH-1:0]                  group_next [4][GROUPS];
+  logic [3:0][GROUPS-1:0][GROUP_WIDTH-1:0] group_sum;
+  logic [SUM_WIDTH-1:0]                    total [4];
+  logic [3:0][ROUNDED_WIDTH-1:0]           rounded;
+  logic [3:0][15:0]                        saturated;
+  logic [3:0][15:0]                        delayed;
+  logic [4:0]                              stage_valid;
+  logic [4:0]                              stage_primed;
+  logic                                    tap_clk;
+  logic                                    group_clk;
+  logic                                    rounded_clk;
+  logic                                    saturated_clk;
+  logic                                    output_clk;
 
   // SAMPLE WINDOW
   always_comb begin
@@ -80,92 +80,89 @@ module crossover_fir
     end
   end
 
+  // TAP REGISTERS
+  // Every sample drives about fifty row inputs, so each phase takes its own copy of its samples
+  // to keep that fanout out of the product stage
+  clock_gate u_tap_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history <= '0;
+      taps <= '0;
+    end else begin
+      history <= window[HISTORY-1:0];
+      for (int phase = 0; phase < 4; phase++) begin
+        for (int tap = 0; tap < TAPS; tap++) begin
+          taps[phase][tap] <= window[3 - phase + tap];
+        end
+      end
+    end
+  end
+
   // PRODUCT ROWS
   // Radix-4 digits of the coefficient select 0, v or 2v, and the row sign bit is inverted against a constant,
-  // so no row needs sign extension
-  function automatic logic [SUM_WIDTH-1:0] product_row(logic [16:0] sample, logic [2:0] digit_bits, int digit);
+  // so no row needs sign extension. The coefficient arrives with the sign and the +-1 flag of each digit,
+  // and a digit is +-2 when it is not +-1 and its sign differs from the bit below it.
+  function automatic logic [GROUP_WIDTH-1:0] product_row(logic [16:0] sample, logic [2:0] digit_bits, int digit);
     logic        one;
     logic        two;
     logic        negative;
     logic [17:0] extended;
     logic [17:0] row;
 
-    one = digit_bits[1] ^ digit_bits[0];
-    two = (digit_bits[2] & ~digit_bits[1] & ~digit_bits[0]) | (~digit_bits[2] & digit_bits[1] & digit_bits[0]);
+    one = digit_bits[1];
+    two = ~digit_bits[1] & (digit_bits[2] ^ digit_bits[0]);
     negative = digit_bits[2];
     extended = {sample[16], sample};
     row = ({18{one}} & extended) | ({18{two}} & {extended[16:0], 1'b0});
     row = row ^ {18{negative}};
     row[17] = ~row[17];
-    return SUM_WIDTH'(row) << (2 * digit);
+    return (GROUP_WIDTH'(row) << (2 * digit)) + (GROUP_WIDTH'(negative) << (2 * digit));
   endfunction
 
-  // Rows of one digit are adjacent, so each full adder group sees rows of the same span
+  // GROUP SUMS
+  // Each group is counted from its lowest digit, so its adder stays short
   always_comb begin
     for (int phase = 0; phase < 4; phase++) begin
-      rows[phase][ROWS-1] = CONSTANT_ROW;
+      for (int group = 0; group < GROUPS; group++) begin
+        group_next[phase][group] = GROUP_CONSTANT;
+        if (group == 0) begin
+          group_next[phase][group] = group_next[phase][group] + ROUNDING;
+        end
+      end
       for (int tap = 0; tap < TAPS; tap++) begin
         coefficient_bits = {coefficients[phase][tap], 1'b0};
-        rows[phase][8 * TAPS + tap] = '0;
-        for (int digit = 0; digit < 8; digit++) begin
-          rows[phase][TAPS * digit + tap] = product_row(window[3 - phase + tap], coefficient_bits[2 * digit +: 3], digit);
-          rows[phase][8 * TAPS + tap][2 * digit] = coefficient_bits[2 * digit + 2];
+        for (int group = 0; group < GROUPS; group++) begin
+          for (int digit = 0; digit < DIGITS; digit++) begin
+            group_next[phase][group] = group_next[phase][group]
+                                     + product_row(taps[phase][tap], coefficient_bits[2 * (DIGITS * group + digit) +: 3], digit);
+          end
         end
       end
     end
   end
 
-  // PHASE SUMS
-  // The rows of a phase are reduced to carry-save form, and the carry-propagate add waits for the next stage
-  function automatic logic [1:0][SUM_WIDTH-1:0] carry_save(logic [ROWS-1:0][SUM_WIDTH-1:0] phase_rows);
-    logic [ROWS-1:0][SUM_WIDTH-1:0] level;
-    logic [ROWS-1:0][SUM_WIDTH-1:0] next;
-    int                             count;
-    int                             next_count;
-
-    level = phase_rows;
-    count = ROWS;
-    while (count > 2) begin
-      next = '0;
-      next_count = 0;
-      for (int group = 0; group < count / 3; group++) begin
-        next[next_count] = level[3 * group] ^ level[3 * group + 1] ^ level[3 * group + 2];
-        next[next_count + 1] = ((level[3 * group] & level[3 * group + 1]) | (level[3 * group] & level[3 * group + 2])
-                               | (level[3 * group + 1] & level[3 * group + 2])) << 1;
-        next_count = next_count + 2;
-      end
-      for (int row = 3 * (count / 3); row < count; row++) begin
-        next[next_count] = level[row];
-        next_count = next_count + 1;
-      end
-      level = next;
-      count = next_count;
-    end
-    return {level[1], level[0]};
-  endfunction
-
-  always_comb begin
-    for (int phase = 0; phase < 4; phase++) begin
-      {tree_carry[phase], tree_sum[phase]} = carry_save(rows[phase]);
-    end
-  end
-
-  clock_gate u_history_gate (
+  clock_gate u_group_gate (
     .clk         (clk),
-    .enable      (in_valid),
+    .enable      (stage_valid[0]),
     .test_enable (scan_en),
-    .gated_clk   (history_clk)
+    .gated_clk   (group_clk)
   );
 
-  always_ff @(posedge history_clk or negedge rst_n) begin
+  always_ff @(posedge group_clk or negedge rst_n) begin
     if (!rst_n) begin
-      history <= '0;
-      saved_sum <= '0;
-      saved_carry <= '0;
+      group_sum <= '0;
     end else begin
-      history <= window[HISTORY-1:0];
-      saved_sum <= tree_sum;
-      saved_carry <= tree_carry;
+      for (int phase = 0; phase < 4; phase++) begin
+        for (int group = 0; group < GROUPS; group++) begin
+          group_sum[phase][group] <= group_next[phase][group];
+        end
+      end
     end
   end
 
@@ -173,13 +170,16 @@ module crossover_fir
   // Only the bits above the rounding half LSB are kept
   always_comb begin
     for (int phase = 0; phase < 4; phase++) begin
-      total[phase] = saved_sum[phase] + saved_carry[phase];
+      total[phase] = '0;
+      for (int group = 0; group < GROUPS; group++) begin
+        total[phase] = total[phase] + (SUM_WIDTH'(signed'(group_sum[phase][group])) << (2 * DIGITS * group));
+      end
     end
   end
 
   clock_gate u_rounded_gate (
     .clk         (clk),
-    .enable      (stage_valid[0]),
+    .enable      (stage_valid[1]),
     .test_enable (scan_en),
     .gated_clk   (rounded_clk)
   );
@@ -209,7 +209,7 @@ module crossover_fir
 
   clock_gate u_saturated_gate (
     .clk         (clk),
-    .enable      (stage_valid[1]),
+    .enable      (stage_valid[2]),
     .test_enable (scan_en),
     .gated_clk   (saturated_clk)
   );
@@ -223,22 +223,7 @@ module crossover_fir
   end
 
   // OUTPUT DELAY
-  // The interface fixes the partition latency, so the result waits two cycles in the narrowest stage of the FIR
-  clock_gate u_delayed_gate (
-    .clk         (clk),
-    .enable      (stage_valid[2]),
-    .test_enable (scan_en),
-    .gated_clk   (delayed_clk)
-  );
-
-  always_ff @(posedge delayed_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      waiting <= '0;
-    end else begin
-      waiting <= delayed;
-    end
-  end
-
+  // The interface fixes the partition latency, so the result waits one cycle in the narrowest stage of the FIR
   clock_gate u_output_gate (
     .clk         (clk),
     .enable      (stage_valid[3]),
@@ -250,7 +235,7 @@ module crossover_fir
     if (!rst_n) begin
       out_line <= '0;
     end else begin
-      out_line <= waiting;
+      out_line <= delayed;
     end
   end
 
