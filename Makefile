@@ -9,7 +9,7 @@ LEVELS = gaillardia_band gaillardia_trg
 .PHONY: gds lef lib netlist spef sdc check-handoff-case
 .PHONY: band-settings check-placed check-placed-case check-floorplan check-floorplan-case
 .PHONY: check-reset-known check-reset-known-case check-flat-timing power-sources
-.PHONY: check-top-floorplan check-top-floorplan-case report-utilization
+.PHONY: check-top-floorplan check-top-floorplan-case report-utilization derive-outline
 .PHONY: check-scan-shift check-scan-shift-case
 .PHONY: check-flat-clocks check-flat-clocks-case
 
@@ -111,6 +111,19 @@ check-top-floorplan-case:
 	  grep -q "^FAIL $$target:" $(TOP_CHECK_CASE).log || { echo "not caught: $$target"; exit 1; }; \
 	done
 	echo "PASS: every planted fault was caught"
+
+# OUTLINE DERIVATION
+# The partition's outline and the top that follows from it, from the partition's floorplan after scan replacement and
+# the top's first floorplan. Without a top floorplan, TOP_CELLS_UM2 gives the top's own cell area.
+DERIVE_TOP_FLOORPLAN ?= $(TOP_RESULTS)/2_1_floorplan.odb
+
+derive-outline:
+	mkdir -p build/own_checks
+	$(TOP_FLOW) print-DIE_AREA print-CORE_AREA print-MACRO_PLACE_HALO print-PARTITION_CHANNEL print-INPUT_STRIP \
+	  print-BANK_PIN_CHANNEL print-LOGIC_COLUMN_AREA > build/own_checks/outline.settings
+	BAND_FLOORPLAN_ODB=$(BAND_RESULTS)/2_1_floorplan.odb TOP_FLOORPLAN_ODB=$(DERIVE_TOP_FLOORPLAN) \
+	  BANK_LEF=build/platform/ihp-sg13g2/lef/$(BANK).lef TOP_SETTINGS=build/own_checks/outline.settings \
+	  openroad -no_init -exit scripts/derive_outline.tcl
 
 # UTILIZATION
 # Both levels' final databases unless UTILIZATION_ODBS names others

@@ -42,12 +42,21 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
+# Sizes that the outline, the macro placement and scripts/derive_outline.tcl share. The partition channel is the
+# least plain gap before it is rounded up to the 0.42 um Metal3 pitch. The input strip is a row of sites west of
+# the partitions for the band input buffers. The logic column keeps the row area that it has at the 1.0 outline
+# (320 um by 2,162.16 um of core), since it holds the same top logic, so its width follows the core height.
+export PARTITION_CHANNEL = 30.0
+export INPUT_STRIP = 20.16
+export BANK_PIN_CHANNEL = 70.0
+export LOGIC_COLUMN_AREA = 691891.2
+
 # The outline follows the partition's abstract. The core holds four partitions stacked at a pitch of their height
-# and 30 um, rounded up to the 0.42 um Metal3 pitch, in whole 3.78 um rows. The die adds one row at the south and
-# north and 4.8 um at the west and east, and is 1.6 times as wide as high.
-BAND_HEIGHT = $(shell awk '$$1 == "SIZE" { print $$4; exit }' $(BAND_VIEWS)/gaillardia_band.lef)
-TOP_OUTLINE = $(shell awk -v height=$(BAND_HEIGHT) 'BEGIN { \
-  pitch = 0.42 * int((height + 30.0) / 0.42 + 0.999999); \
+# and the channel, rounded up to the 0.42 um Metal3 pitch, in whole 3.78 um rows. The die adds one row at the south
+# and north and 4.8 um at the west and east, and is 1.6 times as wide as high.
+BAND_HEIGHT = $(shell test -f $(BAND_VIEWS)/gaillardia_band.lef && awk '$$1 == "SIZE" { print $$4; exit }' $(BAND_VIEWS)/gaillardia_band.lef)
+TOP_OUTLINE = $(shell awk -v height=$(BAND_HEIGHT) -v channel=$(PARTITION_CHANNEL) 'BEGIN { \
+  pitch = 0.42 * int((height + channel) / 0.42 + 0.999999); \
   rows = int((3 * pitch + height) / 3.78 + 0.999999); \
   core_height = rows * 3.78; \
   die_height = core_height + 2 * 3.78; \

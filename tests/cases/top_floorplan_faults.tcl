@@ -20,16 +20,17 @@ proc move {inst x y orient} {
   $inst setPlacementStatus LOCKED
 }
 
-# Bands 1 and 2 swapped, and band 3 moved 20 um north, which widens its channel to over 40 um
+# Bands 1 and 2 swapped, and band 3 moved north until its channel is 10 um over the 40 um limit
 set band1 [$block findInst u_band1]
 set band2 [$block findInst u_band2]
 set band3 [$block findInst u_band3]
 lassign [$band1 getLocation] x1 y1
 lassign [$band2 getLocation] x2 y2
 lassign [$band3 getLocation] x3 y3
+set channel [expr {[[$band3 getBBox] yMin] - [[$band2 getBBox] yMax]}]
 move $band1 $x2 $y2 R0
 move $band2 $x1 $y1 R0
-move $band3 $x3 [expr {$y3 + [ord::microns_to_dbu 20.0]}] R0
+move $band3 $x3 [expr {$y3 + [ord::microns_to_dbu 50.0] - $channel}] R0
 
 # The low bank of the first pair unmirrored, so that its pins face away from the pin channel
 set bank [$block findInst u_acq/u_pair0/u_bank_low/u_macro]
