@@ -7,3 +7,8 @@ synth = "build/flow/gaillardia_trg/results/ihp-sg13g2/gaillardia_trg/base/1_2_yo
 odb = "build/flow/gaillardia_trg/results/ihp-sg13g2/gaillardia_trg/base/6_final.odb"
 gds = "build/flow/gaillardia_trg/results/ihp-sg13g2/gaillardia_trg/base/6_final.gds"
 
+# OUTLINE
+# The top built on the derived partition: 3,423.36 x 2,139.48 um, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 7324211
