@@ -13,26 +13,38 @@ module short_filter (
   // Four products of 12 x 8 bits and the rounding half LSB stay within 22 bits
   localparam int SUM_WIDTH = 22;
 
-  // Four radix-4 rows and one row of negation bits per tap, and one row of constants
-  localparam int ROWS = 21;
+  // The four radix-4 digits of each coefficient are added in two groups of two, each over all taps of a phase
+  localparam int GROUPS = 2;
+  localparam int DIGITS = 4 / GROUPS;
+  localparam int GROUP_WIDTH = 11 + 2 * DIGITS + 3;
 
-  // Sign constants of the four rows of every product, and the rounding half LSB, modulo the sum width
-  localparam logic [SUM_WIDTH-1:0] CONSTANT_ROW = SUM_WIDTH'(64 - 4 * (2 ** 12 + 2 ** 14 + 2 ** 16 + 2 ** 18));
+  // Sign constants of the rows of every product in a group, modulo the group width
+  function automatic logic [GROUP_WIDTH-1:0] group_constant();
+    logic [GROUP_WIDTH-1:0] value;
 
-  logic [2:0][11:0]                      history;        // v[4m-1] first
-  logic [6:0][11:0]                      window;         // v[4m+3] down to v[4m-3]
-  logic [8:0]                            coefficient_bits;
-  logic [3:0][ROWS-1:0][SUM_WIDTH-1:0]   rows;
-  logic [3:0][SUM_WIDTH-1:0]             tree_sum;
-  logic [3:0][SUM_WIDTH-1:0]             tree_carry;
-  logic [3:0][SUM_WIDTH-1:0]             saved_sum;
-  logic [3:0][SUM_WIDTH-1:0]             saved_carry;
-  logic [SUM_WIDTH-1:0]                  total [4];
-  logic [14:0]                           shifted [4];    // total bits 21:7
-  logic [3:0][11:0]                      line;
-  logic                                  sum_clk;
-  logic                                  out_clk;
-  logic                                  sum_valid;
+    value = '0;
+    for (int tap = 0; tap < 4; tap++) begin
+      for (int digit = 0; digit < DIGITS; digit++) begin
+        value = value - (GROUP_WIDTH'(1) << (12 + 2 * digit));
+      end
+    end
+    return value;
+  endfunction
+
+  localparam logic [GROUP_WIDTH-1:0] GROUP_CONSTANT = group_constant();
+  localparam logic [GROUP_WIDTH-1:0] ROUNDING = GROUP_WIDTH'(64);
+
+  logic [2:0][11:0]                        history;        // v[4m-1] first
+  logic [6:0][11:0]                        window;         // v[4m+3] down to v[4m-3]
+  logic [8:0]                              coefficient_bits;
+  logic [GROUP_WIDTH-1:0]                  group_next [4][GROUPS];
+  logic [3:0][GROUPS-1:0][GROUP_WIDTH-1:0] group_sum;
+  logic [SUM_WIDTH-1:0]                    total [4];
+  logic [14:0]                             shifted [4];    // total bits 21:7
+  logic [3:0][11:0]                        line;
+  logic                                    sum_clk;
+  logic                                    out_clk;
+  logic                                    sum_valid;
 
   // SAMPLE WINDOW
   always_comb begin
@@ -47,7 +59,7 @@ module short_filter (
   // PRODUCT ROWS
   // Radix-4 digits of the coefficient select 0, v or 2v, and the row sign bit is inverted against a constant,
   // so no row needs sign extension
-  function automatic logic [SUM_WIDTH-1:0] product_row(logic [11:0] sample, logic [2:0] digit_bits, int digit);
+  function automatic logic [GROUP_WIDTH-1:0] product_row(logic [11:0] sample, logic [2:0] digit_bits, int digit);
     logic        one;
     logic        two;
     logic        negative;
@@ -61,56 +73,26 @@ module short_filter (
     row = ({13{one}} & extended) | ({13{two}} & {extended[11:0], 1'b0});
     row = row ^ {13{negative}};
     row[12] = ~row[12];
-    return SUM_WIDTH'(row) << (2 * digit);
+    return GROUP_WIDTH'(row) << (2 * digit);
   endfunction
 
-  // Rows of one digit are adjacent, so each full adder group sees rows of the same span
+  // GROUP SUMS
+  // Each group is counted from its lowest digit, so its adder stays short
   always_comb begin
     for (int phase = 0; phase < 4; phase++) begin
-      rows[phase][ROWS-1] = CONSTANT_ROW;
+      for (int group = 0; group < GROUPS; group++) begin
+        group_next[phase][group] = group == 0 ? GROUP_CONSTANT + ROUNDING : GROUP_CONSTANT;
+      end
       for (int tap = 0; tap < 4; tap++) begin
         coefficient_bits = {coefficients[phase][tap], 1'b0};
-        rows[phase][16 + tap] = '0;
-        for (int digit = 0; digit < 4; digit++) begin
-          rows[phase][4 * digit + tap] = product_row(window[3 - phase + tap], coefficient_bits[2 * digit +: 3], digit);
-          rows[phase][16 + tap][2 * digit] = coefficient_bits[2 * digit + 2];
+        for (int group = 0; group < GROUPS; group++) begin
+          for (int digit = 0; digit < DIGITS; digit++) begin
+            group_next[phase][group] = group_next[phase][group]
+                                     + product_row(window[3 - phase + tap], coefficient_bits[2 * (DIGITS * group + digit) +: 3], digit)
+                                     + (GROUP_WIDTH'(coefficient_bits[2 * (DIGITS * group + digit) + 2]) << (2 * digit));
+          end
         end
       end
-    end
-  end
-
-  // PHASE SUMS
-  // The rows of a phase are reduced to carry-save form, and the carry-propagate add waits for the next stage
-  function automatic logic [1:0][SUM_WIDTH-1:0] carry_save(logic [ROWS-1:0][SUM_WIDTH-1:0] phase_rows);
-    logic [ROWS-1:0][SUM_WIDTH-1:0] level;
-    logic [ROWS-1:0][SUM_WIDTH-1:0] next;
-    int                             count;
-    int                             next_count;
-
-    level = phase_rows;
-    count = ROWS;
-    while (count > 2) begin
-      next = '0;
-      next_count = 0;
-      for (int group = 0; group < count / 3; group++) begin
-        next[next_count] = level[3 * group] ^ level[3 * group + 1] ^ level[3 * group + 2];
-        next[next_count + 1] = ((level[3 * group] & level[3 * group + 1]) | (level[3 * group] & level[3 * group + 2])
-                               | (level[3 * group + 1] & level[3 * group + 2])) << 1;
-        next_count = next_count + 2;
-      end
-      for (int row = 3 * (count / 3); row < count; row++) begin
-        next[next_count] = level[row];
-        next_count = next_count + 1;
-      end
-      level = next;
-      count = next_count;
-    end
-    return {level[1], level[0]};
-  endfunction
-
-  always_comb begin
-    for (int phase = 0; phase < 4; phase++) begin
-      {tree_carry[phase], tree_sum[phase]} = carry_save(rows[phase]);
     end
   end
 
@@ -124,12 +106,14 @@ module short_filter (
   always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       history <= '0;
-      saved_sum <= '0;
-      saved_carry <= '0;
+      group_sum <= '0;
     end else begin
       history <= window[2:0];
-      saved_sum <= tree_sum;
-      saved_carry <= tree_carry;
+      for (int phase = 0; phase < 4; phase++) begin
+        for (int group = 0; group < GROUPS; group++) begin
+          group_sum[phase][group] <= group_next[phase][group];
+        end
+      end
     end
   end
 
@@ -147,7 +131,10 @@ module short_filter (
   // Only the bits above the rounding half LSB are kept
   always_comb begin
     for (int phase = 0; phase < 4; phase++) begin
-      total[phase] = saved_sum[phase] + saved_carry[phase];
+      total[phase] = '0;
+      for (int group = 0; group < GROUPS; group++) begin
+        total[phase] = total[phase] + (SUM_WIDTH'(signed'(group_sum[phase][group])) << (2 * DIGITS * group));
+      end
       shifted[phase] = total[phase][21:7];
       if ($signed(shifted[phase]) > 15'sd2047) begin
         line[phase] = 12'h7FF;
