@@ -52,3 +52,14 @@ top-eco-4,2026-12-24,bbbc2bf,gaillardia_trg,ECO stage (release top-route-9),0.09
 top-eco-signoff-1,2026-12-24,bbbc2bf,gaillardia_trg_eco,sign-off (top-eco-4),0.098,,0.045,0,0,342620,,whole run --record SIGNOFF PASS; frozen and goals pass; 742 nets rerouted; all own checks pass on the ECO database
 top-eco-bench-2,2026-12-24,d061292,gaillardia_trg_eco,bench and gate simulation (top-eco-4),,,,,,,,design 14/14; bench 16/16 with case align_wrap added to +test=align_write; gatesim 24/24 on the ECO netlist
 make-signoff-3,2026-12-24,dad6e16,all,sign-off (clean checkout),0.098,,0.045,0,0,342620,,band; top and ECO top SIGNOFF PASS and all own checks pass on both top databases in 148 minutes from an empty build folder; databases identical to band-final-5; top-route-9 and top-eco-4; hand-off of release 1.1 complete (12 SDC read back); release 1.1
+band-area-1,2026-12-25,6ff633b,gaillardia_band,3_place,0.70,0.00,,,,536721,51.3,baseline of the filter area work; synthesis 34619 cells (32255 without buffers and ties); 514270 um2; 1908 flops; worst path in the FIR
+band-area-2,2026-12-25,6ff633b,gaillardia_band,1_synth,,,,,,503460,,variant not committed: short filter through a row-form carry-save module; 34054 cells (31912); short filter 11046 to 10481 cells with 16 more flops
+band-area-3,2026-12-25,6ff633b,gaillardia_band,1_synth,,,,,,535970,,variant not committed: FIR group sums through the row-form carry-save module; 39074 cells (36672); FIR 17481 to 21813 cells
+band-area-4,2026-12-25,6ff633b,gaillardia_band,1_synth,,,,,,517009,,variant not committed: FIR group sums through a column-form carry-save module; 36982 cells (34376); FIR 17481 to 19721 cells
+band-area-5,2026-12-25,6ff633b,gaillardia_band,1_synth,,,,,,490603,,variant not committed: short filter through the column-form carry-save module; 32844 cells (30710); short filter 9271 cells
+band-area-6,2026-12-25,6ff633b,gaillardia_band,1_synth,,,,,,501739,,variant not committed: short filter in two digit groups through the row-form module; 34341 cells (32142)
+band-area-7,2026-12-25,6ff633b,gaillardia_band,1_synth,,,,,,493480,,variant not committed: short filter in two digit groups through the column-form module; 33516 cells (31226)
+band-area-8,2026-12-25,fc774bb,gaillardia_band,3_place,0.88,0.00,,,,523195,50.0,adopted: short filter in two digit groups as plain sums; 32435 cells (30260); 496146 um2; 1876 flops; short filter 8862 cells; placed on the same logic before unused declarations were removed
+band-area-9,2026-12-25,6ff633b,gaillardia_band,1_synth,,,,,,504748,,variant not committed: short filter in four one-digit groups; 32873 cells (30729); 334 filter flops
+band-area-10,2026-12-25,6ff633b,gaillardia_band,1_synth,,,,,,488456,,variant not committed: short filter as one group of four digits; 32056 cells (29902)
+band-area-11,2026-12-25,6ff633b,gaillardia_band,3_place,0.30,0.00,,,,518619,49.5,variant not committed: whole short filter phase sum in the first stage; 31934 cells (29797); setup falls to 0.30 ns (short filter 0.386 ns) so not adopted
