@@ -14,10 +14,10 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # OUTLINE
-# The derived outline of scripts/derive_outline.tcl: 2,011.68 x 510.30 um, 52.0% at the floorplan
+# The derived outline of scripts/derive_outline.tcl: 1,971.84 x 506.52 um, 52.0% at the floorplan
 [[goal]]
 figure = "die_area_um2"
-max = 1026561
+max = 998777
 
 # MODES
 [[mode]]

@@ -8,7 +8,7 @@ odb = "build/flow/gaillardia_trg/results/ihp-sg13g2/gaillardia_trg/base/6_final.
 gds = "build/flow/gaillardia_trg/results/ihp-sg13g2/gaillardia_trg/base/6_final.gds"
 
 # OUTLINE
-# The top built on the derived partition: 3,423.36 x 2,139.48 um, 1.6:1
+# The top built on the derived partition: 3,398.88 x 2,124.36 um, 1.6:1
 [[goal]]
 figure = "die_area_um2"
-max = 7324211
+max = 7220446

@@ -31,12 +31,12 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-# Outline from scripts/derive_outline.tcl (make derive-outline): 419,219 um2 of cells after scan replacement and
-# the 96,267 um2 SRAM at 52.0% of a 2,002.08 x 495.18 um core of 131 rows. It is the shortest partition whose top
-# starts at no more than 50%: 3,423.36 x 2,139.48 um, 256,458 um2 of own cells and 1,200,819 um2 of banks over the
-# 2,986,386 um2 left beside the partitions, 48.8%. One row less gives the top 50.6%.
-export DIE_AREA = 0 0 2011.68 510.30
-export CORE_AREA = 4.80 7.56 2006.88 502.74
+# Outline from scripts/derive_outline.tcl (make derive-outline): 405,068 um2 of cells after scan replacement and
+# the 96,267 um2 SRAM at 52.0% of a 1,962.24 x 491.40 um core of 130 rows. It is the shortest partition whose top
+# starts at no more than 50%: 3,398.88 x 2,124.36 um, 256,458 um2 of own cells and 1,200,819 um2 of banks over the
+# 2,997,701 um2 left beside the partitions, 48.6%. One row less gives the top 50.4%.
+export DIE_AREA = 0 0 1971.84 506.52
+export CORE_AREA = 4.80 7.56 1967.04 498.96
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/scripts/make_tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
