@@ -630,31 +630,36 @@ Floorplan
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The partition's core holds its synthesized cells after scan replacement, before any repair, and its SRAM at 52%
-(run ``band-place-4``).
+Both outlines follow from the synthesis after scan replacement, before any repair, and ``make derive-outline``
+(scripts/derive_outline.tcl) computes them from the partition's and the top's first floorplans and the bank's
+abstract.
+The partition's core holds its cells and its SRAM at 52%.
+The top sets the partition's height, and the partition's width follows from its area.
 
-.. list-table::
+.. list-table:: Partition at the floorplan (release 2.0 RTL)
    :header-rows: 1
 
    * - item
      - area (um2)
-   * - standard cells, 1,824 scan flops included
-     - 446,964
+   * - standard cells, 1,876 scan flops included
+     - 405,068
    * - FIFO SRAM, 702.83 x 136.97 um
      - 96,267
    * - core at 52%
-     - 1,044,675
+     - 964,106
 
-The top sets the partition's height.
 The top is 1.6 times as wide as it is tall.
-Its height is four partitions, three channels of 30.24 um and a margin of 3.78 um at each edge.
-Its width is a margin of 9.6 um at each edge, a partition, the logic column of about 320 um, the bank column of 784.48 um
-and the east strip.
-The top's own cells (about 248,000 um2 after scan replacement in its first floorplan) and the eight banks
-(1,200,818 um2) must start near 50% of the core left beside the partitions.
-A partition 517.86 um tall meets both, and its width follows from its area.
+Its height is four partitions at a pitch of their height and a 30 um channel, rounded up to the 0.42 um Metal3
+pitch, in whole 3.78 um rows, with one row of margin at the south and north edges and 4.8 um at the west and east.
+Its utilization is its own cells and the eight banks over the core left beside the partitions and their channels,
+so a taller partition gives a larger top and a lower utilization.
+For each whole number of partition rows the script takes the narrowest site multiple that holds the partition at
+no more than 52%, builds the top on it, and keeps the shortest partition whose top starts at no more than 50% and
+whose core still holds the bank column (four pairs of banks with their 70 um pin channels and halos, 1,860.72 um).
+The top's own cells after scan replacement are 256,458 um2 in its first floorplan, and the eight banks
+1,200,819 um2.
 
-.. list-table::
+.. list-table:: Derived outlines
    :header-rows: 1
 
    * - level
@@ -662,17 +667,34 @@ A partition 517.86 um tall meets both, and its width follows from its area.
      - core (um)
      - starting utilization
    * - partition
-     - 2,091.84 x 517.86
+     - 1,971.84 x 506.52 (998,776 um2)
+     - 1,962.24 x 491.40 (130 rows)
+     - 52.0%
+   * - top
+     - 3,398.88 x 2,124.36 (7,220,445 um2)
+     - 3,389.28 x 2,116.80
+     - 48.6% (2,997,701 um2 beside the partitions)
+   * - partition, release 1.0
+     - 2,091.84 x 517.86 (1,083,280 um2)
      - 2,082.24 x 502.74 (133 rows)
      - 51.9%
-   * - top
-     - about 3,472 x 2,170
-     - set by the top
-     - about 49%
+   * - top, release 1.0
+     - 3,471.36 x 2,169.72 (7,531,879 um2)
+     - 3,461.76 x 2,162.16
+     - 49.2%
 
+One row less on the partition would start the top at 50.4%.
+On release 1.0's figures (446,964 um2 of cells) the same rule gives the 133 rows of release 1.0.
 The partition's widths are multiples of the 0.48 um site width, its heights multiples of the 0.42 um track pitch,
 and its core is a whole number of 3.78 um rows, so every copy keeps its edge pins on the top's tracks.
-The east strip takes what is left of the top's width, about 256 um.
+
+The top's macro placement takes its sizes from the floorplan and the partition's abstract.
+The channels are 30.24 um.
+The logic column keeps the row area that it has on the release 1.0 outline (320 um by 2,162.16 um of core,
+691,891 um2), since it holds the same top logic, so its width follows the core height: 326.86 um.
+The bank column then starts at x = 2,323.68 um, and the east strip takes the rest, 285.92 um.
+Each level's own sign-off configuration holds its die to the derived outline as a goal, inside the specification's
+ceilings of 1,090,000 and 7,560,000 um2.
 
 Power grid
 ----------
