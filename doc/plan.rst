@@ -350,93 +350,122 @@ Added stages cannot shorten the west-to-east route, so each stage holds a real c
 Size
 ----
 
-The figures below are the flow's synthesis of the frozen RTL at T = 3, for the partition as signed off in run
-``band-signoff-4`` and for the top in run ``top-signoff-9``.
-A count is of standard cells, so the SRAMs and the partitions placed at the top are left out.
+The figures below are the flow's synthesis of the release 2.0 RTL at T = 3, in the build of run ``band-final-7``
+for the partition and ``top-route-10`` for the top, against release 1.1, whose partition is that of release 1.0
+(``band-signoff-4``).
+A count is of standard cells, so the SRAMs and the partitions placed at the top are left out, and the clock gates are
+counted in their units.
 
-.. list-table:: Cells per partition (run ``band-signoff-4``)
+.. list-table:: Cells per partition
    :header-rows: 1
 
    * - unit
-     - cells
+     - release 1.1
+     - release 2.0
      - of which buffers and ties
      - flops
-   * - polyphase crossover FIR (12 products of 17 x 16 in radix-4 rows, carry-save sums, rounding, saturation)
+   * - polyphase crossover FIR (12 products of 17 x 16 in radix-4 rows, four digit groups, rounding, saturation)
      - 23,276
-     - 1,716
-     - 568
-   * - short filter (16 products of 12 x 8, carry-save sums)
+     - 17,481
+     - 1,282
+     - 652
+   * - short filter (16 products of 12 x 8 in radix-4 rows, two digit groups, rounding, saturation)
      - 11,029
-     - 841
-     - 246
+     - 8,862
+     - 672
+     - 214
    * - two mixers
      - 2,626
-     - 123
+     - 2,632
+     - 122
      - 188
    * - two interpolators
+     - 1,518
      - 1,518
      - 18
      - 158
    * - configuration registers
      - 1,340
+     - 1,317
      - 58
      - 345
    * - deskew FIFO control
      - 441
+     - 439
      - 17
      - 147
    * - input and output registers
+     - 186
      - 186
      - 6
      - 172
    * - total
      - 40,416
-     - 2,779
-     - 1,824
+     - 32,435
+     - 2,175
+     - 1,876
 
-Without buffers and ties the partition has 37,637 cells.
-Against the first synthesis (48,896 cells at T = 3, run record of the first synthesis), the products were rebuilt
-from unsigned radix-4 rows, and the FIR and short filter fell from 41,485 to 34,305 cells.
-The 51 clock gates are counted in their units.
+Without buffers and ties the partition has 30,260 cells (37,637 in release 1.1), inside the specification's ceiling
+of 36,000.
+Both filters now add the radix-4 rows of each coefficient digit group over all taps of a phase as one plain sum,
+register the group sums, and add the groups at their weights in the rounding stage.
+In release 1.1 every row of a phase was reduced by full adders to a registered carry-save pair, which cost far more
+cells than the short adder trees of the groups.
+The FIR also registers a copy of each phase's samples ahead of its products, since each sample drives about fifty
+row inputs, and holds its coefficients in the radix-4 form that the product stage reads.
+The measurements behind both changes, and the shared carry-save module that we tried and did not keep, are in the
+run record of the area recovery (runs ``band-area-1`` to ``band-area-11``).
 
-.. list-table:: Cells at the top (run ``top-signoff-9``)
+.. list-table:: Cells at the top
    :header-rows: 1
 
    * - unit
-     - cells
+     - release 1.0
+     - release 2.0
      - flops
    * - acquisition buffer: pin channel registers of the four bank pairs, read engine and prefetch queue
      - 3,694
+     - 3,702
      - 1,165
    * - band sums
+     - 2,978
      - 2,978
      - 780
    * - trigger unit: edge and glitch triggers, decision, holdoff and event queue
      - 1,989
+     - 2,190
      - 267
    * - register file
+     - 501
      - 501
      - 140
    * - packer
      - 261
+     - 261
      - 65
    * - east output registers
+     - 153
      - 153
      - 136
    * - APB slave
      - 152
+     - 152
      - 67
    * - reset synchronizers and distribution
+     - 23
      - 23
      - 6
    * - ties and buffers at the top level
      - 6
+     - 10
      - 0
    * - total
      - 9,757
+     - 9,970
      - 2,626
 
-Without buffers and ties the top has 9,391 cells, inside the requirements' estimate of 10,000.
+The event queue of release 1.1 is now part of the RTL, which adds about 200 cells to the trigger unit.
+Without buffers and ties the top has 9,593 cells, inside the requirements' estimate of 10,000.
 
 Whole design
 ~~~~~~~~~~~~
@@ -448,43 +477,40 @@ Whole design
      - estimate
      - synthesized
      - without buffers and ties
+     - release 1.1, without buffers and ties
    * - four partitions
      - 72,000
-     - 161,664
+     - 129,740
+     - 121,040
      - 150,548
    * - top
      - 10,000
-     - 9,757
+     - 9,970
+     - 9,593
      - 9,391
    * - whole design
      - 82,000
-     - 171,421
+     - 139,710
+     - 130,633
      - 159,939
 
-The planned size of the whole design is therefore about 171,000 synthesized cells, 2.1 times the requirements' 82,000.
-Sign-off counts 159,939 cells over all levels without buffers and ties (``top-signoff-9``).
-After placement, repair and the clock trees it counts 41,883 instances in the partition and 17,263 at the top.
-The partition's 37,637 cells lie 4.5% above the specification's ceiling of 36,000 (twice its estimate), and sign-off's
-size check passes them against its own bound of 54,000.
+The whole design is 1.6 times the requirements' 82,000 cells, against 1.95 times in release 1.1.
 
 Cause of the excess
 ~~~~~~~~~~~~~~~~~~~
 
-The whole excess is in the partition, and 85% of the partition is the two filters (34,305 of 40,416 cells).
-Their products are radix-4 rows, and all rows of a phase are reduced by full adders to carry-save form.
-The RTL writes each full adder as an XOR and a majority expression.
+The excess is still in the partition, and 81% of the partition is the two filters (26,343 of 32,435 cells).
+Their products are radix-4 rows, and every row bit passes through an adder.
 The kit has no full-adder cell, and no XOR3 or majority cell either.
 The platform gives the flow no adder map, so its synthesis never extracts the full adders, and with ``ABC_AREA = 1``
 ABC's area script maps each one as loose gates, typically two XNOR2 for the sum and three NAND2 or AOI gates for
 the carry.
-The synthesis report shows this mix: the partition has 4,268 XNOR2 and 13,849 NAND2 cells, and the FIR alone
-2,579 XNOR2 and 8,662 NAND2.
 
-We measured the share of the adders with Yosys on each filter module alone, outside the flow but with its settings,
-once as the flow maps it and once with the full and half adders extracted (``extract_fa``) and kept as one cell each
-(run ``band-size-1``).
+On release 1.0's RTL we measured the share of the adders with Yosys on each filter module alone, outside the flow but
+with its settings, once as the flow maps it and once with the full and half adders extracted (``extract_fa``) and
+kept as one cell each (run ``band-size-1``).
 
-.. list-table:: Adders in the filters (standalone synthesis, flow settings)
+.. list-table:: Adders in the release 1.0 filters (standalone synthesis, flow settings)
    :header-rows: 1
 
    * - unit
@@ -503,24 +529,22 @@ once as the flow maps it and once with the full and half adders extracted (``ext
      - 5,772 (5,225)
      - 4.7
 
-The standalone runs give the short filter within 1% of the flow's count and the FIR 10% below it.
-The 3,636 adders take about 18,000 cells, nearly half of the partition.
-The estimate of 18,000 cells assumed about 690 cells per FIR product, against 2,109 in the first synthesis.
+The 3,636 adders took about 18,000 cells, nearly half of the release 1.0 partition.
+The estimate of 18,000 cells assumed about 690 cells per FIR product, against 2,109 in the first synthesis and
+about 1,460 in release 2.0.
 
 Recovery
 ~~~~~~~~
 
-* A full-adder cell would take about 14,500 cells out of each partition, to about 23,000 without buffers and ties.
+* Release 2.0 sums both filters in digit groups: the partition fell from 37,637 to 30,260 cells without buffers and
+  ties, and its cell area after scan replacement from 446,964 to 405,068 um2.
+* Summing each short filter phase in one stage saves 501 cells more but costs the trigger branch 1.66 ns of setup at
+  placement (run ``band-area-11``), so we kept two groups.
+* A full-adder cell would remove most of the remaining gap to the estimate.
   The kit has none, and the flow would also need an adder map for it.
-* The FIR summed in digit groups (commit ceef51a) gave 34,619 cells against 40,417 (14% less, both counts with the
-  SRAM) with setup slack +0.70 ns at placement.
-  It is an RTL change, so it waits for a reason under the freeze, and both levels must then be rebuilt.
-  The same change was not tried on the short filter.
 * T is already at the lowest allowed setting of 3.
 * The ABC speed script and Yosys' Booth mapping both gave more cells (run record of the first synthesis).
 
-Neither step alone brings the partition to 18,000, and their savings overlap because the digit groups also remove
-full adders.
 No function was cut to reduce the size.
 
 Clocking
@@ -713,10 +737,13 @@ The flow copies the kit's ``ihp-sg13g2`` platform to the build folder, deletes e
 ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, and adds the ``RM_IHPSG13_2P_256x32_c2_bm_bist`` views, which the stock platform lacks.
 Nothing can then instance the withdrawn shape, and a project check shows that no netlist, DEF or database names it.
 
-RTL freeze
-----------
+RTL changes
+-----------
 
-The RTL is frozen at commit 8fca84b, the RTL of both levels' first full pass to GDS.
-A later RTL change needs a reason from a report, a review finding or a failing test, and reruns both levels.
-Two measured changes wait for such a reason: the FIR summed in digit groups (40,417 to 34,619 partition cells,
-commit ceef51a, taken back before the pass) and a packer clock gate split in two, which would ease the top's hold repair.
+The RTL of release 1.0 was frozen at commit 8fca84b, and release 1.1 changed the event queue by an ECO on the routed
+top.
+Release 2.0 builds both levels again from new RTL: the event queue as the ECO patched it, and both filters summed in
+digit groups.
+Its function is that of release 1.1, and the bench of release 1.1 passes on it unchanged.
+Later RTL changes need a reason from a report, a review finding or a failing test, and rerun both levels.
+A packer clock gate split in two, which would ease the top's hold repair, was measured earlier and not taken.
