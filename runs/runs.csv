@@ -63,3 +63,6 @@ band-area-8,2026-12-25,fc774bb,gaillardia_band,3_place,0.88,0.00,,,,523195,50.0,
 band-area-9,2026-12-25,6ff633b,gaillardia_band,1_synth,,,,,,504748,,variant not committed: short filter in four one-digit groups; 32873 cells (30729); 334 filter flops
 band-area-10,2026-12-25,6ff633b,gaillardia_band,1_synth,,,,,,488456,,variant not committed: short filter as one group of four digits; 32056 cells (29902)
 band-area-11,2026-12-25,6ff633b,gaillardia_band,3_place,0.30,0.00,,,,518619,49.5,variant not committed: whole short filter phase sum in the first stage; 31934 cells (29797); setup falls to 0.30 ns (short filter 0.386 ns) so not adopted
+band-final-6,2026-12-25,3869a7c,gaillardia_band,6_final,0.66,0.00,,0,0,574357,58,trial of the digit-group FIR alone on the first derived outline (2011.68 x 510.30 um); route clean; superseded by the two-group short filter
+band-final-7,2026-12-25,6b04d56,gaillardia_band,6_final,0.21,0.00,,0,0,562573,58,release 2.0 RTL on the derived outline (1971.84 x 506.52 um); route clean; worst path FIR coefficient to group_sum
+band-slack-1,2026-12-25,6b04d56,gaillardia_band,sign-off slack only (band-final-7),-0.117,-0.183,0.011,,,,,slack FAIL: 4 of 3839 endpoints miss at slow; coefficient[5] of FIR phase 1 tap 2 to group_sum[130]; 0.33 ns below the flow's final report

@@ -66,7 +66,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export BAND_SDC = $(SDC_FILE)
 
 # REPAIR
-# Sign-off takes the maximum RC as 1.12 times the extracted capacitance, so design repair keeps a margin above that
+# Sign-off takes the maximum RC as 1.12 times the extracted capacitance, so design repair keeps a margin above that.
+# The FIR's digit-group sums read setup 0.33 ns worse at sign-off than in the flow's final report, so timing repair
+# after the tree and after global routing aims 0.5 ns above the clock.
+export SETUP_SLACK_MARGIN = 0.5
 export HOLD_SLACK_MARGIN = 0.03
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
