@@ -155,8 +155,10 @@ The last column names the bench run (``+test=NAME``) or sign-off run that covers
        slots on a 1.0 part.
      - None in release 1.1: its ECO is held to the event queue, and a new ``ID`` would change the register file's
        read path in the routed top as well. The integration notes tell software that a 1.0 part needs the 1.0 rule
-       (write ``TRIG_ALIGN`` with both triggers disabled and the queue empty). Open for the next change of the
-       register file.
+       (write ``TRIG_ALIGN`` with both triggers disabled and the queue empty).
+       Release 2.0 keeps the value too, since its function is that of release 1.1 and the bench of release 1.1 reads
+       it. Software that reads 0x4754_0100 and applies the 1.0 rule is safe on every release.
+       Open for the next change of the register file.
      - not covered; listed under Known limits in the README
 
 The review also checked and found closing: the bank read path (6.5 ns plus derate leaves about 1 ns for the pair mux),

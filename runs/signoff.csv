@@ -5,18 +5,18 @@ gaillardia_band,bench_readout_latency_cycles,4
 gaillardia_band,bench_recon_latency_cycles,19
 gaillardia_band,bench_stream_lines_per_kcycle,1000
 gaillardia_band,bench_trigger_latency_cycles,12
-gaillardia_band,cell_area_um2,507272
-gaillardia_band,core_area_um2,1.04683e+06
-gaillardia_band,die_area_um2,1.08328e+06
+gaillardia_band,cell_area_um2,468182
+gaillardia_band,core_area_um2,964245
+gaillardia_band,die_area_um2,998776
 gaillardia_band,excepted_endpoints,0
 gaillardia_band,exceptions,5
-gaillardia_band,hold_slack_ns,0.034889
+gaillardia_band,hold_slack_ns,0.012509
 gaillardia_band,period_ns,8.695
-gaillardia_band,power_mw,23.4489
-gaillardia_band,setup_slack_ns,1.16646
-gaillardia_band,synth_cells,40416
-gaillardia_band,timed_endpoints,9562
-gaillardia_band,wire_length_um,1.63249e+06
+gaillardia_band,power_mw,22.338
+gaillardia_band,setup_slack_ns,0.355115
+gaillardia_band,synth_cells,32434
+gaillardia_band,timed_endpoints,9822
+gaillardia_band,wire_length_um,1.4663e+06
 gaillardia_trg,bench_acq_capacity_lines,4096
 gaillardia_trg,bench_cycles,11252
 gaillardia_trg,bench_readout_latency_cycles,4
@@ -36,22 +36,3 @@ gaillardia_trg,setup_slack_ns,0.392514
 gaillardia_trg,synth_cells,9757
 gaillardia_trg,timed_endpoints,13191
 gaillardia_trg,wire_length_um,1.75455e+06
-gaillardia_trg_eco,bench_acq_capacity_lines,4096
-gaillardia_trg_eco,bench_cycles,11252
-gaillardia_trg_eco,bench_readout_latency_cycles,4
-gaillardia_trg_eco,bench_recon_latency_cycles,19
-gaillardia_trg_eco,bench_stream_lines_per_kcycle,1000
-gaillardia_trg_eco,bench_trigger_latency_cycles,12
-gaillardia_trg_eco,cell_area_um2,342624
-gaillardia_trg_eco,core_area_um2,7.48488e+06
-gaillardia_trg_eco,die_area_um2,7.53188e+06
-gaillardia_trg_eco,excepted_endpoints,686
-gaillardia_trg_eco,exceptions,18
-gaillardia_trg_eco,hold_slack_ns,0.044955
-gaillardia_trg_eco,max_delays_ns,68.695
-gaillardia_trg_eco,period_ns,8.695
-gaillardia_trg_eco,power_mw,119.093
-gaillardia_trg_eco,setup_slack_ns,0.097526
-gaillardia_trg_eco,synth_cells,9958
-gaillardia_trg_eco,timed_endpoints,13191
-gaillardia_trg_eco,wire_length_um,1.77349e+06

@@ -265,8 +265,15 @@ proc ::raise_late_gates {target} {
     $clock_pin connect $tap
     estimate_parasitics -placement
     lassign [$clock_pin getAvgXY] found x y
-    ::clock_buffer sg13g2_buf_8 [$tap getName] [list [get_pins $gate_name/CLK]] \
-      [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] gate_clock
+    set buffer [::clock_buffer sg13g2_buf_8 [$tap getName] [list [get_pins $gate_name/CLK]] \
+      [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] gate_clock]
+
+    # Once the fences stand, a gate's buffer joins the gate's fence, since legalization finds no room for it
+    # outside a full pin channel
+    set group [$gate getGroup]
+    if { $group != "NULL" } {
+      $group addInst $buffer
+    }
 
     lappend ::left_nets [$leaf_net getName]
     incr late
