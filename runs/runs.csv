@@ -66,5 +66,5 @@ band-area-11,2026-12-25,6ff633b,gaillardia_band,3_place,0.30,0.00,,,,518619,49.5
 band-final-6,2026-12-25,3869a7c,gaillardia_band,6_final,0.66,0.00,,0,0,574357,58,trial of the digit-group FIR alone on the first derived outline (2011.68 x 510.30 um); route clean; superseded by the two-group short filter
 band-final-7,2026-12-25,6b04d56,gaillardia_band,6_final,0.21,0.00,,0,0,562573,58,release 2.0 RTL on the derived outline (1971.84 x 506.52 um); route clean; worst path FIR coefficient to group_sum
 band-slack-1,2026-12-25,6b04d56,gaillardia_band,sign-off slack only (band-final-7),-0.117,-0.183,0.011,,,,,slack FAIL: 4 of 3839 endpoints miss at slow; coefficient[5] of FIR phase 1 tap 2 to group_sum[130]; 0.33 ns below the flow's final report
-band-final-8,2026-12-25,1db4d9e,gaillardia_band,6_final,0.62,0.00,,0,0,564449,59,release 2.0 RTL on the derived outline with timing repair 0.5 ns above the clock after the tree and global routing; 196 of 196 pins with a diode
-band-signoff-5,2026-12-25,1db4d9e,gaillardia_band,sign-off (band-final-8),0.355,0.00,0.013,0,0,468182,,whole run --record SIGNOFF PASS (29 passed) with both outline goals; 22.34 mW; 13 minutes
+band-final-8,2026-12-25,e6fa6d0,gaillardia_band,6_final,0.62,0.00,,0,0,564449,59,release 2.0 RTL on the derived outline with timing repair 0.5 ns above the clock after the tree and global routing; 196 of 196 pins with a diode
+band-signoff-5,2026-12-25,e6fa6d0,gaillardia_band,sign-off (band-final-8),0.355,0.00,0.013,0,0,468182,,whole run --record SIGNOFF PASS (29 passed) with both outline goals; 22.34 mW; 13 minutes
