@@ -241,6 +241,12 @@ proc ::raise_late_gates {target} {
       continue
     }
     set gate [[ord::get_db_block] findInst $gate_name]
+
+    # Once the fences stand, a gate inside a pin channel stays on its branch: the buffer of a move could not be
+    # legalized there (DPL-0036 on two gates of pair 1), and such a gate already sits beside its registers
+    if { [$gate getGroup] != "NULL" } {
+      continue
+    }
     set clock_pin [$gate findITerm CLK]
     set nets [lindex [::clock_trace $clock_pin] 2]
     set leaf_net [lindex $nets 0]
@@ -265,15 +271,8 @@ proc ::raise_late_gates {target} {
     $clock_pin connect $tap
     estimate_parasitics -placement
     lassign [$clock_pin getAvgXY] found x y
-    set buffer [::clock_buffer sg13g2_buf_8 [$tap getName] [list [get_pins $gate_name/CLK]] \
-      [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] gate_clock]
-
-    # Once the fences stand, a gate's buffer joins the gate's fence, since legalization finds no room for it
-    # outside a full pin channel
-    set group [$gate getGroup]
-    if { $group != "NULL" } {
-      $group addInst $buffer
-    }
+    ::clock_buffer sg13g2_buf_8 [$tap getName] [list [get_pins $gate_name/CLK]] \
+      [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] gate_clock
 
     lappend ::left_nets [$leaf_net getName]
     incr late
