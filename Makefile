@@ -120,7 +120,7 @@ DERIVE_TOP_FLOORPLAN ?= $(TOP_RESULTS)/2_1_floorplan.odb
 derive-outline:
 	mkdir -p build/own_checks
 	$(TOP_FLOW) print-DIE_AREA print-CORE_AREA print-MACRO_PLACE_HALO print-PARTITION_CHANNEL print-INPUT_STRIP \
-	  print-BANK_PIN_CHANNEL print-LOGIC_COLUMN_AREA > build/own_checks/outline.settings
+	  print-BANK_PIN_CHANNEL print-EAST_STRIP > build/own_checks/outline.settings
 	BAND_FLOORPLAN_ODB=$(BAND_RESULTS)/2_1_floorplan.odb TOP_FLOORPLAN_ODB=$(DERIVE_TOP_FLOORPLAN) \
 	  BANK_LEF=build/platform/ihp-sg13g2/lef/$(BANK).lef TOP_SETTINGS=build/own_checks/outline.settings \
 	  openroad -no_init -exit scripts/derive_outline.tcl

@@ -12,7 +12,7 @@ foreach line [split [read $file] \n] {
   }
 }
 close $file
-foreach name {DIE_AREA CORE_AREA MACRO_PLACE_HALO PARTITION_CHANNEL INPUT_STRIP BANK_PIN_CHANNEL LOGIC_COLUMN_AREA} {
+foreach name {DIE_AREA CORE_AREA MACRO_PLACE_HALO PARTITION_CHANNEL INPUT_STRIP BANK_PIN_CHANNEL EAST_STRIP} {
   if {![dict exists $settings $name] || [dict get $settings $name] eq ""} {
     puts "FAIL: the top's $name is not set"
     exit 1
@@ -26,7 +26,7 @@ lassign [dict get $settings MACRO_PLACE_HALO] halo_x halo_y
 set channel_least [dict get $settings PARTITION_CHANNEL]
 set input_strip [dict get $settings INPUT_STRIP]
 set pin_channel [dict get $settings BANK_PIN_CHANNEL]
-set logic_area [dict get $settings LOGIC_COLUMN_AREA]
+set east_strip [dict get $settings EAST_STRIP]
 
 # PARTITION CELLS AND SRAM
 # The plan's definition, as scripts/report_utilization.tcl counts it: standard cells without fill and decap, and
@@ -152,9 +152,8 @@ lassign $chosen rows core_width core_height band_width band_height band_pct chan
 
 # COLUMNS ACROSS THE TOP
 set partition_right [expr {$top_margin_x + $input_strip + $band_width}]
-set logic_width [expr {$logic_area / $top_core_height}]
-set column_left [expr {$site_width * round(($partition_right + $logic_width) / $site_width)}]
-set east_strip [expr {$top_margin_x + $top_core_width - $column_left - $bank_width}]
+set column_left [expr {$site_width * round(($top_margin_x + $top_core_width - $east_strip - $bank_width) / $site_width)}]
+set logic_width [expr {$column_left - $partition_right}]
 
 puts ""
 puts [format "partition: cells %.0f um2, SRAM %.0f um2, core at %.0f%% %.0f um2" $band_cells $band_sram \
@@ -171,7 +170,7 @@ puts [format "top die %.2f x %.2f um (%.0f um2, %.3f:1), core %.2f x %.2f um, le
   $top_core_width $top_core_height $left $top_pct]
 puts [format "channels %.2f um, logic column %.2f um, bank column at x %.2f um, east strip %.2f um" \
   $channel $logic_width $column_left $east_strip]
-if {$east_strip < $halo_x} {
-  puts "FAIL: the bank column reaches past the core's east edge"
+if {$logic_width < $halo_x} {
+  puts "FAIL: the bank column reaches into the partitions"
   exit 1
 }

@@ -44,12 +44,13 @@ export REMOVE_ABC_BUFFERS = 1
 # FLOORPLAN
 # Sizes that the outline, the macro placement and scripts/derive_outline.tcl share. The partition channel is the
 # least plain gap before it is rounded up to the 0.42 um Metal3 pitch. The input strip is a row of sites west of
-# the partitions for the band input buffers. The logic column keeps the row area that it has at the 1.0 outline
-# (320 um by 2,162.16 um of core), since it holds the same top logic, so its width follows the core height.
+# the partitions for the band input buffers. The east strip east of the bank column keeps its 1.0 width, which holds
+# the read engine and the east output registers, and the logic column takes the rest. A wider strip (285.92 um)
+# drew the event queue east of the banks, and its nets across the bank column overflowed Metal5 over the banks.
 export PARTITION_CHANNEL = 30.0
 export INPUT_STRIP = 20.16
 export BANK_PIN_CHANNEL = 70.0
-export LOGIC_COLUMN_AREA = 691891.2
+export EAST_STRIP = 245.12
 
 # The outline follows the partition's abstract. The core holds four partitions stacked at a pitch of their height
 # and the channel, rounded up to the 0.42 um Metal3 pitch, in whole 3.78 um rows. The die adds one row at the south

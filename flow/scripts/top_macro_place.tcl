@@ -35,9 +35,10 @@ foreach partition $partitions {
 set partition_right [expr { $core_left + $input_strip + $partition_width }]
 
 # BANKS
-# One column east of the logic column, centred on the core. The logic column keeps a fixed row area, so its width
-# is that area over the core height. Pair k holds banks 2k (u_bank_low) and 2k+1 (u_bank_high). The low bank is
-# mirrored so that both face one pin channel, and the backs of neighbouring pairs stand one halo apart.
+# One column between the logic column and the east strip, centred on the core. The east strip has a fixed width,
+# and the logic column takes what the partitions leave. Pair k holds banks 2k (u_bank_low) and 2k+1 (u_bank_high).
+# The low bank is mirrored so that both face one pin channel, and the backs of neighbouring pairs stand one halo
+# apart.
 set banks [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"]
 if { [llength $banks] != 8 } {
   utl::error FLW 11 "Expected eight banks, found [llength $banks]"
@@ -47,8 +48,9 @@ set pin_channel $::env(BANK_PIN_CHANNEL)
 set back_gap $halo_y
 set pair_pitch [expr { 2 * $bank_height + $pin_channel + $back_gap }]
 set column_height [expr { 4 * $pair_pitch - $back_gap }]
-set logic_width [expr { $::env(LOGIC_COLUMN_AREA) / ($core_top - $core_bottom) }]
-set column_left [expr { round(($partition_right + $logic_width) / $site_width) * $site_width }]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set column_left [expr { round(($core_right - $::env(EAST_STRIP) - $bank_width) / $site_width) * $site_width }]
+set logic_width [expr { $column_left - $partition_right }]
 set column_bottom [expr { round(($core_bottom + $core_top - $column_height) / 2.0 / $track_pitch) * $track_pitch }]
 
 set pairs {}
