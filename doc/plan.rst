@@ -714,9 +714,12 @@ and its core is a whole number of 3.78 um rows, so every copy keeps its edge pin
 
 The top's macro placement takes its sizes from the floorplan and the partition's abstract.
 The channels are 30.24 um.
-The logic column keeps the row area that it has on the release 1.0 outline (320 um by 2,162.16 um of core,
-691,891 um2), since it holds the same top logic, so its width follows the core height: 326.86 um.
-The bank column then starts at x = 2,323.68 um, and the east strip takes the rest, 285.92 um.
+The east strip keeps its release 1.0 width of 245.12 um, which holds the read engine and the east output registers,
+so the bank column starts at x = 2,364.48 um and the logic column takes the 367.68 um that the partitions leave.
+A first placement that kept the logic column's release 1.0 row area instead (326.86 um wide) left a strip of
+285.92 um, and the placer moved the event queue there, east of the banks.
+Its nets across the bank column overflowed Metal5 over the banks at global routing (run record of the release 2.0
+top).
 Each level's own sign-off configuration holds its die to the derived outline as a goal, inside the specification's
 ceilings of 1,090,000 and 7,560,000 um2.
 

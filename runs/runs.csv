@@ -68,3 +68,6 @@ band-final-7,2026-12-25,6b04d56,gaillardia_band,6_final,0.21,0.00,,0,0,562573,58
 band-slack-1,2026-12-25,6b04d56,gaillardia_band,sign-off slack only (band-final-7),-0.117,-0.183,0.011,,,,,slack FAIL: 4 of 3839 endpoints miss at slow; coefficient[5] of FIR phase 1 tap 2 to group_sum[130]; 0.33 ns below the flow's final report
 band-final-8,2026-12-25,e6fa6d0,gaillardia_band,6_final,0.62,0.00,,0,0,564449,59,release 2.0 RTL on the derived outline with timing repair 0.5 ns above the clock after the tree and global routing; 196 of 196 pins with a diode
 band-signoff-5,2026-12-25,e6fa6d0,gaillardia_band,sign-off (band-final-8),0.355,0.00,0.013,0,0,468182,,whole run --record SIGNOFF PASS (29 passed) with both outline goals; 22.34 mW; 13 minutes
+top-route-10,2026-12-25,bb4ba60,gaillardia_trg,4_1_cts (failed),,,,,,,,release 2.0 top on the routed partition of band-final-8; DPL-0036 after the last late-gate pass: the buffers of two gates in pair 1's pin channel found no legal site
+top-route-11,2026-12-25,74daa8e,gaillardia_trg,5_1_grt (stopped),,,,,,,,late gates inside pin channels left on their branch (tree passes); global routing still overflowing after more than 100 extra rounds; stopped
+top-grt-1,2026-12-25,74daa8e,gaillardia_trg,global route alone (top-route-11 tree),,,,53,,,,five rounds with -allow_congestion: 53 overflows on Metal3 and Metal5 over the bank column; release 1.0's tree database gives 2 under the same script; 484 event-queue cells east of the banks and 147 nets across the bank column against fewer than 20 and 98 in release 1.0

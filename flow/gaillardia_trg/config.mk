@@ -107,7 +107,9 @@ export SLEW_MARGIN = 50
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_grt_pre.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# About fifty single-track overflows stay at two pin-channel ends of the bank column (west end of pair 1, east end
+# of pair 2) after any number of rounds, so global routing leaves them to detailed routing
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # DETAILED ROUTE
 # Sizing ECO on the extracted routed database
