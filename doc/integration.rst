@@ -12,18 +12,18 @@ Both sign-off runs give SIGNOFF PASS.
 What is seen at the ports and registers is specified in the Gaillardia-TRG interface specification, and these notes do
 not repeat it.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 delivers the top after a functional ECO of its event queue, so that ``TRIG_ALIGN`` can be written at any
-time (Programming restrictions below). Its hand-off views come from the ECO's database (run ``top-eco-4``, signed
-off in ``top-eco-signoff-1``). Ports, pins, outline, placement of every release cell and the clock tree are those of
-release 1.0, which the ECO's sign-off holds frozen, and the partition is unchanged.
-The block's figures change only where these notes give a release 1.1 value: setup slack at slow is +0.098 ns
-(+0.393 ns in 1.0), on a new path inside the block from the queue's write pointer to its entry clock gates, hold
-+0.045 ns, and port skew on ``clk`` 0.115 ns at slow (0.110 ns); the port budgets and clock arrivals stand.
+Release 2.0 is release 1.1's function on smaller outlines. The register map, ``ID`` (0x4754_0100), every port and
+every programming rule are those of release 1.1, so software written for release 1.1 runs unchanged.
+Both levels are built again from new RTL: the event queue as release 1.1's ECO left it, and the partition's two
+filters in a smaller form with the same results.
+The block shrinks from 3,471.36 x 2,169.72 um to 3,398.88 x 2,124.36 um, and the partition from 2,091.84 x 517.86 um
+to 1,971.84 x 506.52 um.
+Pin positions, clock arrivals, port budgets and power change, and the figures below are those of release 2.0.
 A part of release 1.0 still needs the 1.0 rule: ``TRIG_ALIGN`` written with both triggers disabled and the queue
-empty. ``ID`` reads 0x4754_0100 in both releases.
+empty. Since ``ID`` reads the same in every release, software that applies the 1.0 rule is safe on all of them.
 
 Deliverables
 ------------

@@ -71,3 +71,4 @@ band-signoff-5,2026-12-25,e6fa6d0,gaillardia_band,sign-off (band-final-8),0.355,
 top-route-10,2026-12-25,bb4ba60,gaillardia_trg,4_1_cts (failed),,,,,,,,release 2.0 top on the routed partition of band-final-8; DPL-0036 after the last late-gate pass: the buffers of two gates in pair 1's pin channel found no legal site
 top-route-11,2026-12-25,74daa8e,gaillardia_trg,5_1_grt (stopped),,,,,,,,late gates inside pin channels left on their branch (tree passes); global routing still overflowing after more than 100 extra rounds; stopped
 top-grt-1,2026-12-25,74daa8e,gaillardia_trg,global route alone (top-route-11 tree),,,,53,,,,five rounds with -allow_congestion: 53 overflows on Metal3 and Metal5 over the bank column; release 1.0's tree database gives 2 under the same script; 484 event-queue cells east of the banks and 147 nets across the bank column against fewer than 20 and 98 in release 1.0
+top-grt-2,2026-12-25,44b7dc4,gaillardia_trg,global route alone (east strip at 245.12 um),,,,51,,,,five rounds with -allow_congestion on the new tree database: 51 overflows at the west end of pair 1's pin channel and the east end of pair 2's; the full global route had not converged after 80 rounds and was stopped; 21 event-queue cells east of the banks and 126 nets across the column
