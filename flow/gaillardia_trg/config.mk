@@ -107,9 +107,10 @@ export SLEW_MARGIN = 50
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_grt_pre.tcl
-# About fifty single-track overflows stay at two pin-channel ends of the bank column (west end of pair 1, east end
-# of pair 2) after any number of rounds, so global routing leaves them to detailed routing
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# A few single-track overflows stay at the pin channels' ends and over pair 2's banks however many rounds run, so
+# global routing leaves them to detailed routing. Every round that drops clock nets' non-default rules repeats the
+# iterations, so rounds are kept short.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # DETAILED ROUTE
 # Sizing ECO on the extracted routed database

@@ -10,3 +10,10 @@ foreach region [$block getRegions] {
   }
   odb::dbRegion_destroy $region
 }
+
+# LAYER ADJUSTMENTS
+# Metal3 and Metal5 keep more of their tracks than the floorplan's settings give them, since the pin channels' ends
+# and the wires over pair 2's banks overflowed there by one to three tracks a cell (51 overflows after five rounds
+# at 0.5 and 0.15, 6 at 0.4 and 0.05)
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal5 0.05
