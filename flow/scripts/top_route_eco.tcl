@@ -85,7 +85,9 @@ proc ::eco_round {round} {
     }
   }
   utl::info FLW 51 "$touched nets routed again after the ECO"
-  global_route -end_incremental
+
+  # Global routing leaves a few single-track overflows to the detailed router, so the incremental pass must accept them
+  global_route -end_incremental -allow_congestion
   detailed_route {*}$::all_args
 
   # Rerouted long nets can break the antenna rule again
