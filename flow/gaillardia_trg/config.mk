@@ -49,7 +49,9 @@ export REMOVE_ABC_BUFFERS = 1
 # drew the event queue east of the banks, and its nets across the bank column overflowed Metal5 over the banks.
 export PARTITION_CHANNEL = 30.0
 export INPUT_STRIP = 20.16
-export BANK_PIN_CHANNEL = 70.0
+# The pin channels are two rows wider than the plan's 70 um, since global routing left one or two tracks of
+# overflow at the channels' ends with 70 um (pairs 1 and 2, 7 overflows at best)
+export BANK_PIN_CHANNEL = 77.56
 export EAST_STRIP = 245.12
 
 # The outline follows the partition's abstract. The core holds four partitions stacked at a pitch of their height
