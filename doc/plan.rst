@@ -638,7 +638,7 @@ Floorplan
   so the band inputs pass no top-level logic.
 * Each partition holds its SRAM along one long edge at its west end, pins facing the logic.
 * The eight banks form one column between the logic column and the east strip.
-  The lower bank of a pair is mirrored (MX) so that both face one shared pin channel of about 70 um,
+  The lower bank of a pair is mirrored (MX) so that both face one shared pin channel of 77.56 um,
   and the backs of neighbouring pairs sit one halo apart.
 * Each pin channel is a fenced region that holds its pair's write registers, read-capture registers, pair mux,
   hold buffers, ties and clock leaf buffers, and nothing else.
@@ -679,7 +679,7 @@ Its utilization is its own cells and the eight banks over the core left beside t
 so a taller partition gives a larger top and a lower utilization.
 For each whole number of partition rows the script takes the narrowest site multiple that holds the partition at
 no more than 52%, builds the top on it, and keeps the shortest partition whose top starts at no more than 50% and
-whose core still holds the bank column (four pairs of banks with their 70 um pin channels and halos, 1,860.72 um).
+whose core still holds the bank column (four pairs of banks with their 77.56 um pin channels and halos, 1,890.96 um).
 The top's own cells after scan replacement are 256,458 um2 in its first floorplan, and the eight banks
 1,200,819 um2.
 
@@ -718,8 +718,11 @@ The east strip keeps its release 1.0 width of 245.12 um, which holds the read en
 so the bank column starts at x = 2,364.48 um and the logic column takes the 367.68 um that the partitions leave.
 A first placement that kept the logic column's release 1.0 row area instead (326.86 um wide) left a strip of
 285.92 um, and the placer moved the event queue there, east of the banks.
-Its nets across the bank column overflowed Metal5 over the banks at global routing (run record of the release 2.0
-top).
+Its nets across the bank column overflowed Metal5 over the banks at global routing.
+The pin channels are 77.56 um, two rows more than the 70 um of release 1.0, since with 70 um global routing kept one
+or two tracks of overflow at the ends of two channels, where the pairs' write and read nets leave them, and the
+flow's incremental routing stops on any overflow.
+The run record of the release 2.0 top gives both steps.
 Each level's own sign-off configuration holds its die to the derived outline as a goal, inside the specification's
 ceilings of 1,090,000 and 7,560,000 um2.
 

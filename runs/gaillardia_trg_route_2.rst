@@ -54,4 +54,15 @@ The east strip now keeps its release 1.0 width of 245.12 um and the logic column
 (flow/gaillardia_trg/config.mk, ``EAST_STRIP``).
 At placement 21 event-queue cells lie east of the banks and 105 nets cross the column.
 
-{GRT_RESULT}
+That placement still left 51 overflows after five rounds of global routing (``top-grt-2``), now at the west end of
+pair 1's pin channel and the east end of pair 2's, where the pairs' write and read nets leave the channels, and over
+pair 2's banks; 80 rounds did not clear them.
+Letting Metal3 and Metal5 keep more of their tracks (adjustments 0.4 and 0.05 in place of 0.5 and 0.15) left 6 in
+under three minutes (``top-grt-3``), but the flow's own incremental routing after its repairs at this stage stops on
+any overflow, first after the design repair (``top-route-12``, GRT-0232) and, with those repairs left out, after the
+power recovery (``top-route-13``, GRT-0116).
+The overflows sit in the channels' end cells, one or two tracks over in cells of 20 to 27, so the pin channels are
+now two rows wider, 77.56 um in place of 70 um.
+The bank column grows to 1,890.96 um with its halos, which the core still holds, and the outline does not change.
+
+{GRT_RESULT2}

@@ -74,3 +74,4 @@ top-grt-1,2026-12-25,74daa8e,gaillardia_trg,global route alone (top-route-11 tre
 top-grt-2,2026-12-25,44b7dc4,gaillardia_trg,global route alone (east strip at 245.12 um),,,,51,,,,five rounds with -allow_congestion on the new tree database: 51 overflows at the west end of pair 1's pin channel and the east end of pair 2's; the full global route had not converged after 80 rounds and was stopped; 21 event-queue cells east of the banks and 126 nets across the column
 top-grt-3,2026-12-25,44b7dc4,gaillardia_trg,global route alone (Metal3 0.4 and Metal5 0.05),,,,6,,,,rounds of 10 iterations with -allow_congestion on the tree database of top-grt-2: 6 overflows (1 on Metal3 and 5 on Metal5) in under three minutes
 top-route-12,2026-12-25,bfffc7c,gaillardia_trg,5_1_grt (failed),,,,7,,,,east strip at 245.12 um and Metal3/Metal5 adjustments 0.4/0.05: global routing ends with 7 overflows in 347 s; the incremental routing after repair_design stops with GRT-0232
+top-route-13,2026-12-25,2133135,gaillardia_trg,5_1_grt (failed),,,,7,,,,repairs at global routing left out: the power-recovery pass's incremental routing still stops on the 7 overflows (GRT-0116)

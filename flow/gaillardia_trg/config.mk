@@ -109,14 +109,8 @@ export SLEW_MARGIN = 50
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_grt_pre.tcl
-# A few single-track overflows stay at the pin channels' ends and over pair 2's banks however many rounds run, so
-# global routing leaves them to detailed routing. Every round that drops clock nets' non-default rules repeats the
-# iterations, so rounds are kept short.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-# The flow's incremental routing after its repairs at this stage stops on any overflow (GRT-0232), so those repairs
-# are left out: the tree step repairs timing before, and the sizing ECO after detailed routing repairs it on
-# extracted parasitics
-export SKIP_INCREMENTAL_REPAIR = 1
+# Every round that drops clock nets' non-default rules repeats the iterations, so rounds are kept short
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
 
 # DETAILED ROUTE
 # Sizing ECO on the extracted routed database

@@ -85,9 +85,7 @@ proc ::eco_round {round} {
     }
   }
   utl::info FLW 51 "$touched nets routed again after the ECO"
-
-  # Global routing leaves a few single-track overflows to the detailed router, so the incremental pass must accept them
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental
   detailed_route {*}$::all_args
 
   # Rerouted long nets can break the antenna rule again
