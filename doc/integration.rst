@@ -3,11 +3,11 @@ Gaillardia-TRG integration notes
 
 Gaillardia-TRG is the trigger and reconstruction engine of a four-band digitizer in IHP SG13G2, clocked at 115 MHz,
 which restores four band streams and sums them into a full-precision output stream and a low-latency trigger stream.
-It is delivered as one hard block, ``gaillardia_trg`` (3,471.36 x 2,169.72 um), which holds four placed copies of the
+It is delivered as one hard block, ``gaillardia_trg`` (3,398.88 x 2,124.36 um), which holds four placed copies of the
 hardened partition ``gaillardia_band`` and eight 512x64 SRAM banks.
 
-Every figure below comes from the final runs: the partition's database of run ``band-final-5``, signed off in run
-``band-signoff-4``, and the top's database of run ``top-route-9``, signed off in run ``top-signoff-9``.
+Every figure below comes from the final runs of release 2.0: the partition's database of run ``band-final-8``, signed
+off in run ``band-signoff-5``, and the top's database of run ``top-route-15``, signed off in run ``top-signoff-10``.
 Both sign-off runs give SIGNOFF PASS.
 What is seen at the ports and registers is specified in the Gaillardia-TRG interface specification, and these notes do
 not repeat it.
@@ -118,9 +118,9 @@ The partitions and SRAMs hang on their own branches from the root, with these of
      - 0.710 ns
      - at least 0.85 and 0.35 ns
 
-On its own, the partition's registers sit 2.262 ns (slow), 1.460 ns (typical) and 1.009 ns (fast) after its clock pin
-on sign-off parasitics (``band-signoff-4``).
-Its Liberty views carry the mean latency on the flow's extraction, 1.994, 1.334 and 0.962 ns, and the top's tree
+On its own, the partition's registers sit 2.512 ns (slow), 1.618 ns (typical) and 1.117 ns (fast) after its clock pin
+on sign-off parasitics (``band-signoff-5``).
+Its Liberty views carry the mean latency on the flow's extraction, 2.248, 1.487 and 1.064 ns, and the top's tree
 is balanced against those.
 
 Port budgets

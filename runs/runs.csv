@@ -75,3 +75,4 @@ top-grt-2,2026-12-25,44b7dc4,gaillardia_trg,global route alone (east strip at 24
 top-grt-3,2026-12-25,44b7dc4,gaillardia_trg,global route alone (Metal3 0.4 and Metal5 0.05),,,,6,,,,rounds of 10 iterations with -allow_congestion on the tree database of top-grt-2: 6 overflows (1 on Metal3 and 5 on Metal5) in under three minutes
 top-route-12,2026-12-25,bfffc7c,gaillardia_trg,5_1_grt (failed),,,,7,,,,east strip at 245.12 um and Metal3/Metal5 adjustments 0.4/0.05: global routing ends with 7 overflows in 347 s; the incremental routing after repair_design stops with GRT-0232
 top-route-13,2026-12-25,2133135,gaillardia_trg,5_1_grt (failed),,,,7,,,,repairs at global routing left out: the power-recovery pass's incremental routing still stops on the 7 overflows (GRT-0116)
+top-route-14,2026-12-25,b31574b,gaillardia_trg,5_2_route (stopped),,,,0,,,,pin channels 77.56 um: global routing without overflow in 18 s; with its repairs left out the worst setup there was -1.17 ns (rd_ready into the read engine's queue); stopped in detailed routing

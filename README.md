@@ -16,7 +16,7 @@ table in doc/design_review.rst.
 
 ![Routed top: four partitions on the west, the logic column, the eight banks in facing pairs with their pin channels, the east strip](runs/images/gaillardia_trg_route.png)
 
-The picture is the routed top of run `{TOP_ROUTE}`: partitions in blue, banks in orange, logic cells in dark grey,
+The picture is the routed top of run `top-route-15`: partitions in blue, banks in orange, logic cells in dark grey,
 signal wires on Metal4, Metal5 and TopMetal1 in light teal, coral and green, and the TopMetal2 supply straps in
 lilac.
 
@@ -61,7 +61,7 @@ What changed:
 - Both outlines are derived again by `make derive-outline` from the synthesis after scan replacement (doc/plan.rst,
   Partition outline), and the macro placement takes the logic column and bank column from them.
 - The partition's timing repair aims 0.5 ns above the clock, and the top's tree leaves a late clock gate inside a pin
-  channel on its branch (runs/gaillardia_band_final_4.rst, {TOP_RECORD}).
+  channel on its branch (runs/gaillardia_band_final_4.rst, runs/gaillardia_trg_route_2.rst).
 
 | figure | release 1.1 | release 2.0 |
 | --- | --- | --- |
@@ -110,25 +110,25 @@ Targets and results
 
 | target | specification | result | run |
 | --- | --- | --- | --- |
-| sample clock at slow, 1.08 V, 125 C | 8.695 ns | setup slack: partition +0.355 ns, top {TOP_SETUP} | `band-signoff-5`, `{TOP_SIGNOFF}` |
-| hold at slow and fast | 50 ps uncertainty, slack >= 0 | partition +0.013 ns, top {TOP_HOLD} | `band-signoff-5`, `{TOP_SIGNOFF}` |
-| port skew and clock slew | registers on port paths within 0.5 ns (`clk`) and 0.6 ns (`pclk`) of the mean, slew at most 150 ps at typical | {TOP_PORTSKEW_FULL} | `{TOP_SIGNOFF}` |
+| sample clock at slow, 1.08 V, 125 C | 8.695 ns | setup slack: partition +0.355 ns, top {TOP_SETUP} | `band-signoff-5`, `top-signoff-10` |
+| hold at slow and fast | 50 ps uncertainty, slack >= 0 | partition +0.013 ns, top {TOP_HOLD} | `band-signoff-5`, `top-signoff-10` |
+| port skew and clock slew | registers on port paths within 0.5 ns (`clk`) and 0.6 ns (`pclk`) of the mean, slew at most 150 ps at typical | {TOP_PORTSKEW_FULL} | `top-signoff-10` |
 | throughput | one line per clock | 1000 lines per 1,000 cycles | bench `+test=workload` |
 | acquisition capacity | 4,096 lines | 4,096 | bench `+test=capture` |
 | readout latency | at most 5 cycles | 4 | bench `+test=capture` |
 | reconstructed output latency | at most 24 + D cycles | 19 + D | bench `+test=latency` |
 | trigger latency | within 16 cycles | 12 | bench `+test=latency` |
 | partition size | estimate 18,000 cells, ceiling 36,000 | 32,434 synthesized (30,258 without buffers and ties) at `TAPS_PER_PHASE` = 3; doc/plan.rst, Size, gives the cause | `band-signoff-5` |
-| top size | estimate 10,000 cells | {TOP_SYNTH} synthesized | `{TOP_SIGNOFF}` |
-| whole design | estimate 82,000 cells | {ALL_LEVELS} without buffers and ties over all levels | `{TOP_SIGNOFF}` |
-| outline | 1.6:1, west to east; at most 1,090,000 and 7,560,000 um2 | partition 1,971.84 x 506.52 um (998,776 um2), top 3,398.88 x 2,124.36 um (7,220,445 um2, 1.60:1), each at its derived goal | `band-signoff-5`, `{TOP_SIGNOFF}` |
-| utilization | 52% partition, 50% top, at start | 52.0% and 48.6% at the floorplan, 58.5% and {TOP_UTIL_FINAL} final | `band-final-8`, `{TOP_ROUTE}` |
-| channels between partitions | at most 40 um | 30.24 um | `{TOP_ROUTE}` |
-| static IR drop | 3% in all, 1.0% partition, 2.0% top | partition 0.074%, top {TOP_IR} fed at the TopMetal2 strap ends | `band-signoff-5`, `{TOP_SIGNOFF}` |
+| top size | estimate 10,000 cells | {TOP_SYNTH} synthesized | `top-signoff-10` |
+| whole design | estimate 82,000 cells | {ALL_LEVELS} without buffers and ties over all levels | `top-signoff-10` |
+| outline | 1.6:1, west to east; at most 1,090,000 and 7,560,000 um2 | partition 1,971.84 x 506.52 um (998,776 um2), top 3,398.88 x 2,124.36 um (7,220,445 um2, 1.60:1), each at its derived goal | `band-signoff-5`, `top-signoff-10` |
+| utilization | 52% partition, 50% top, at start | 52.0% and 48.6% at the floorplan, 58.5% and {TOP_UTIL_FINAL} final | `band-final-8`, `top-route-15` |
+| channels between partitions | at most 40 um | 30.24 um | `top-route-15` |
+| static IR drop | 3% in all, 1.0% partition, 2.0% top | partition 0.074%, top {TOP_IR} fed at the TopMetal2 strap ends | `band-signoff-5`, `top-signoff-10` |
 | withdrawn 1024x64 SRAM | in no netlist or floorplan | {WITHDRAWN_RESULT} | `make check-withdrawn-final` |
-| function checks | bench, coverage 90%, mutants 26/30 and 14/20 | bench passes on the RTL and both levels' netlists, coverage 100% lines and branches, mutants 29 of 30 and 19 of 20 in the partition, {TOP_MUTANTS} at the top | `band-signoff-5`, `{TOP_SIGNOFF}` |
+| function checks | bench, coverage 90%, mutants 26/30 and 14/20 | bench passes on the RTL and both levels' netlists, coverage 100% lines and branches, mutants 29 of 30 and 19 of 20 in the partition, {TOP_MUTANTS} at the top | `band-signoff-5`, `top-signoff-10` |
 
-Power on the workload is 22.3 mW for the partition and {TOP_POWER} for the top (`band-signoff-5`, `{TOP_SIGNOFF}`).
+Power on the workload is 22.3 mW for the partition and {TOP_POWER} for the top (`band-signoff-5`, `top-signoff-10`).
 The top counts each partition by its own run and each SRAM by its Liberty view, so its power is an estimate.
 
 Known limits
@@ -141,7 +141,7 @@ Known limits
 - The top's ECO after routing mends hold with delay cells in two rounds; a miss that a third rerouting would cause is
   not looked for, and sign-off is the check.
 - The hand-off SDC holds plain port budgets for one corner each, referred to the mean register arrival of
-  `{TOP_ROUTE}`; a chip tree that clocks the block differently must shift them.
+  `top-route-15`; a chip tree that clocks the block differently must shift them.
 - The partition's synthesized size is 1.7 times the requirements' estimate, inside the specification's ceiling
   (doc/plan.rst, Size).
 - `ID` still reads 0x4754_0100, so software cannot tell releases apart by the register (review row E5). Software
