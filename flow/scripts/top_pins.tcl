@@ -43,15 +43,6 @@ foreach bank [lmap cell [get_cells -hierarchical -filter "ref_name == RM_IHPSG13
 set span_left [expr { $partition_right + 20.0 }]
 set span_right [expr { $die_width - 20.0 }]
 
-# The readout pins keep east of the bank column's west edge, over the banks and the east strip, where the read
-# engine and its port registers sit. Over the logic column as well, they drew the read engine west across the bank
-# column, and its port registers came out 1.27 ns behind the others' mean clock arrival.
-set bank_left 1e9
-foreach bank [lmap cell [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"] { get_full_name $cell }] {
-  set bank_left [expr { min($bank_left, [ord::dbu_to_microns [[[$block findInst $bank] getBBox] xMin]]) }]
-}
-set north_left [expr { $bank_left - 20.0 }]
-
 set east_names {}
 set north_names {}
 set south_names {}
@@ -70,5 +61,5 @@ foreach bterm [$block getBTerms] {
 }
 
 set_io_pin_constraint -pin_names $east_names -region right:$bank_bottom-$bank_top
-set_io_pin_constraint -pin_names $north_names -region top:$north_left-$span_right
+set_io_pin_constraint -pin_names $north_names -region top:$span_left-$span_right
 set_io_pin_constraint -pin_names $south_names -region bottom:$span_left-$span_right
