@@ -3,27 +3,36 @@ Gaillardia-TRG integration notes
 
 Gaillardia-TRG is the trigger and reconstruction engine of a four-band digitizer in IHP SG13G2, clocked at 115 MHz,
 which restores four band streams and sums them into a full-precision output stream and a low-latency trigger stream.
-It is delivered as one hard block, ``gaillardia_trg`` (3,398.88 x 2,124.36 um), which holds four placed copies of the
+It is delivered as one hard block, ``gaillardia_trg`` (3,471.36 x 2,169.72 um), which holds four placed copies of the
 hardened partition ``gaillardia_band`` and eight 512x64 SRAM banks.
 
-Every figure below comes from the final runs of release 2.0: the partition's database of run ``band-final-8``, signed
-off in run ``band-signoff-5``, and the top's database of run ``top-route-15``, signed off in run ``top-signoff-10``.
+Every figure below comes from the final runs: the partition's database of run ``band-final-5``, signed off in run
+``band-signoff-4``, and the top's database of run ``top-route-9``, signed off in run ``top-signoff-9``.
 Both sign-off runs give SIGNOFF PASS.
 What is seen at the ports and registers is specified in the Gaillardia-TRG interface specification, and these notes do
 not repeat it.
 
-Release 2.0
+Release 2.0, under way
+----------------------
+
+Release 2.0 keeps release 1.1's function, register map, ``ID`` and programming rules, and shrinks both levels: the
+partition from 2,091.84 x 517.86 um to 1,971.84 x 506.52 um (signed off, run ``band-signoff-5``), and the block from
+3,471.36 x 2,169.72 um to 3,398.88 x 2,124.36 um.
+The block of release 2.0 is not signed off yet, so every figure in these notes is that of release 1.1, and the pin
+positions, clock arrivals, port budgets and power of release 2.0 will be given once it is.
+
+Release 1.1
 -----------
 
-Release 2.0 is release 1.1's function on smaller outlines. The register map, ``ID`` (0x4754_0100), every port and
-every programming rule are those of release 1.1, so software written for release 1.1 runs unchanged.
-Both levels are built again from new RTL: the event queue as release 1.1's ECO left it, and the partition's two
-filters in a smaller form with the same results.
-The block shrinks from 3,471.36 x 2,169.72 um to 3,398.88 x 2,124.36 um, and the partition from 2,091.84 x 517.86 um
-to 1,971.84 x 506.52 um.
-Pin positions, clock arrivals, port budgets and power change, and the figures below are those of release 2.0.
+Release 1.1 delivers the top after a functional ECO of its event queue, so that ``TRIG_ALIGN`` can be written at any
+time (Programming restrictions below). Its hand-off views come from the ECO's database (run ``top-eco-4``, signed
+off in ``top-eco-signoff-1``). Ports, pins, outline, placement of every release cell and the clock tree are those of
+release 1.0, which the ECO's sign-off holds frozen, and the partition is unchanged.
+The block's figures change only where these notes give a release 1.1 value: setup slack at slow is +0.098 ns
+(+0.393 ns in 1.0), on a new path inside the block from the queue's write pointer to its entry clock gates, hold
++0.045 ns, and port skew on ``clk`` 0.115 ns at slow (0.110 ns); the port budgets and clock arrivals stand.
 A part of release 1.0 still needs the 1.0 rule: ``TRIG_ALIGN`` written with both triggers disabled and the queue
-empty. Since ``ID`` reads the same in every release, software that applies the 1.0 rule is safe on all of them.
+empty. ``ID`` reads 0x4754_0100 in both releases.
 
 Deliverables
 ------------
@@ -118,9 +127,9 @@ The partitions and SRAMs hang on their own branches from the root, with these of
      - 0.710 ns
      - at least 0.85 and 0.35 ns
 
-On its own, the partition's registers sit 2.512 ns (slow), 1.618 ns (typical) and 1.117 ns (fast) after its clock pin
-on sign-off parasitics (``band-signoff-5``).
-Its Liberty views carry the mean latency on the flow's extraction, 2.248, 1.487 and 1.064 ns, and the top's tree
+On its own, the partition's registers sit 2.262 ns (slow), 1.460 ns (typical) and 1.009 ns (fast) after its clock pin
+on sign-off parasitics (``band-signoff-4``).
+Its Liberty views carry the mean latency on the flow's extraction, 1.994, 1.334 and 0.962 ns, and the top's tree
 is balanced against those.
 
 Port budgets

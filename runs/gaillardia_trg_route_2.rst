@@ -65,4 +65,57 @@ The overflows sit in the channels' end cells, one or two tracks over in cells of
 now two rows wider, 77.56 um in place of 70 um.
 The bank column grows to 1,890.96 um with its halos, which the core still holds, and the outline does not change.
 
-{GRT_RESULT2}
+With the wider channels ``top-route-15`` routed globally without overflow in 18 seconds, with the flow's repairs at
+that stage, and detailed routing and the sizing ECO ended clean:
+
+.. code-block:: text
+
+   Metal3          394300         76423           19.38%             0 /  0 /  0
+   Metal5          784591         44051            5.61%             0 /  0 /  0
+   Total          1951700        273975           14.04%             0 /  0 /  0
+   [INFO FLW-0053] ECO round 1: 52 cells resized and 2 hold delay cells added
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0053] ECO round 2: no changes
+
+Readout pins and the read engine
+--------------------------------
+
+Its sign-off (``top-signoff-10``, stopped before DRC once these were known) failed on two items:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 71 s
+           fail setup/func/slow_1p08V_125C: -0.5636 ns (at least 0), rd_ready to u_acq/u_read/gen_entry[1].u_entry_gate/u_cell/GATE
+   FAIL  clocks       12 of 16 items passed, 106 s
+           fail port_skew/func/slow_1p08V_125C/clk: 1.2744 ns (at most 0.5), u_acq/u_read/rd_data[16]$_DFF_PN0_/CLK at 4.579, mean 3.304; 65 of 153 port registers over
+
+The readout pins may take the north edge anywhere east of the partitions, and the pin placer spread them from
+x = 2,185 to 3,360 um, against 2,423 to 3,451 um in release 1.0, so the read engine followed them west: its 64
+``rd_data`` registers spanned x = 2,233 to 3,349 um (3,258 to 3,448 um in release 1.0) and its queue registers
+sat at x = 2,184 um, west of the bank column.
+The port registers then hung at the far ends of their gated branches, 1.27 ns behind the mean, and ``rd_ready``
+crossed the bank column to the entry gates.
+The readout pins now keep east of the bank column's west edge less 20 um, over the banks and the east strip, as
+they lay in release 1.0 (flow/scripts/top_pins.tcl).
+
+That did not bring the read engine east.
+In ``top-route-16`` the pins lay at x = 2,346 to 3,360 um, but the engine's queue registers, entry gates and port
+gate stayed in the logic column at x = 2,203 to 2,273 um, and ``rd_ready`` now reached them from the east: the
+worst path at global routing read -1.14 ns, against +0.03 ns in ``top-route-15``.
+We stopped the run and took the limit back.
+
+In release 1.0 the whole read engine lay in the east strip.
+On the release 2.0 outline the logic column is 47 um wider than in release 1.0, and the placer keeps the engine's
+control beside the pair channels' west ends, where its write and read nets to the four pairs are shortest.
+A narrower logic column drew the event queue east instead (``top-grt-1``).
+What remains to try is to hold the read engine in the east strip by a region of its own, and to place the readout
+pins over it.
+
+Open
+----
+
+- The top does not sign off: ``top-signoff-10`` fails setup at slow by 0.564 ns (one endpoint) and port skew by
+  1.274 ns, and was stopped before DRC, LVS, IR drop and power; signoff/pending lists the rows.
+- No clean-clone build of release 2.0 was run, and no hand-off views were written from it.
+- The strict antenna deck was not run on a release 2.0 GDS of the top.
+- Flat timing and flat clock arrival with the new partition were not run.

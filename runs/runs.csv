@@ -76,3 +76,6 @@ top-grt-3,2026-12-25,44b7dc4,gaillardia_trg,global route alone (Metal3 0.4 and M
 top-route-12,2026-12-25,bfffc7c,gaillardia_trg,5_1_grt (failed),,,,7,,,,east strip at 245.12 um and Metal3/Metal5 adjustments 0.4/0.05: global routing ends with 7 overflows in 347 s; the incremental routing after repair_design stops with GRT-0232
 top-route-13,2026-12-25,2133135,gaillardia_trg,5_1_grt (failed),,,,7,,,,repairs at global routing left out: the power-recovery pass's incremental routing still stops on the 7 overflows (GRT-0116)
 top-route-14,2026-12-25,b31574b,gaillardia_trg,5_2_route (stopped),,,,0,,,,pin channels 77.56 um: global routing without overflow in 18 s; with its repairs left out the worst setup there was -1.17 ns (rd_ready into the read engine's queue); stopped in detailed routing
+top-route-15,2026-12-25,0aea319,gaillardia_trg,6_final,-0.13,,,0,0,,,pin channels 77.56 um with the repairs at global routing: no overflow; route clean; ECO 52 cells resized and 2 hold delay cells; worst path rd_ready into an entry clock gate of the read engine
+top-signoff-10,2026-12-25,0aea319,gaillardia_trg,sign-off (top-route-15; stopped before drc),-0.564,,,0,,,,slack FAIL rd_ready to u_acq/u_read/gen_entry[1].u_entry_gate (1 endpoint); clocks FAIL port skew 1.274 ns at slow (65 of 153 port registers over; rd_data registers at 4.579 ns against a mean of 3.304); readout pins had spread over the logic column
+top-route-16,2026-12-25,e06f111,gaillardia_trg,5_1_grt (stopped),-1.14,,,0,,,,readout pins limited to east of the bank column: no overflow; but the read engine's queue and entry gates stayed in the logic column (x 2203 to 2273 um) and rd_ready reached them 1.14 ns late at global routing; stopped and the limit taken back
