@@ -350,8 +350,8 @@ Added stages cannot shorten the west-to-east route, so each stage holds a real c
 Size
 ----
 
-The figures below are the flow's synthesis of the release 2.0 RTL at T = 3, in the build of run ``band-final-7``
-for the partition and ``top-route-10`` for the top, against release 1.1, whose partition is that of release 1.0
+The figures below are the flow's synthesis of the release 2.0 RTL at T = 3, in the build of run ``band-final-8``
+for the partition and ``top-route-15`` for the top, against release 1.1, whose partition is that of release 1.0
 (``band-signoff-4``).
 A count is of standard cells, so the SRAMs and the partitions placed at the top are left out, and the clock gates are
 counted in their units.
