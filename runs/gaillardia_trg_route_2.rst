@@ -117,5 +117,10 @@ Open
 - The top does not sign off: ``top-signoff-10`` fails setup at slow by 0.564 ns (one endpoint) and port skew by
   1.274 ns, and was stopped before DRC, LVS, IR drop and power; signoff/pending lists the rows.
 - No clean-clone build of release 2.0 was run, and no hand-off views were written from it.
-- The strict antenna deck was not run on a release 2.0 GDS of the top.
+- The strict antenna deck (the stricter reading of 'signoff help closing', run by hand) on the merged GDS of
+  ``top-route-15`` (``top-antenna-5``, 15 minutes) finds 15 gates over the ratio of 200, 9 of them over 220: four at
+  462.6 at x = 2,013 um, y = 1,365 to 1,371 um, two at 256.0 at x = 1,988 um, y = 1,898 um, and three at 245.1 at
+  x = 2,023 um, y = 636 um, all beside the partitions' east edge, where nets cross the boundary. Release 1.0's top
+  had 5 gates, none over 220 (``top-antenna-4``). The run is on a top that does not sign off, so the gates were
+  not traced to their nets.
 - Flat timing and flat clock arrival with the new partition were not run.

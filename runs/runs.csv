@@ -79,3 +79,4 @@ top-route-14,2026-12-25,b31574b,gaillardia_trg,5_2_route (stopped),,,,0,,,,pin c
 top-route-15,2026-12-25,0aea319,gaillardia_trg,6_final,-0.13,,,0,0,,,pin channels 77.56 um with the repairs at global routing: no overflow; route clean; ECO 52 cells resized and 2 hold delay cells; worst path rd_ready into an entry clock gate of the read engine
 top-signoff-10,2026-12-25,0aea319,gaillardia_trg,sign-off (top-route-15; stopped before drc),-0.564,,,0,,,,slack FAIL rd_ready to u_acq/u_read/gen_entry[1].u_entry_gate (1 endpoint); clocks FAIL port skew 1.274 ns at slow (65 of 153 port registers over; rd_data registers at 4.579 ns against a mean of 3.304); readout pins had spread over the logic column
 top-route-16,2026-12-25,e06f111,gaillardia_trg,5_1_grt (stopped),-1.14,,,0,,,,readout pins limited to east of the bank column: no overflow; but the read engine's queue and entry gates stayed in the logic column (x 2203 to 2273 um) and rd_ready reached them 1.14 ns late at global routing; stopped and the limit taken back
+top-antenna-5,2026-12-25,0aea319,gaillardia_trg,strict antenna deck (top-route-15 GDS),,,,,,,,15 gates over the ratio of 200 in 15 minutes; 9 over 220 (462.6 on four gates at x 2013 y 1365 to 1371 um; 256.0 on two at x 1988 y 1898; 245.1 on three at x 2023 y 636); 6 between 200 and 220; on a top that does not sign off

@@ -82,8 +82,9 @@ What changed:
 
 The partition's setup slack ends 0.81 ns below release 1.0's: the worst paths are now the digit-group sums of both
 filters, whose group adders follow the row selects in one stage (runs/gaillardia_band_final_4.rst).
-Open in release 2.0: the top's sign-off, the clean-clone build and its hand-off, the strict antenna deck on the new
-merged GDS, the top's power, IR drop, port skew and clock figures, and the items under Known limits below.
+Open in release 2.0: the top's sign-off, the clean-clone build and its hand-off, the gates that the strict antenna
+deck finds at the partition boundary, the top's power, IR drop, port skew and clock figures, and the items under
+Known limits below.
 
 Own checks
 ----------
@@ -138,8 +139,9 @@ Known limits
   in the logic column, west of the bank column (`top-signoff-10`, runs/gaillardia_trg_route_2.rst). That run was
   stopped before DRC, LVS, IR drop and power, and runs/signoff.csv still holds the top's release 1.0 figures.
 - No clean-clone build of release 2.0 has been run, and no hand-off views of it were written.
-- The strict antenna deck was not run on a release 2.0 GDS. On release 1.0's it found 5 gates on 2 nets between the
-  ratios of 200 and 220, which the reading allows as listed rows (`top-antenna-4`).
+- The strict antenna deck, run by hand on the merged GDS of `top-route-15`, finds 15 gates over the ratio of 200 and
+  9 over 220 (worst 462.6), all beside the partitions' east edge (`top-antenna-5`); on release 1.0's GDS it found 5,
+  all between 200 and 220, which the reading allows as listed rows (`top-antenna-4`).
 - The flow's nominal extraction reads setup about 0.3 ns better than sign-off at slow, which takes 1.12 times the
   kit's capacitance. The top's sizing ECO after routing extracts with that factor; the partition's repair keeps a
   setup margin of 0.5 ns instead, and its sign-off slack is +0.355 ns.
