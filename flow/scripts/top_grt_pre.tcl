@@ -17,3 +17,6 @@ foreach region [$block getRegions] {
 # at 0.5 and 0.15, 6 at 0.4 and 0.05)
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal5 0.05
+
+# ANTENNAS AT THE PARTITION BOUNDARY
+source [file join [file dirname [info script]] top_antennas.tcl]
