@@ -623,9 +623,9 @@ Floorplan
                           north: rd_*
     +--------------------------------+-------+----------------+----+
     | u_band3                        | logic |  bank 7   (R0) |    |
-    |--------------------------------| column|  pin channel   |east|
-    | u_band2                        |       |  bank 6   (MX) |out |
-    |--------------------------------| sum,  |  bank 5   (R0) |regs|
+    |--------------------------------| column|  pin channel   |read|
+    | u_band2                        |       |  bank 6   (MX) |eng.|
+    |--------------------------------| sum,  |  bank 5   (R0) |    |
     | u_band1                        | trig, |  pin channel   |    |
     |--------------------------------| acq   |  bank 4   (MX) |    |
     | u_band0                        |       |  ... banks 3-0 |    |
@@ -714,7 +714,7 @@ and its core is a whole number of 3.78 um rows, so every copy keeps its edge pin
 
 The top's macro placement takes its sizes from the floorplan and the partition's abstract.
 The channels are 30.24 um.
-The east strip keeps its release 1.0 width of 245.12 um, which holds the read engine and the east output registers,
+The east strip keeps its release 1.0 width of 245.12 um, which holds the read engine,
 so the bank column starts at x = 2,364.48 um and the logic column takes the 367.68 um that the partitions leave.
 A first placement that kept the logic column's release 1.0 row area instead (326.86 um wide) left a strip of
 285.92 um, and the placer moved the event queue there, east of the banks.
@@ -723,6 +723,21 @@ The pin channels are 77.56 um, two rows more than the 70 um of release 1.0, sinc
 or two tracks of overflow at the ends of two channels, where the pairs' write and read nets leave them, and the
 flow's incremental routing stops on any overflow.
 The run record of the release 2.0 top gives both steps.
+
+The read engine is held in a region east of the bank column, with the readout pins above it, as it lay in release 1.0.
+Its control answers ``rd_ready`` in the same cycle through the queue's entry clock gates, so the pin, the queue
+pointers and the gates must lie together.
+Placed freely on the release 2.0 outline, the engine split across the bank column: the pin placer put the low
+readout bits and ``rd_ready`` over the logic column, the queue control followed them west, and ``rd_ready`` reached
+the entry gates in the east strip 0.564 ns late at sign-off, while the port registers came 1.27 ns behind the mean
+clock arrival.
+The region is found from the banks and the rows (flow/scripts/top_engine_region.tcl): on the first global placement
+it is the whole east strip, from the lowest row east of the bank column to the core's top edge, since the global
+placer counts some 180,000 um2 of fixed area in any region and diverges in a smaller one.
+Held there, the engine sat halfway down the strip, 900 um from ``rd_ready``, so after global placement it moves north
+as it lies until its highest cell meets the core's top edge, and the region shrinks to the rows it then covers.
+The readout pins take the north edge over the region (flow/scripts/top_pins.tcl).
+
 Each level's own sign-off configuration holds its die to the derived outline as a goal, inside the specification's
 ceilings of 1,090,000 and 7,560,000 um2.
 

@@ -45,7 +45,7 @@ export REMOVE_ABC_BUFFERS = 1
 # Sizes that the outline, the macro placement and scripts/derive_outline.tcl share. The partition channel is the
 # least plain gap before it is rounded up to the 0.42 um Metal3 pitch. The input strip is a row of sites west of
 # the partitions for the band input buffers. The east strip east of the bank column keeps its 1.0 width, which holds
-# the read engine and the east output registers, and the logic column takes the rest. A wider strip (285.92 um)
+# the read engine (top_engine_region.tcl), and the logic column takes the rest. A wider strip (285.92 um)
 # drew the event queue east of the banks, and its nets across the bank column overflowed Metal5 over the banks.
 export PARTITION_CHANNEL = 30.0
 export INPUT_STRIP = 20.16
@@ -100,6 +100,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(SDC_FILE)
 
 # REPAIR
+# Repair at global routing works on every path under 0.3 ns: the flow's estimates read rd_ready's path to the
+# queue's entry clock gates 0.6 ns better than sign-off's extraction (top-route-15), and only repair sizes its weak
+# drivers before routing
+export SETUP_SLACK_MARGIN = 0.3
 # Extraction after routing took up to 60 ps from the hold that repair left at a margin of 30 ps
 export HOLD_SLACK_MARGIN = 0.08
 # Long nets across the bank column came out up to 43% over the capacitance limit after extraction, and the antenna

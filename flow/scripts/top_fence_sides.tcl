@@ -37,7 +37,17 @@ foreach region [$block getRegions] {
   }
 }
 
-# The bank column has no rows but its fenced channels, so every other cell over it goes to its nearer side
+# The bank column has no rows but its fenced channels, so every other cell over it goes to its nearer side. The
+# legalizer keeps every other cell out of the read engine's region east of the top pair, so cells beside the
+# region go west.
+set engine_bottom 1e12
+set engine_top 0
+set engine [$block findRegion read_engine]
+if { $engine != "NULL" } {
+  set engine_box [lindex [$engine getBoundaries] 0]
+  set engine_bottom [$engine_box yMin]
+  set engine_top [$engine_box yMax]
+}
 set column_left 1e12
 set column_right 0
 set column_bottom 1e12
@@ -56,7 +66,7 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   if { $x + [[$inst getMaster] getWidth] > $column_left && $x < $column_right && $y >= $column_bottom && $y < $column_top } {
-    if { $x - $column_left < $column_right - $x } {
+    if { $x - $column_left < $column_right - $x || ($y + [[$inst getMaster] getHeight] > $engine_bottom && $y < $engine_top) } {
       $inst setLocation [expr { $column_left - [[$inst getMaster] getWidth] }] $y
     } else {
       $inst setLocation $column_right $y

@@ -61,5 +61,10 @@ foreach bterm [$block getBTerms] {
 }
 
 set_io_pin_constraint -pin_names $east_names -region right:$bank_bottom-$bank_top
-set_io_pin_constraint -pin_names $north_names -region top:$span_left-$span_right
+# The readout pins lie over the read engine's region east of the bank column (top_engine_region.tcl), so the
+# port registers sit under them and rd_ready meets the queue control there
+set engine_box [lindex [[$block findRegion read_engine] getBoundaries] 0]
+set north_left [expr { [ord::dbu_to_microns [$engine_box xMin]] + 5.0 }]
+set north_right [expr { min($span_right, [ord::dbu_to_microns [$engine_box xMax]] - 5.0) }]
+set_io_pin_constraint -pin_names $north_names -region top:$north_left-$north_right
 set_io_pin_constraint -pin_names $south_names -region bottom:$span_left-$span_right

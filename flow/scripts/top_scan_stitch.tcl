@@ -1,5 +1,8 @@
 # Chains 16 to 18 take the clk flops and chain 19 the pclk flops, as the constraints time them. The chains
 # are stitched on the first global placement, before the pins are placed, so the scan pins follow the chains.
+# The read engine is moved into its region first, so that its registers are chained where they will lie.
+set engine_region_mode strip
+source [file join [file dirname [info script]] top_engine_region.tcl]
 set block [ord::get_db_block]
 
 # Each chain runs along 40 um columns from west to east, up one column and down the next
