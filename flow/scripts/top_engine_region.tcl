@@ -71,16 +71,16 @@ if { $engine_region_mode == "north" && $region != "NULL" } {
   $floor setValue $strip_bottom
   utl::info FLW 32 [format "Read engine moved %.2f um north" [ord::dbu_to_microns $shift]]
 } elseif { $engine_region_mode == "north" } {
-  # After the tree: the engine's cells in the strip, and not the buffers that repair put on its nets elsewhere
+  # After the tree: every cell standing in the region's rows, the tree's buffers and the cells that joined the
+  # engine beside the bank column included, and not the buffers that repair put on the engine's nets elsewhere
   set strip_bottom [$floor getValue]
-  set inside {}
-  foreach inst $members {
+  set members {}
+  foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
-    if { $x >= $strip_left && $y >= $strip_bottom } {
-      lappend inside $inst
+    if { ![$inst isBlock] && ![$inst isFixed] && $x >= $strip_left && $y >= $strip_bottom } {
+      lappend members $inst
     }
   }
-  set members $inside
 } elseif { $floor == "NULL" } {
   odb::dbIntProperty_create $block read_engine_floor $strip_bottom
 } else {

@@ -38,15 +38,14 @@ foreach region [$block getRegions] {
 }
 
 # The bank column has no rows but its fenced channels, so every other cell over it goes to its nearer side. The
-# legalizer keeps every other cell out of the read engine's region east of the top pair, so cells beside the
-# region go west.
-set engine_bottom 1e12
-set engine_top 0
+# legalizer keeps every cell outside a group out of the read engine's region east of the top pairs, so a cell put
+# beside the region joins the engine's group. Sent west instead, the write buffers at the banks' east ends drove
+# 800 um of the channel (A_DIN slew 1.04 ns at sign-off).
+set engine_group NULL
 set engine [$block findRegion read_engine]
 if { $engine != "NULL" } {
   set engine_box [lindex [$engine getBoundaries] 0]
-  set engine_bottom [$engine_box yMin]
-  set engine_top [$engine_box yMax]
+  set engine_group [lindex [$engine getGroups] 0]
 }
 set column_left 1e12
 set column_right 0
@@ -66,10 +65,13 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   if { $x + [[$inst getMaster] getWidth] > $column_left && $x < $column_right && $y >= $column_bottom && $y < $column_top } {
-    if { $x - $column_left < $column_right - $x || ($y + [[$inst getMaster] getHeight] > $engine_bottom && $y < $engine_top) } {
+    if { $x - $column_left < $column_right - $x } {
       $inst setLocation [expr { $column_left - [[$inst getMaster] getWidth] }] $y
     } else {
       $inst setLocation $column_right $y
+      if { $engine_group != "NULL" && $y + [[$inst getMaster] getHeight] > [$engine_box yMin] && $y < [$engine_box yMax] } {
+        $engine_group addInst $inst
+      }
     }
   }
 }
