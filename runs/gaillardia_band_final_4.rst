@@ -71,7 +71,8 @@ At global routing it upsized 222 cells and added 145 buffers (0.3% of the area),
    PASS  goals        2 of 2 items passed, 0 s
    SIGNOFF PASS gaillardia_band: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Worst paths at sign-off, setup at slow and hold at fast, both in the functional mode:
+Worst paths at sign-off, setup at slow in the functional mode and hold at fast in the scan shift mode (the
+functional mode's worst hold at fast is +0.113 ns):
 
 .. code-block:: text
 
@@ -92,6 +93,14 @@ The setup slack ends 0.81 ns below release 1.0's +1.166 ns.
 The five worst paths are the digit-group sums of both filters: the short filter's group sums from the trigger
 mixer's output register, and the FIR's from its coefficient registers, as described above.
 The hold paths are scan neighbours through their shift inputs, which the flow repairs with a margin of 30 ps.
+The worst, +0.013 ns, runs from ``coefficient[6]`` of short tap 0 straight into the shift input of
+``coefficient[2]`` of short tap 1 in the same phase.
+Each tap's coefficient registers hang under their own clock gate, and the two gates sit on different branches of
+the tree, so the capturing register is clocked 0.247 ns after the launching one (1.285 against 1.038 ns).
+The 0.179 ns clock-to-output delay and the register's hold time of -0.107 ns cover that skew and the 50 ps
+uncertainty, less 24 ps of reconvergence credit, by 13 ps.
+In release 1.0 the worst hold path was also a scan neighbour into a short tap's coefficient register, at +0.035 ns
+(``band-signoff-4``).
 
 Before and after
 ----------------

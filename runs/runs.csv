@@ -80,3 +80,14 @@ top-route-15,2026-12-25,0aea319,gaillardia_trg,6_final,-0.13,,,0,0,,,pin channel
 top-signoff-10,2026-12-25,0aea319,gaillardia_trg,sign-off (top-route-15; stopped before drc),-0.564,,,0,,,,slack FAIL rd_ready to u_acq/u_read/gen_entry[1].u_entry_gate (1 endpoint); clocks FAIL port skew 1.274 ns at slow (65 of 153 port registers over; rd_data registers at 4.579 ns against a mean of 3.304); readout pins had spread over the logic column
 top-route-16,2026-12-25,e06f111,gaillardia_trg,5_1_grt (stopped),-1.14,,,0,,,,readout pins limited to east of the bank column: no overflow; but the read engine's queue and entry gates stayed in the logic column (x 2203 to 2273 um) and rd_ready reached them 1.14 ns late at global routing; stopped and the limit taken back
 top-antenna-5,2026-12-25,0aea319,gaillardia_trg,strict antenna deck (top-route-15 GDS),,,,,,,,15 gates over the ratio of 200 in 15 minutes; 9 over 220 (462.6 on four gates at x 2013 y 1365 to 1371 um; 256.0 on two at x 1988 y 1898; 245.1 on three at x 2023 y 636); 6 between 200 and 220; on a top that does not sign off
+top-place-2,2026-12-25,99f374f,gaillardia_trg,3_5_place_dp (failed),,,,,,,,read engine in an inclusive region of the rows east of the bank column and readout pins over it: global placement converged; detailed placement failed (DPL-0036) on 24 u_pack and 3 event-queue registers that the bank column sent east into the region
+top-place-3,2026-12-25,99f374f,gaillardia_trg,5_1_grt,0.09,,,0,,,,region the whole east strip to the core's top edge: rd_ready to the entry gates +0.117 ns at global routing; port registers within 0.244 ns of their mean at slow; the engine's control sat at y 1190 to 1230 um, 930 um south of rd_ready's pin
+top-place-4,2026-12-25,99f374f,gaillardia_trg,3_3_place_gp (failed),,,,,,,,region over the rows east of the top pair (582 um): global placement diverged (GPL-0305)
+top-place-5,2026-12-25,99f374f,gaillardia_trg,3_3_place_gp (failed),,,,,,,,region over the rows east of the two upper pairs (862 um): GPL-0301 utilization 249.6% (181629 um2 of fixed area counted in the region)
+top-cts-6,2026-12-25,99f374f,gaillardia_trg,4_1_cts (failed),,,,,,,,whole strip for global placement then the engine moved 347.76 um north and the region shrunk to y >= 1156.68 um; after the tree the region was made over every engine cell and reached y = 378 um; DPL-0036 on two u_pack registers
+top-route-17,2026-12-25,dfda892,gaillardia_trg,6_final,0.32,,,0,0,,,region remade after the tree over the cells in its rows; repair margin 0.3 ns at global routing; 351 boundary antenna diodes; rd_ready to the entry gates +0.410 ns and port registers within 0.169 ns at global routing; route clean; ECO 108 cells resized
+top-signoff-11,2026-12-25,dfda892,gaillardia_trg,sign-off (top-route-17),0.297,,0.054,0,0,349192,,slack and port skew pass; electrical FAIL slew on 8 bank data pins (worst pair 3 low bank A_DIN[63] 1.042 ns against 0.595) whose buffers were sent west beside the region; DRC and LVS pass; IR 0.272%; 114.48 mW
+top-antenna-6,2026-12-25,dfda892,gaillardia_trg,strict antenna deck (top-route-17 GDS),,,,,,,,4 gates over the ratio of 200 and none over 220: 200.5 on two gates inside partition 0 at x 1545 y 459 to 460 um and 200.2 on two at x 2570 y 781 to 783 um
+top-route-18,2026-12-25,74b54a1,gaillardia_trg,6_final,0.32,,,0,0,,,cells sent east beside the region join the engine's group: the bank write buffers sit at the banks' east ends; rd_ready to the entry gates +0.428 ns and port registers within 0.154 ns at global routing; 366 boundary diodes; route clean; ECO 51 cells resized and 1 hold delay cell; its merge first ran in a trial folder whose relative LEF paths missed the cell library and was made again in the build folder
+top-signoff-12,2026-12-25,74b54a1,gaillardia_trg,sign-off (top-route-18),0.544,0.00,0.046,0,0,350962,,whole run --record SIGNOFF PASS (30 passed) with the die-area goal met; 114.58 mW; 20 minutes; a first attempt read the trial folder's merged GDS (246715 Metal1 faults in one deck) and was stopped
+top-antenna-7,2026-12-25,74b54a1,gaillardia_trg,strict antenna deck (top-route-18 GDS),,,,,,,,4 gates over the ratio of 200 and none over 220: 205.8 on two gates at x 2581 y 781 to 783 um and 200.5 on two inside partition 0 at x 1545 y 459 to 460 um
