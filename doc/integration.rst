@@ -3,36 +3,29 @@ Gaillardia-TRG integration notes
 
 Gaillardia-TRG is the trigger and reconstruction engine of a four-band digitizer in IHP SG13G2, clocked at 115 MHz,
 which restores four band streams and sums them into a full-precision output stream and a low-latency trigger stream.
-It is delivered as one hard block, ``gaillardia_trg`` (3,471.36 x 2,169.72 um), which holds four placed copies of the
+It is delivered as one hard block, ``gaillardia_trg`` (3,398.88 x 2,124.36 um), which holds four placed copies of the
 hardened partition ``gaillardia_band`` and eight 512x64 SRAM banks.
 
-Every figure below comes from the final runs: the partition's database of run ``band-final-5``, signed off in run
-``band-signoff-4``, and the top's database of run ``top-route-9``, signed off in run ``top-signoff-9``.
-Both sign-off runs give SIGNOFF PASS.
+These notes are for release 2.0. Every figure below comes from its final runs: the partition's database of run
+``band-final-8``, signed off in run ``band-signoff-5``, and the top's database of run ``top-route-18``, signed off in
+run ``top-signoff-12``. Both sign-off runs give SIGNOFF PASS.
 What is seen at the ports and registers is specified in the Gaillardia-TRG interface specification, and these notes do
 not repeat it.
 
-Release 2.0, under way
-----------------------
+Changes from release 1.1
+------------------------
 
-Release 2.0 keeps release 1.1's function, register map, ``ID`` and programming rules, and shrinks both levels: the
-partition from 2,091.84 x 517.86 um to 1,971.84 x 506.52 um (signed off, run ``band-signoff-5``), and the block from
-3,471.36 x 2,169.72 um to 3,398.88 x 2,124.36 um.
-The block of release 2.0 is not signed off yet, so every figure in these notes is that of release 1.1, and the pin
-positions, clock arrivals, port budgets and power of release 2.0 will be given once it is.
-
-Release 1.1
------------
-
-Release 1.1 delivers the top after a functional ECO of its event queue, so that ``TRIG_ALIGN`` can be written at any
-time (Programming restrictions below). Its hand-off views come from the ECO's database (run ``top-eco-4``, signed
-off in ``top-eco-signoff-1``). Ports, pins, outline, placement of every release cell and the clock tree are those of
-release 1.0, which the ECO's sign-off holds frozen, and the partition is unchanged.
-The block's figures change only where these notes give a release 1.1 value: setup slack at slow is +0.098 ns
-(+0.393 ns in 1.0), on a new path inside the block from the queue's write pointer to its entry clock gates, hold
-+0.045 ns, and port skew on ``clk`` 0.115 ns at slow (0.110 ns); the port budgets and clock arrivals stand.
-A part of release 1.0 still needs the 1.0 rule: ``TRIG_ALIGN`` written with both triggers disabled and the queue
-empty. ``ID`` reads 0x4754_0100 in both releases.
+Release 2.0 keeps release 1.1's function, ports, register map, ``ID`` (0x4754_0100) and programming rules, so software
+written for release 1.1 runs unchanged, and a part of release 2.0 cannot be told from one of release 1.1 by ``ID``.
+The block shrinks from 3,471.36 x 2,169.72 um to 3,398.88 x 2,124.36 um, and the partition from 2,091.84 x 517.86 um
+to 1,971.84 x 506.52 um.
+Every pin moves: the readout pins lie over the read engine at the east end of the north edge, and the clock, reset and
+APB pins shift west with the smaller outline (Pins).
+The block's insertion delay on ``clk`` grows from 2.845 to 3.038 ns at slow, and its power on the workload falls from
+119.1 to 114.6 mW. The port budgets are unchanged.
+A chip built around release 1.1 must therefore take the new abstract, pins, Liberty views and SDC of release 2.0.
+A part of release 1.0 still needs the 1.0 rule for ``TRIG_ALIGN``: written with both triggers disabled and the queue
+empty (Programming restrictions).
 
 Deliverables
 ------------
@@ -89,23 +82,23 @@ Clocks
      - scan shift
      - mean register arrival after the pin, slow / typical / fast
    * - ``clk``
-     - south edge, x = 2,207.52 um, Metal2
+     - south edge, x = 2,072.16 um, Metal2
      - 8.695 ns (115 MHz)
      - 40 ns
-     - 2.845 / 1.833 / 1.268 ns
+     - 3.038 / 1.944 / 1.330 ns
    * - ``pclk``
-     - south edge, x = 2,186.40 um, Metal2
+     - south edge, x = 2,084.64 um, Metal2
      - 20 ns (50 MHz), asynchronous to ``clk``
      - 40 ns
-     - 0.710 / 0.455 / 0.308 ns
+     - 0.708 / 0.453 / 0.305 ns
 
-The chip's clock tree should treat the mean arrival as the block's insertion delay (``top-signoff-9``).
+The chip's clock tree should treat the mean arrival as the block's insertion delay (``top-signoff-12``).
 The uncertainty is 0.29 ns for setup and 0.05 ns for hold.
-The worst clock slew is 99.6 ps at the typical corner (limit 150 ps).
+The worst clock slew is 88.1 ps at the typical corner (limit 150 ps).
 
-The top's own registers on ``clk`` lie between 2.616 and 3.127 ns at slow.
+The top's own registers on ``clk`` lie between 2.818 and 3.544 ns at slow.
 The partitions and SRAMs hang on their own branches from the root, with these offsets in the flat analysis of
-``top-route-9`` (each partition's netlist and parasitics of ``band-final-5``, ``make check-flat-clocks``):
+``top-route-18`` (each partition's netlist and parasitics of ``band-final-8``, ``make check-flat-clocks``):
 
 .. list-table::
    :header-rows: 1
@@ -115,21 +108,21 @@ The partitions and SRAMs hang on their own branches from the root, with these of
      - fast
      - plan
    * - partition registers against the top's mean
-     - +0.133 to +0.144 ns (2.978 to 2.989 ns after the pin)
-     - +0.068 to +0.077 ns (1.335 to 1.345 ns)
+     - +0.305 to +0.330 ns (3.343 to 3.368 ns after the pin)
+     - +0.149 to +0.168 ns (1.479 to 1.498 ns)
      - within 0.5 ns
    * - acquisition banks, ahead of the top's mean
-     - 2.003 to 2.025 ns
-     - 0.904 to 0.924 ns
+     - 1.645 to 1.810 ns
+     - 0.708 to 0.825 ns
      - at least 0.85 and 0.35 ns
    * - FIFO SRAMs, ahead of their partition's registers
-     - 1.627 ns
-     - 0.710 ns
+     - 1.931 ns
+     - 0.851 ns
      - at least 0.85 and 0.35 ns
 
-On its own, the partition's registers sit 2.262 ns (slow), 1.460 ns (typical) and 1.009 ns (fast) after its clock pin
-on sign-off parasitics (``band-signoff-4``).
-Its Liberty views carry the mean latency on the flow's extraction, 1.994, 1.334 and 0.962 ns, and the top's tree
+On its own, the partition's registers sit 2.512 ns (slow), 1.618 ns (typical) and 1.117 ns (fast) after its clock pin
+on sign-off parasitics (``band-signoff-5``).
+Its Liberty views carry the mean latency on the flow's extraction, 2.248, 1.487 and 1.064 ns, and the top's tree
 is balanced against those.
 
 Port budgets
@@ -175,8 +168,8 @@ The minimum delay is 0 on every port.
 
 The reset pins are bounded by one period of their own clock from the pin to the first synchronizer stages, with no
 hold check.
-Port registers lie within 0.110 ns of the mean on ``clk`` (153 registers) and 0.429 ns on ``pclk`` (64 registers) at
-slow, against limits of 0.5 and 0.6 ns (``top-signoff-9``).
+Port registers lie within 0.105 ns of the mean on ``clk`` (153 registers) and 0.430 ns on ``pclk`` (64 registers) at
+slow, against limits of 0.5 and 0.6 ns (``top-signoff-12``).
 
 Inside the block the partition's own budgets are 3.8 ns on its band inputs and 4.5 ns on every other port,
 and 12 ns on its scan ports in shift, referred to its own mean register arrival.
@@ -194,19 +187,19 @@ Pins
    * - west
      - ``band<b>_data``, level with partition b; ``band_valid`` beside band 0
      - Metal3
-     - y = 288.12 to 330.96, 836.22 to 879.06, 1,384.32 to 1,427.16 and 1,932.42 to 1,975.26 for bands 0 to 3
+     - y = 290.64 to 342.72, 827.40 to 879.48, 1,364.16 to 1,416.24 and 1,900.92 to 1,953.00 for bands 0 to 3
    * - east
      - ``out_*``, ``trig_*``
      - Metal3
-     - y = 795.06 to 1,397.34
+     - y = 463.26 to 1,288.98
    * - north
      - ``rd_*``
      - Metal2
-     - x = 2,422.56 to 3,450.72
+     - x = 3,165.60 to 3,359.52, over the read engine
    * - south
      - APB, ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_*``, ``test_mode``
      - Metal2
-     - x = 2,137.44 to 3,450.72
+     - x = 2,017.44 to 3,361.44
    * - west and east
      - ``VDD``, ``VSS``
      - TopMetal2
@@ -220,10 +213,10 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the SRAM arrays.
-TopMetal2 straps 6.0 um wide run west to east over the whole die, 36 for each net at a pitch of 60 um, with the two
+TopMetal2 straps 6.0 um wide run west to east over the whole die, 35 for each net at a pitch of 60 um, with the two
 nets 30 um apart.
-The chip grid must feed both ends of every strap, which gives 72 feed points per net at x = 3.00 and
-x = 3,468.36 um.
+The chip grid must feed both ends of every strap, which gives 70 feed points per net at x = 3.00 and
+x = 3,395.88 um.
 Sign-off takes its sources from exactly those points, listed in the top's sign-off configuration under ``[power]``.
 Inside, the straps join the partitions' TopMetal1 straps (2.2 um wide at a pitch of 75.6 um), the top's own TopMetal1
 and Metal1 rails, and Metal5 grids over the banks.
@@ -239,22 +232,23 @@ The static drop limit of 3% is shared between the levels, since their drops add.
      - run
    * - partition
      - 1.0%
-     - 0.081% (0.97 mV) on VSS, 0.062% on VDD
-     - ``band-signoff-4``
+     - 0.074% (0.89 mV) on VSS, 0.069% on VDD
+     - ``band-signoff-5``
    * - top
      - 2.0%
-     - 0.333% (3.99 mV) on VSS, 0.287% on VDD
-     - ``top-signoff-9``
+     - 0.304% (3.65 mV) on VSS, 0.266% on VDD
+     - ``top-signoff-12``
 
 The drops take ideal supplies at the feed points, so the chip grid ahead of them is not counted.
-On the workload test the block draws 119.1 mW at the typical corner (``top-signoff-9``).
-That figure counts each partition by its own run (23.4 mW, ``band-signoff-4``) and each SRAM by its Liberty view,
+On the workload test the block draws 114.6 mW at the typical corner (``top-signoff-12``), 96.0 mW of it in the
+eight banks and four FIFO SRAMs.
+That figure counts each partition by its own run (22.3 mW, ``band-signoff-5``) and each SRAM by its Liberty view,
 so it is an estimate.
 
 Scan
 ----
 
-The block has 20 chains with no compression, and every flop of both levels is on one of them (9,922 in all).
+The block has 20 chains with no compression, and every flop of both levels is on one of them (10,130 in all).
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +261,7 @@ The block has 20 chains with no compression, and every flop of both levels is on
    * - 4b to 4b+3
      - partition b
      - ``clk``
-     - 456
+     - 469
      - one horizontal strip each from the south, west through the upper half and back east, both ends on the
        partition's east edge
    * - 16, 17, 18
@@ -283,7 +277,7 @@ The block has 20 chains with no compression, and every flop of both levels is on
 
 Chain 18 is the longest, so one load takes 853 shift cycles.
 The chains are stitched on the first global placement.
-The scan shift check passed through every chain on both levels' final netlists of ``band-final-5`` and ``top-route-9``.
+The scan shift check passed through every chain on both levels' final netlists of ``band-final-8`` and ``top-route-18``.
 
 * ``scan_en`` high selects the scan input of every scan flop and holds every clock gate open.
 * ``test_mode`` high bypasses the reset synchronizers and distribution stages, so ``rst_n`` and ``presetn`` drive the
@@ -313,7 +307,7 @@ Resets
 The sample domain leaves reset three ``clk`` edges after ``rst_n`` rises.
 The exact outcome of each case is given in the Gaillardia-TRG interface specification, section Resets.
 The testbench runs each reset alone in mid-traffic and both together at these lengths (``+test=reset_alone`` and
-``+test=reset_both`` in ``top-signoff-9``).
+``+test=reset_both`` in ``top-signoff-12``).
 
 Programming restrictions
 ------------------------
@@ -339,13 +333,14 @@ Known limits
 ------------
 
 * Each hand-off SDC holds the port budgets as plain numbers at one corner, referred to the mean register arrival of
-  ``top-route-9`` at that corner. A chip tree that clocks the block differently must shift them.
-* The flow's nominal extraction reads setup about 0.2 ns better than sign-off at slow, which takes 1.12 times the
-  kit's capacitance. The top's ECO extracts with that factor, and the partition keeps 1.1 ns of margin instead.
-* Under the stricter reading of the kit's antenna deck, which is run by hand and is not part of sign-off, 5 gates on
-  2 nets of the top lie between the ratios of 200 and 220 (worst 207.1, ``top-route-9``): a data input of bank
-  ``u_pair3/u_bank_low`` and the repeater after partition 3's ``lt_data[13]``. The reading allows such gates as listed
-  rows. Every partition pin carries an antenna diode, and the partition's abstract gives each pin's gate and
-  diffusion area.
-* The partition's ``scan_en`` pin has no diode of its own, since repair put a buffer at the pin; its abstract gives the
-  buffer's gate area.
+  ``top-route-18`` at that corner. A chip tree that clocks the block differently must shift them.
+* The flow's nominal extraction reads setup about 0.3 ns better than sign-off at slow, which takes 1.12 times the
+  kit's capacitance. The top's ECO extracts with that factor and its repair works on every path under 0.3 ns, and
+  the partition's repair keeps 0.5 ns of margin instead.
+* Under the stricter reading of the kit's antenna deck, which is run by hand and is not part of sign-off, 4 gates
+  lie between the ratios of 200 and 220 and none above (``top-route-18``): two at 205.8 on data input ``A_DIN[19]`` of
+  bank ``u_pair1/u_bank_low``, and two at 200.5 on a scan net inside partition 0. The reading allows such gates as
+  listed rows. Every partition pin carries an antenna diode, and the partition's abstract gives each pin's gate and
+  diffusion area, but 17 of its pins reach that diode only through Metal4 or Metal5, so the block adds a diode of its
+  own beside each gate that a partition output drives from 100 um or more away and beside each partition input
+  whose net reaches that far.

@@ -159,3 +159,138 @@ and beside each partition input pin whose net reaches that far, outside the edge
 Global routing stayed without overflow (usage 15.08% and 14.35%).
 The cause inside the partition (pins joined above their layer, and an abstract that gives the diffusion without its
 layer) needs the partition rebuilt and is left as it is.
+
+Sign-off of the release 2.0 top
+-------------------------------
+
+``top-route-18`` (flow of commit 74b54a1) routed globally without overflow and in detail without violation, and its
+sizing ECO resized 51 cells and added one hold delay cell:
+
+.. code-block:: text
+
+   Metal2          187229         56490           30.17%             0 /  0 /  0
+   Metal3          394300         77742           19.72%             0 /  0 /  0
+   Metal4          463985         99922           21.54%             0 /  0 /  0
+   Metal5          784591         43568            5.55%             0 /  0 /  0
+   Total          1951700        279972           14.35%             0 /  0 /  0
+   [INFO FLW-0053] ECO round 1: 51 cells resized and 1 hold delay cells added
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0053] ECO round 2: no changes
+
+Its whole sign-off run with ``--record`` (``top-signoff-12``, 20 minutes) passes every check in both modes, the
+die-area goal of the derived outline among them:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 59 s
+   PASS  slack        36 of 36 items passed, 60 s
+   PASS  clocks       16 of 16 items passed, 80 s
+   PASS  ir           2 of 2 items passed, 470 s
+   PASS  lvs          11 of 11 items passed, 537 s
+   PASS  drc          3 of 3 items passed
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS gaillardia_trg: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+A first attempt read the GDS that the flow had merged in the trial folder, where the layout tool's relative paths
+to the cell library's abstract missed it, and one DRC deck alone reported 246,715 Metal1 faults; it was stopped, the
+GDS was merged again in the build folder from the same database, and the run above judged that.
+
+Worst paths at sign-off, setup at slow in the functional mode and hold at fast:
+
+.. code-block:: text
+
+     slack  group        cells  clock arrival  startpoint -> endpoint
+     0.544  clk              8  3.191   9.677  rd_ready -> u_acq/u_read/gen_entry[5].u_entry_gate/u_cell
+     0.620  clk              8  3.191   9.727  rd_ready -> u_acq/u_read/gen_entry[2].u_entry_gate/u_cell
+     0.665  clk              8  3.191   9.692  rd_ready -> u_acq/u_read/gen_entry[1].u_entry_gate/u_cell
+     0.675  clk              8  3.191   9.614  rd_ready -> u_acq/u_read/gen_entry[0].u_entry_gate/u_cell
+     0.715  clk              8  3.191   9.587  rd_ready -> u_acq/u_read/gen_entry[3].u_entry_gate/u_cell
+
+     0.046  clk              2  1.155   1.368  u_pack/pack_data[15]$_SDFF_PP1_ -> u_acq/u_pair1/line_data[1]$_DFF_P_
+     0.064  clk              2  1.116   1.343  u_pack/pack_data[62]$_DFF_P_ -> u_acq/u_pair2/line_data[41]$_DFF_P_
+
+The setup slack ends 0.151 ns above release 1.0's +0.393 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (``top-signoff-9``)
+     - release 1.1 (``top-eco-signoff-1``)
+     - release 2.0 (``top-signoff-12``)
+   * - top setup at slow / fast
+     - +0.393 ns / not recorded
+     - +0.098 ns / not recorded
+     - +0.544 / +2.743 ns
+   * - top hold at slow / fast
+     - not recorded / +0.043 ns
+     - not recorded / +0.045 ns
+     - +0.254 / +0.046 ns
+   * - flat setup at slow, hold at fast (``make check-flat-timing``)
+     - +0.288 / +0.035 ns
+     - +0.098 / +0.035 ns
+     - +0.299 / +0.013 ns
+   * - port skew at slow on ``clk`` / ``pclk``
+     - 0.110 / 0.429 ns
+     - 0.115 / 0.429 ns
+     - 0.105 / 0.430 ns
+   * - clock slew at typical
+     - 99.6 ps
+     - 99.6 ps
+     - 88.1 ps
+   * - mean register arrival on ``clk`` at slow (insertion delay)
+     - 2.845 ns
+     - 2.845 ns
+     - 3.038 ns
+   * - static IR drop, top share 2.0%
+     - 0.333%
+     - 0.333%
+     - 0.304% (VSS), 0.266% (VDD)
+   * - power on the workload
+     - 119.1 mW
+     - 119.09 mW
+     - 114.58 mW
+
+Release 1.1's ECO keeps release 1.0's tree and grid, so its slew, insertion delay and IR drop are release 1.0's.
+The flat hold of +0.013 ns at fast is the partition's own scan neighbour (runs/gaillardia_band_final_4.rst).
+Flat clock arrival (``make check-flat-clocks``) puts the partitions' registers +0.305 to +0.330 ns (slow) and
++0.149 to +0.168 ns (fast) after the top's mean, within 0.5 ns, the banks at least 1.645 and 0.708 ns ahead and the
+FIFO SRAMs 1.931 and 0.851 ns ahead.
+Every other own check passed on the final databases: reset-known on both final netlists (515 cycles), scan shift
+through all 20 chains (10,130 flops), the withdrawn SRAM in none of 19 views, the top floorplan and scan targets, and
+utilization of 48.6% at the floorplan and 51.8% final.
+
+The strict antenna deck on its merged GDS (``top-antenna-7``, by hand) finds 4 gates over the ratio of 200 and
+none over 220:
+
+.. code-block:: text
+
+   4 gates, 4 over 200, 0 over 220
+      205.8  x   2581.46 y    782.85  Ant.b_Metal3 Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2
+      205.8  x   2581.46 y    781.04  Ant.b_Metal3 Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2
+      200.5  x   1544.97 y    458.60  Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2
+      200.5  x   1544.09 y    460.20  Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - net
+     - ratio
+   * - 2, inside bank ``u_acq/u_pair1/u_bank_low`` at its data input ``A_DIN[19]``
+     - ``u_acq/u_pair1/u_bank_low/net5604``, from a repair buffer at the channel's west end, 214 um away
+     - 205.8
+   * - 2, inside partition 0
+     - a scan net of the partition, as in ``top-antenna-5``
+     - 200.5
+
+``top-route-17``'s GDS (``top-antenna-6``) gave the same partition gates and two at 200.2 on a neighbouring bank
+data input.
+The layout picture is runs/images/gaillardia_trg_route.png.
+
+Open
+----
+
+- The partition's pins that reach their own diode only through Metal4 or Metal5, and its abstract's diffusion area
+  without a layer, stay as they are until the partition is next rebuilt; the top's boundary diodes cover them.
+- The hold slack of release 1.0 at slow and its setup at fast were not in its record, so the table leaves them out.

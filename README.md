@@ -14,25 +14,24 @@ The specification is in doc/plan.rst (function, arithmetic, size, floorplan and 
 (ports, registers, conflicts and resets), the notes for chip integration in doc/integration.rst, and the review
 table in doc/design_review.rst.
 
-![Routed top: four partitions on the west, the logic column, the eight banks in facing pairs with their pin channels, the east strip](runs/images/gaillardia_trg_route.png)
+![Routed top: four partitions on the west, the logic column, the eight banks in facing pairs with their pin channels, the read engine in the north-east corner](runs/images/gaillardia_trg_route.png)
 
-The picture is the routed top of run `top-route-15` on the release 2.0 outline, which does not sign off yet:
-partitions in blue, banks in orange, logic cells in dark grey, signal wires on Metal4, Metal5 and TopMetal1 in light
-teal, coral and green, and the TopMetal2 supply straps in lilac.
+The picture is the routed top of release 2.0 (run `top-route-18`): partitions in blue, banks in orange, logic cells
+in dark grey, signal wires on Metal4, Metal5 and TopMetal1 in light teal, coral and green, and the TopMetal2 supply
+straps in lilac. The read engine is the dense block at the east end of the north edge, under the readout pins.
 
 Status
 ------
 
-Release 1.1 (commit 5b4513e) is the signed-off state of the block. Release 2.0, which carries release 1.1's
-function on smaller outlines, is under way on main and is not signed off yet.
-The figures of release 2.0 below come from the working build: the partition of `band-final-8` (flow of commit
-e6fa6d0) and the top of `top-route-15` (flow of commit 0aea319), whose design and flow files equal those of
-commit d6ec974. No clean-clone build of release 2.0 has been run.
+Release 2.0 is the signed-off state of the block: both levels give SIGNOFF PASS with the lock check, and every own
+check of `make signoff` passes. Its design and flow files are those of commit 07b5cba. The figures below come from
+the working build of that commit (partition `band-final-8` and `band-signoff-5`, top `top-route-18` and
+`top-signoff-12`). The clean-clone build of 07b5cba (`make-signoff-4`) has not been recorded yet.
 
 | level | state | verdict of the last whole sign-off run |
 | --- | --- | --- |
 | `gaillardia_band` | release 2.0 RTL on its derived outline, routed to GDS, 0 DRC, LVS clean, an antenna diode beside each of its 196 signal pins (`band-final-8`) | SIGNOFF PASS (`band-signoff-5`) |
-| `gaillardia_trg` | release 2.0 top on the new partition, routed to GDS with no router violation (`top-route-15`) | not signed off: setup -0.564 ns on `rd_ready` into a read-engine clock gate and port skew 1.274 ns on the readout registers (`top-signoff-10`, stopped before DRC); signoff/pending lists both |
+| `gaillardia_trg` | release 2.0 top on the derived outline, the read engine in its own region east of the banks, 366 antenna diodes on the nets across the partition edge, routed to GDS, 0 DRC, LVS clean (`top-route-18`) | SIGNOFF PASS (`top-signoff-12`) |
 
 Releases
 --------
@@ -41,50 +40,61 @@ Releases
 | --- | --- | --- | --- |
 | 1.0 | 90de5a0 (design files of 3932ffe) | both levels signed off at the specification's targets | `make signoff` in a clean clone of 3932ffe (run `make-signoff-2`) |
 | 1.1 | 5b4513e (design files of dad6e16) | release 1.0 with a functional ECO of the event queue on its routed top | `make signoff` in a clean clone of dad6e16 builds 1.0 and then the ECO (run `make-signoff-3`) |
-| 2.0 | not released | release 1.1's function rebuilt on new RTL and smaller outlines | `make signoff` on main; the top does not sign off yet |
+| 2.0 | design files of 07b5cba | release 1.1's function on new filter RTL and smaller outlines | `make signoff` in a clean clone of 07b5cba; the clean-clone run is not recorded yet |
 
-Release 2.0 so far
-------------------
+Release 2.0
+-----------
 
 Release 2.0 changes no function, port or register: the bench of release 1.1 passes on it unchanged, and `ID` still
 reads 0x4754_0100 (review row E5).
 What changed:
 - The event queue is written as release 1.1's ECO patched it, and `+test=align_write` joins both levels' run lists.
-  The ECO flow stays in flow/ for the next ECO on release 2.0's routed top, and `make signoff` runs it once eco/
-  holds a patch and signoff/ the ECO's configuration.
+  The ECO flow stays in flow/ for the next ECO on a routed top, and `make signoff` runs it once eco/ holds a patch
+  and signoff/ the ECO's configuration.
 - The FIR and the short filter add the radix-4 rows of each coefficient digit group over all taps of a phase as one
   sum, register the group sums and combine them when rounding (doc/plan.rst, Size; runs/gaillardia_band_area_1.rst).
-  A shared carry-save module for both filters was measured and not kept, since the plain group sums are smaller,
-  so neither filter holds a compressor of its own any more.
-- Both outlines are derived again by `make derive-outline` from the synthesis after scan replacement (doc/plan.rst,
+  A shared carry-save module for both filters was measured and not kept, since the plain group sums are smaller.
+- Both outlines are derived by `make derive-outline` from the synthesis after scan replacement (doc/plan.rst,
   Partition outline), and the macro placement takes the logic column and bank column from them.
 - The partition's timing repair aims 0.5 ns above the clock (runs/gaillardia_band_final_4.rst).
 - At the top, a late clock gate inside a pin channel stays on its branch, the east strip keeps its release 1.0
-  width, the pin channels are 77.56 um, global routing keeps more Metal3 and Metal5 tracks, and the readout pins keep
-  east of the bank column (runs/gaillardia_trg_route_2.rst).
+  width, the pin channels are 77.56 um, and global routing keeps more Metal3 and Metal5 tracks
+  (runs/gaillardia_trg_route_2.rst).
+- The top's read engine lies in a region of its own east of the bank column, moved north after global placement to
+  the core's top edge, with the readout pins above it, and repair at global routing works on every path under
+  0.3 ns (doc/plan.rst, Floorplan; runs/gaillardia_trg_route_3.rst).
+- An antenna diode sits beside each top gate that a partition output drives from 100 um or more away and beside each
+  partition input whose net reaches that far (366), since some of the partition's pins reach their own diode only
+  through Metal4 or Metal5 (runs/gaillardia_trg_route_3.rst).
 
-| figure | release 1.1 | release 2.0 so far |
+| figure | release 1.1 | release 2.0 |
 | --- | --- | --- |
 | partition cells, synthesized (without buffers and ties) | 40,416 (37,637) | 32,434 (30,258) |
-| top cells, synthesized (without buffers and ties) | 9,958 (9,581) | 9,970 (9,593) |
-| whole design, synthesized without buffers and ties | 160,129 | 130,625 |
+| top cells, synthesized (without buffers and ties) | 9,958 (9,581) | 9,958 (9,581) |
+| whole design, synthesized without buffers and ties | 160,129 | 130,613 |
 | partition standard-cell area, final | 507,272 um2 | 468,182 um2 |
+| top standard-cell area, final | 342,620 um2 | 350,956 um2 |
 | partition die | 2,091.84 x 517.86 um (1,083,280 um2) | 1,971.84 x 506.52 um (998,776 um2) |
 | top die | 3,471.36 x 2,169.72 um (7,531,879 um2) | 3,398.88 x 2,124.36 um (7,220,445 um2) |
 | utilization at the floorplan and final, partition | 51.9%, 57.7% | 52.0%, 58.5% |
-| utilization at the floorplan, top | 49.2% | 48.6% |
-| setup slack at slow, partition | +1.166 ns | +0.355 ns |
-| hold slack, partition | +0.035 ns | +0.013 ns |
-| static IR drop, partition | 0.081% | 0.074% |
-| register clock latency at slow, partition | 2.262 ns | 2.512 ns |
-| power on the workload, partition | 23.4 mW | 22.3 mW |
-| top sign-off | SIGNOFF PASS, setup +0.098 ns, hold +0.045 ns, 119.1 mW | not signed off (`top-signoff-10`) |
+| utilization at the floorplan and final, top | 49.2%, 52.2% | 48.6%, 51.8% |
+| setup slack at slow, partition / top | +1.166 / +0.098 ns | +0.355 / +0.544 ns |
+| hold slack at fast, partition / top | +0.035 / +0.045 ns | +0.013 / +0.046 ns |
+| flat timing of the top with the partitions' netlists, setup at slow / hold at fast | +0.098 / +0.035 ns | +0.299 / +0.013 ns |
+| port skew at slow on `clk` / `pclk` | 0.115 / 0.429 ns | 0.105 / 0.430 ns |
+| clock slew at typical | 99.6 ps | 88.1 ps |
+| mean register clock arrival on `clk` at slow (insertion delay) | 2.845 ns | 3.038 ns |
+| static IR drop, partition / top | 0.081% / 0.333% | 0.074% / 0.304% |
+| power on the workload, partition / block | 23.4 / 119.1 mW | 22.3 / 114.6 mW |
 
-The partition's setup slack ends 0.81 ns below release 1.0's: the worst paths are now the digit-group sums of both
-filters, whose group adders follow the row selects in one stage (runs/gaillardia_band_final_4.rst).
-Open in release 2.0: the top's sign-off, the clean-clone build and its hand-off, the gates that the strict antenna
-deck finds at the partition boundary, the top's power, IR drop, port skew and clock figures, and the items under
-Known limits below.
+Release 1.1's figures are those of `band-signoff-4` and `top-eco-signoff-1`, with the clock tree, IR drop and
+insertion delay of release 1.0's top (`top-signoff-9`), which its ECO keeps; release 2.0's of
+`band-signoff-5` and `top-signoff-12`, with flat timing and clocks by `make check-flat-timing check-flat-clocks` on
+them. The partition's setup slack ends 0.81 ns below release 1.0's: its worst paths are the digit-group sums of both
+filters, whose group adders follow the row selects in one stage (runs/gaillardia_band_final_4.rst). The top's worst
+setup paths are still `rd_ready` into the read engine's entry clock gates, now at +0.544 ns against -0.564 ns before
+the engine had its region. The block's power falls by
+4.5 mW, mostly in the partitions (4 x 1.1 mW); the 96.0 mW of the eight banks and four FIFO SRAMs is unchanged.
 
 Own checks
 ----------
@@ -92,63 +102,66 @@ Own checks
 | check | command | last result |
 | --- | --- | --- |
 | withdrawn 1024x64 SRAM in no netlist or floorplan, with a planted case | `make check-withdrawn-shape check-withdrawn-shape-case` | pass (CI, placed partition) |
-| withdrawn 1024x64 SRAM in neither level's synthesized or final netlist, floorplan, placed or final database, DEF or GDS, nor in the kit copy and the flow's view lists, with planted cases | `make check-withdrawn-final check-withdrawn-final-case` | not run on release 2.0's final databases; release 1.1: none of 19 inputs names the shape (`make-signoff-3`) |
+| withdrawn 1024x64 SRAM in neither level's synthesized or final netlist, floorplan, placed or final database, DEF or GDS, nor in the kit copy and the flow's view lists, with planted cases | `make check-withdrawn-final check-withdrawn-final-case` | pass: none of 19 final and intermediate views of release 2.0 names the shape (`top-route-18`, `band-final-8`) |
 | placed partition: macros legal, supplies connected, constraints match, no unconstrained endpoint | `make check-placed check-placed-case` | pass (CI) |
 | partition floorplan and scan targets: utilization, keep-outs, pin sides, macro orientation, chains, layers, top outline | `make check-floorplan check-floorplan-case` | pass (CI) |
-| top floorplan and scan targets: utilization, partition stack and channels, bank orientation, pin sides, layers, 20 chains | `make check-top-floorplan check-top-floorplan-case` | pass on the release 2.0 floorplan and first placement: 48.6%, channels 30.24 um, pin channels 77.56 um, 20 chains (`top-route-16`) |
-| no control output unknown after both resets, four-state Icarus on both levels' netlists | `make check-reset-known check-reset-known-case` | pass on the partition's final netlist (`band-final-8`) with the top's synthesized netlist, 515 cycles; the top's final netlist not run |
-| scan shift through every chain of both levels, with zeros and ones in every reset stage | `make check-scan-shift check-scan-shift-case` | pass on the partition's final netlist: 4 chains of 469 flops (`band-final-8`); the top's final netlist not run |
-| flat timing of the top with each partition's netlist and parasitics, both modes, slow and fast | `make check-flat-timing` | not run on release 2.0, since the top is not signed off |
-| flat clock arrival: partition registers within 0.5 ns of the top's, SRAMs and banks 0.85 ns (slow) and 0.35 ns (fast) ahead | `make check-flat-clocks check-flat-clocks-case` | not run on release 2.0, since the top is not signed off |
-| utilization by the plan's definition at each level and stage | `make report-utilization` | partition 52.0% at the floorplan and 58.5% final (`band-final-8`), top 48.6% at the floorplan |
+| top floorplan and scan targets: utilization, partition stack and channels, bank orientation, pin sides, layers, 20 chains | `make check-top-floorplan check-top-floorplan-case` | pass on release 2.0's first placement: 48.6%, channels 30.24 um, pin channels 77.56 um, 20 chains (`top-route-18`) |
+| no control output unknown after both resets, four-state Icarus on both levels' netlists | `make check-reset-known check-reset-known-case` | pass on both levels' final netlists (`band-final-8`, `top-route-18`), 515 cycles, none with an unknown control output |
+| scan shift through every chain of both levels, with zeros and ones in every reset stage | `make check-scan-shift check-scan-shift-case` | pass on both levels' final netlists: 20 chains, 10,130 scan flops, 8,530 shift cycles, 10 reset stages (`top-route-18`) |
+| flat timing of the top with each partition's netlist and parasitics, both modes, slow and fast | `make check-flat-timing` | pass: worst setup +0.299 ns (functional, slow), worst hold +0.013 ns (fast, both modes) (`top-signoff-12` with `band-signoff-5`) |
+| flat clock arrival: partition registers within 0.5 ns of the top's, SRAMs and banks 0.85 ns (slow) and 0.35 ns (fast) ahead | `make check-flat-clocks check-flat-clocks-case` | pass: partitions +0.305 to +0.330 ns (slow) and +0.149 to +0.168 ns (fast) from the top's mean; banks 1.645 and 0.708 ns ahead at least, FIFO SRAMs 1.931 and 0.851 ns (`top-signoff-12`) |
+| utilization by the plan's definition at each level and stage | `make report-utilization` | partition 52.0% at the floorplan and 58.5% final (`band-final-8`), top 48.6% and 51.8% (`top-route-18`) |
 | both outlines from the synthesis after scan replacement | `make derive-outline` | partition 1,971.84 x 506.52 um at 52.0%, top 3,398.88 x 2,124.36 um at 48.6% (the outlines in flow/ and the die-area goals) |
-| hand-off views: each abstract's pins, obstructions and supply layer; each SDC read back at its corner without the sign-off scripts, port slacks equal to sign-off's | `make lef sdc check-handoff-case` | not run on release 2.0; release 1.1's views passed (`make-signoff-3`) |
+| hand-off views: each abstract's pins, obstructions and supply layer; each SDC read back at its corner without the sign-off scripts, port slacks equal to sign-off's | `make lef sdc check-handoff-case` | not run on release 2.0 yet; release 1.1's views passed (`make-signoff-3`) |
 
 Targets and results
 -------------------
 
 | target | specification | result | run |
 | --- | --- | --- | --- |
-| sample clock at slow, 1.08 V, 125 C | 8.695 ns | setup slack: partition +0.355 ns, top -0.564 ns (release 2.0, `top-signoff-10`; release 1.1 +0.098 ns) | `band-signoff-5`, `top-signoff-10` |
-| hold at slow and fast | 50 ps uncertainty, slack >= 0 | partition +0.013 ns, top not judged in the stopped run (release 1.1 +0.045 ns) | `band-signoff-5`, `top-signoff-10` |
-| port skew and clock slew | registers on port paths within 0.5 ns (`clk`) and 0.6 ns (`pclk`) of the mean, slew at most 150 ps at typical | release 2.0: 1.274 ns on `clk`, over the limit (`top-signoff-10`); release 1.1: 0.115 ns on `clk`, 0.429 ns on `pclk`, 99.6 ps | `top-signoff-10` |
+| sample clock at slow, 1.08 V, 125 C | 8.695 ns | setup slack: partition +0.355 ns, top +0.544 ns, flat +0.299 ns | `band-signoff-5`, `top-signoff-12` |
+| hold at slow and fast | 50 ps uncertainty, slack >= 0 | partition +0.013 ns, top +0.046 ns, flat +0.013 ns, all at fast | `band-signoff-5`, `top-signoff-12` |
+| port skew and clock slew | registers on port paths within 0.5 ns (`clk`) and 0.6 ns (`pclk`) of the mean, slew at most 150 ps at typical | 0.105 ns on `clk` (153 registers), 0.430 ns on `pclk` (64), 88.1 ps | `top-signoff-12` |
 | throughput | one line per clock | 1000 lines per 1,000 cycles | bench `+test=workload` |
 | acquisition capacity | 4,096 lines | 4,096 | bench `+test=capture` |
 | readout latency | at most 5 cycles | 4 | bench `+test=capture` |
 | reconstructed output latency | at most 24 + D cycles | 19 + D | bench `+test=latency` |
 | trigger latency | within 16 cycles | 12 | bench `+test=latency` |
 | partition size | estimate 18,000 cells, ceiling 36,000 | 32,434 synthesized (30,258 without buffers and ties) at `TAPS_PER_PHASE` = 3; doc/plan.rst, Size, gives the cause | `band-signoff-5` |
-| top size | estimate 10,000 cells | 9,970 synthesized (9,593 without buffers and ties) | `top-route-15` |
-| whole design | estimate 82,000 cells | 130,625 without buffers and ties over all levels | `band-signoff-5`, `top-route-15` |
-| outline | 1.6:1, west to east; at most 1,090,000 and 7,560,000 um2 | partition 1,971.84 x 506.52 um (998,776 um2), top 3,398.88 x 2,124.36 um (7,220,445 um2, 1.60:1), the partition within its derived goal; the top's goal not judged yet | `band-signoff-5`, `top-signoff-10` |
-| utilization | 52% partition, 50% top, at start | 52.0% and 48.6% at the floorplan, partition 58.5% final; the top's final not measured | `band-final-8`, `top-route-15` |
-| channels between partitions | at most 40 um | 30.24 um | `top-route-15` |
-| static IR drop | 3% in all, 1.0% partition, 2.0% top | partition 0.074%; the top not measured on release 2.0 (release 1.1: 0.333% fed at the TopMetal2 strap ends) | `band-signoff-5`, `top-signoff-9` |
-| withdrawn 1024x64 SRAM | in no netlist or floorplan | in none of release 1.1's 19 final and intermediate views; release 2.0 not checked at the end | `make check-withdrawn-final` |
-| function checks | bench, coverage 90%, mutants 26/30 and 14/20 | bench passes on the RTL and both levels' netlists, coverage 100% lines and branches, mutants 29 of 30 and 19 of 20 in the partition, 28 of 30 and 19 of 20 at the top | `band-signoff-5`, `top-signoff-10` |
+| top size | estimate 10,000 cells | 9,958 synthesized (9,581 without buffers and ties) | `top-signoff-12` |
+| whole design | estimate 82,000 cells | 130,613 without buffers and ties over all levels | `top-signoff-12` |
+| outline | 1.6:1, west to east; at most 1,090,000 and 7,560,000 um2 | partition 1,971.84 x 506.52 um (998,776 um2), top 3,398.88 x 2,124.36 um (7,220,445 um2, 1.60:1), each within its derived goal | `band-signoff-5`, `top-signoff-12` |
+| utilization | 52% partition, 50% top, at start | 52.0% and 48.6% at the floorplan, 58.5% and 51.8% final | `band-final-8`, `top-route-18` |
+| channels between partitions | at most 40 um | 30.24 um | `top-route-18` |
+| static IR drop | 3% in all, 1.0% partition, 2.0% top | partition 0.074%, top 0.304% on VSS and 0.266% on VDD, fed at the TopMetal2 strap ends | `band-signoff-5`, `top-signoff-12` |
+| withdrawn 1024x64 SRAM | in no netlist or floorplan | in none of release 2.0's 19 final and intermediate views | `make check-withdrawn-final` on `top-route-18` |
+| function checks | bench, coverage 90%, mutants 26/30 and 14/20 | bench passes on the RTL and both levels' netlists, coverage 100% lines and branches, mutants 29 of 30 and 19 of 20 in the partition, 28 of 30 and 19 of 20 at the top | `band-signoff-5`, `top-signoff-12` |
 
-Power on the workload is 22.3 mW for the partition (`band-signoff-5`). The top's power of release 2.0 is not measured
-yet; release 1.1's was 119.1 mW, an estimate that counts each partition by its own run and each SRAM by its
-Liberty view (`top-signoff-9`).
+Power on the workload is 22.3 mW for the partition (`band-signoff-5`) and 114.6 mW for the block (`top-signoff-12`),
+an estimate that counts each partition by its own run and each SRAM by its Liberty view; the eight banks and four
+FIFO SRAMs take 96.0 mW of it.
 
 Known limits
 ------------
 
-- The top of release 2.0 does not sign off yet: setup at slow fails by 0.564 ns on `rd_ready` into an entry clock
-  gate of the read engine, and port skew by 1.274 ns on the readout registers, since the read engine's control lies
-  in the logic column, west of the bank column (`top-signoff-10`, runs/gaillardia_trg_route_2.rst). That run was
-  stopped before DRC, LVS, IR drop and power, and runs/signoff.csv still holds the top's release 1.0 figures.
-- No clean-clone build of release 2.0 has been run, and no hand-off views of it were written.
-- The strict antenna deck, run by hand on the merged GDS of `top-route-15`, finds 15 gates over the ratio of 200 and
-  9 over 220 (worst 462.6), all beside the partitions' east edge (`top-antenna-5`); on release 1.0's GDS it found 5,
-  all between 200 and 220, which the reading allows as listed rows (`top-antenna-4`).
+- The strict antenna deck, the stricter reading of the kit's deck in 'signoff help closing', is run by hand and is
+  not part of sign-off. On the merged GDS of `top-route-18` (`top-antenna-7`) it finds 4 gates over the ratio of 200
+  and none over 220: two at 205.8 on data input `A_DIN[19]` of bank `u_pair1/u_bank_low` (x = 2,581 um, y = 781
+  to 783 um), and two at 200.5 inside partition 0 at x = 1,545 um, y = 459 to 460 um, on a partition scan net. The reading allows such gates
+  as listed rows. 17 of the partition's 196 pins reach their own driver and diode only through Metal4 or Metal5,
+  while its abstract gives that diffusion at the pin; the top's diodes at the boundary make up for it, and the
+  partition is left as it is until it is next rebuilt (runs/gaillardia_trg_route_3.rst).
 - The flow's nominal extraction reads setup about 0.3 ns better than sign-off at slow, which takes 1.12 times the
-  kit's capacitance. The top's sizing ECO after routing extracts with that factor; the partition's repair keeps a
-  setup margin of 0.5 ns instead, and its sign-off slack is +0.355 ns.
+  kit's capacitance. The top's sizing ECO after routing extracts with that factor, and its repair at global routing
+  works on every path under 0.3 ns; the partition's repair keeps a setup margin of 0.5 ns instead, and its sign-off
+  slack is +0.355 ns.
+- The top's read engine region is found from the banks and rows, but its first form is the whole east strip, since
+  the global placer counts some 180,000 um2 of fixed area in any region and diverges in a smaller one; the engine is
+  moved north as it lies afterwards (doc/plan.rst, Floorplan).
 - The top's ECO after routing mends hold with delay cells in two rounds; a miss that a third rerouting would cause is
   not looked for, and sign-off is the check.
-- Release 1.1's hand-off SDC holds plain port budgets for one corner each, referred to the mean register arrival of
-  `top-route-9`; a chip tree that clocks the block differently must shift them.
+- Each hand-off SDC holds plain port budgets for one corner, referred to the mean register arrival of `top-route-18`;
+  a chip tree that clocks the block differently must shift them.
 - The partition's synthesized size is 1.7 times the requirements' estimate, inside the specification's ceiling
   (doc/plan.rst, Size).
 - `ID` still reads 0x4754_0100, so software cannot tell releases apart by the register (review row E5). Software
