@@ -8,7 +8,8 @@ hardened partition ``gaillardia_band`` and eight 512x64 SRAM banks.
 
 These notes are for release 2.0. Every figure below comes from its final runs: the partition's database of run
 ``band-final-8``, signed off in run ``band-signoff-5``, and the top's database of run ``top-route-18``, signed off in
-run ``top-signoff-12``. Both sign-off runs give SIGNOFF PASS.
+run ``top-signoff-12``. Both sign-off runs give SIGNOFF PASS, and a build from a clean checkout of the release repeats
+them exactly, hand-off views included (``make-signoff-4``).
 What is seen at the ports and registers is specified in the Gaillardia-TRG interface specification, and these notes do
 not repeat it.
 

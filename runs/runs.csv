@@ -91,3 +91,4 @@ top-antenna-6,2026-12-25,dfda892,gaillardia_trg,strict antenna deck (top-route-1
 top-route-18,2026-12-25,74b54a1,gaillardia_trg,6_final,0.32,,,0,0,,,cells sent east beside the region join the engine's group: the bank write buffers sit at the banks' east ends; rd_ready to the entry gates +0.428 ns and port registers within 0.154 ns at global routing; 366 boundary diodes; route clean; ECO 51 cells resized and 1 hold delay cell; its merge first ran in a trial folder whose relative LEF paths missed the cell library and was made again in the build folder
 top-signoff-12,2026-12-25,74b54a1,gaillardia_trg,sign-off (top-route-18),0.544,0.00,0.046,0,0,350962,,whole run --record SIGNOFF PASS (30 passed) with the die-area goal met; 114.58 mW; 20 minutes; a first attempt read the trial folder's merged GDS (246715 Metal1 faults in one deck) and was stopped
 top-antenna-7,2026-12-25,74b54a1,gaillardia_trg,strict antenna deck (top-route-18 GDS),,,,,,,,4 gates over the ratio of 200 and none over 220: 205.8 on two gates at x 2581 y 781 to 783 um and 200.5 on two inside partition 0 at x 1545 y 459 to 460 um
+make-signoff-4,2026-12-25,07b5cba,both,make signoff in a clean clone (empty build and HOME),0.544,0.00,0.046,0,0,,,SIGNOFF PASS on both levels with the lock and record checks; every own check passes; 114 minutes; final databases and netlists equal the working build's; hand-off views written and read back (12 SDC files within 0.1 ps of sign-off)

@@ -26,7 +26,10 @@ Status
 Release 2.0 is the signed-off state of the block: both levels give SIGNOFF PASS with the lock check, and every own
 check of `make signoff` passes. Its design and flow files are those of commit 07b5cba. The figures below come from
 the working build of that commit (partition `band-final-8` and `band-signoff-5`, top `top-route-18` and
-`top-signoff-12`). The clean-clone build of 07b5cba (`make-signoff-4`) has not been recorded yet.
+`top-signoff-12`). A clean clone of 07b5cba with an empty build folder and HOME repeated them exactly in
+`make signoff` (`make-signoff-4`, 114 minutes): SIGNOFF PASS on both levels with the lock and record checks, every
+own check passing, the same final databases and netlists, and the hand-off views written and read back
+(runs/make_signoff_4.rst).
 
 | level | state | verdict of the last whole sign-off run |
 | --- | --- | --- |
@@ -40,7 +43,7 @@ Releases
 | --- | --- | --- | --- |
 | 1.0 | 90de5a0 (design files of 3932ffe) | both levels signed off at the specification's targets | `make signoff` in a clean clone of 3932ffe (run `make-signoff-2`) |
 | 1.1 | 5b4513e (design files of dad6e16) | release 1.0 with a functional ECO of the event queue on its routed top | `make signoff` in a clean clone of dad6e16 builds 1.0 and then the ECO (run `make-signoff-3`) |
-| 2.0 | design files of 07b5cba | release 1.1's function on new filter RTL and smaller outlines | `make signoff` in a clean clone of 07b5cba; the clean-clone run is not recorded yet |
+| 2.0 | this README's commit (design files of 07b5cba) | release 1.1's function on new filter RTL and smaller outlines | `make signoff` in a clean clone of 07b5cba (run `make-signoff-4`) |
 
 Release 2.0
 -----------
@@ -112,7 +115,7 @@ Own checks
 | flat clock arrival: partition registers within 0.5 ns of the top's, SRAMs and banks 0.85 ns (slow) and 0.35 ns (fast) ahead | `make check-flat-clocks check-flat-clocks-case` | pass: partitions +0.305 to +0.330 ns (slow) and +0.149 to +0.168 ns (fast) from the top's mean; banks 1.645 and 0.708 ns ahead at least, FIFO SRAMs 1.931 and 0.851 ns (`top-signoff-12`) |
 | utilization by the plan's definition at each level and stage | `make report-utilization` | partition 52.0% at the floorplan and 58.5% final (`band-final-8`), top 48.6% and 51.8% (`top-route-18`) |
 | both outlines from the synthesis after scan replacement | `make derive-outline` | partition 1,971.84 x 506.52 um at 52.0%, top 3,398.88 x 2,124.36 um at 48.6% (the outlines in flow/ and the die-area goals) |
-| hand-off views: each abstract's pins, obstructions and supply layer; each SDC read back at its corner without the sign-off scripts, port slacks equal to sign-off's | `make lef sdc check-handoff-case` | not run on release 2.0 yet; release 1.1's views passed (`make-signoff-3`) |
+| hand-off views: each abstract's pins, obstructions and supply layer; each SDC read back at its corner without the sign-off scripts, port slacks equal to sign-off's | `make lef sdc check-handoff-case` | pass on release 2.0's views: both abstracts, 12 SDC files within 0.1 ps of sign-off's port slacks, every planted fault caught (`make-signoff-4`) |
 
 Targets and results
 -------------------
