@@ -106,7 +106,7 @@ check-top-floorplan:
 	mkdir -p build/own_checks
 	$(TOP_FLOW) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-MACRO_PLACE_HALO > $(TOP_CHECK_SETTINGS)
 	FLOORPLAN_ODB=$(TOP_CHECK_RESULTS)/2_floorplan.odb PLACED_ODB=$(TOP_CHECK_PLACED) SETTINGS=$(TOP_CHECK_SETTINGS) \
-	  openroad -no_init -exit scripts/check_top_floorplan.tcl
+	  PIN_POSITIONS=flow/gaillardia_trg/pins.tcl openroad -no_init -exit scripts/check_top_floorplan.tcl
 
 check-top-floorplan-case:
 	mkdir -p build/own_checks
@@ -115,8 +115,10 @@ check-top-floorplan-case:
 	  FAULTY_FLOORPLAN_ODB=$(TOP_CHECK_CASE).floorplan.odb FAULTY_ODB=$(TOP_CHECK_CASE).odb FAULTY_SETTINGS=$(TOP_CHECK_CASE).settings \
 	  openroad -no_init -exit tests/cases/top_floorplan_faults.tcl
 	FAULTY_ODB=$(TOP_CHECK_CASE).odb openroad -no_init -exit tests/cases/spare_islands/plant_faults.tcl
+	FAULTY_ODB=$(TOP_CHECK_CASE).odb openroad -no_init -exit tests/cases/released_pins/plant_fault.tcl
 	! FLOORPLAN_ODB=$(TOP_CHECK_CASE).floorplan.odb PLACED_ODB=$(TOP_CHECK_CASE).odb SETTINGS=$(TOP_CHECK_CASE).settings \
-	  openroad -no_init -exit scripts/check_top_floorplan.tcl > $(TOP_CHECK_CASE).log 2>&1
+	  PIN_POSITIONS=flow/gaillardia_trg/pins.tcl openroad -no_init -exit scripts/check_top_floorplan.tcl > $(TOP_CHECK_CASE).log 2>&1
+	grep -q "^FAIL released pins: clk is not on Metal2 at 2072.16 0.36" $(TOP_CHECK_CASE).log || { echo "not caught: released pins"; exit 1; }
 	for target in utilization channel stack bank "pin side" "routing layers" scan $(SPARE_FAULTS); do \
 	  grep -q "^FAIL $$target:" $(TOP_CHECK_CASE).log || { echo "not caught: $$target"; exit 1; }; \
 	done

@@ -292,6 +292,40 @@ foreach bterm [$block getBTerms] {
 }
 puts "signal ports by edge: [join [lmap {side count} $sides {list $side $count}] {, }]"
 
+# RELEASED PINS
+# Every pin that the released list places stays at its position, so the chip floorplan does not change
+if { [info exists ::env(PIN_POSITIONS)] } {
+  set listed 0
+  set file [open $::env(PIN_POSITIONS)]
+  while { [gets $file line] >= 0 } {
+    if { ![regexp {^place_pin -pin_name (\S+) -layer (\S+) -location \{(\S+) (\S+)\}} $line -> name layer x y] } {
+      continue
+    }
+    incr listed
+    set bterm [$block findBTerm $name]
+    set found 0
+    if { $bterm != "NULL" } {
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+          set centre_x [microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+          set centre_y [microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+          if { [[$box getTechLayer] getName] == $layer && abs($centre_x - $x) < 0.005 && abs($centre_y - $y) < 0.005 } {
+            set found 1
+          }
+        }
+      }
+    }
+    if { !$found } {
+      fail "released pins" "$name is not on $layer at $x $y"
+    }
+  }
+  close $file
+  if { $listed == 0 } {
+    fail "released pins" "no pin read from $::env(PIN_POSITIONS)"
+  }
+  puts "released pins: $listed listed"
+}
+
 # POWER LAYER
 # TopMetal2 carries the top's supply straps and nothing else
 set power_shapes 0

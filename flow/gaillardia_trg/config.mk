@@ -81,6 +81,7 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/top_pdn.tcl
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scripts/top_scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/top_pins.tcl
+export TOP_PIN_POSITIONS = $(PROJECT_ROOT)/flow/gaillardia_trg/pins.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/top_fences.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/top_fence_sides.tcl

@@ -27,6 +27,10 @@ foreach partition [lsort -dictionary [lmap cell [get_cells -filter "ref_name == 
   }
 }
 
+# RELEASED POSITIONS
+# Every other pin stays where release 2.0's abstract has it, so the chip floorplan does not change
+source $::env(TOP_PIN_POSITIONS)
+
 # OTHER EDGES
 # Readout, APB, clock, reset and test pins keep east of the partitions, over the logic and bank columns.
 set partition_right 0
@@ -48,7 +52,7 @@ set north_names {}
 set south_names {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if { [$bterm getSigType] == "POWER" || [$bterm getSigType] == "GROUND" } {
+  if { [$bterm getSigType] == "POWER" || [$bterm getSigType] == "GROUND" || [$bterm getFirstPinPlacementStatus] != "NONE" } {
     continue
   }
   if { [string match out_* $name] || [string match trig_* $name] } {
@@ -60,11 +64,18 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-set_io_pin_constraint -pin_names $east_names -region right:$bank_bottom-$bank_top
+# Regions for pins that the released positions leave free
+if { [llength $east_names] > 0 } {
+  set_io_pin_constraint -pin_names $east_names -region right:$bank_bottom-$bank_top
+}
 # The readout pins lie over the read engine's region east of the bank column (top_engine_region.tcl), so the
 # port registers sit under them and rd_ready meets the queue control there
 set engine_box [lindex [[$block findRegion read_engine] getBoundaries] 0]
 set north_left [expr { [ord::dbu_to_microns [$engine_box xMin]] + 5.0 }]
 set north_right [expr { min($span_right, [ord::dbu_to_microns [$engine_box xMax]] - 5.0) }]
-set_io_pin_constraint -pin_names $north_names -region top:$north_left-$north_right
-set_io_pin_constraint -pin_names $south_names -region bottom:$span_left-$span_right
+if { [llength $north_names] > 0 } {
+  set_io_pin_constraint -pin_names $north_names -region top:$north_left-$north_right
+}
+if { [llength $south_names] > 0 } {
+  set_io_pin_constraint -pin_names $south_names -region bottom:$span_left-$span_right
+}
