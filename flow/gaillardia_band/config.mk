@@ -87,7 +87,7 @@ export SLEW_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/band_grt_pre.tcl
 
 # DETAILED ROUTE
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/band_route_antennas.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/route_antennas.tcl
 
 # FILL
 # Fill goes in after routing, and decap cells carry Metal1 inside them, so fill takes only the plain fillers

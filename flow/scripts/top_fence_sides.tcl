@@ -40,7 +40,10 @@ foreach region [$block getRegions] {
 # The bank column has no rows but its fenced channels, so every other cell over it goes to its nearer side. The
 # legalizer keeps every cell outside a group out of the read engine's region east of the top pairs, so a cell put
 # beside the region joins the engine's group. Sent west instead, the write buffers at the banks' east ends drove
-# 800 um of the channel (A_DIN slew 1.04 ns at sign-off).
+# 800 um of the channel (A_DIN slew 1.04 ns at sign-off). Such a cell goes to the region's west edge, since the
+# banks' halo east of the column holds no rows: the legalizer finds no site for a group's cell off its rows and then
+# packs the whole group against the region's edges (a tree buffer above pair 3's channel moved 2,257 cells of the
+# read engine by up to 449 um, with release 2.0's pin positions).
 set engine_group NULL
 set engine [$block findRegion read_engine]
 if { $engine != "NULL" } {
@@ -71,6 +74,9 @@ foreach inst [$block getInsts] {
       $inst setLocation $column_right $y
       if { $engine_group != "NULL" && $y + [[$inst getMaster] getHeight] > [$engine_box yMin] && $y < [$engine_box yMax] } {
         $engine_group addInst $inst
+        set master [$inst getMaster]
+        $inst setLocation [expr { max($column_right, [$engine_box xMin]) }] \
+          [expr { min(max($y, [$engine_box yMin]), [$engine_box yMax] - [$master getHeight]) }]
       }
     }
   }

@@ -19,4 +19,7 @@ set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal5 0.05
 
 # ANTENNAS AT THE PARTITION BOUNDARY
-source [file join [file dirname [info script]] top_antennas.tcl]
+# Every partition pin reaches its antenna diode and its buffer on the pin's own layer (check-pin-layers), so the
+# abstract's diffusion area at each pin is true and the router's antenna check reads the top's wires to a pin as
+# they are. The top adds no diodes by distance at the partition edge: those that its own wires need come from the
+# router's antenna repair and its 5% margin round after detailed routing (top_route_eco.tcl).

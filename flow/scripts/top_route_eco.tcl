@@ -1,3 +1,27 @@
+# ANTENNA MARGIN
+# The 5% margin round that the partition runs (route_antennas.tcl) comes first, so the ECO below sees its diodes.
+# Diodes on nets that reach a partition pin are counted, as the only antenna cells at the partition edge.
+source [file join [file dirname [info script]] route_antennas.tcl]
+set edge_diodes 0
+set edge_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  set at_edge 0
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$master getName] == "gaillardia_band" } {
+      set at_edge 1
+    } elseif { [string match sg13g2_antenna* [$master getName]] } {
+      incr diodes
+    }
+  }
+  if { $at_edge } {
+    incr edge_nets
+    incr edge_diodes $diodes
+  }
+}
+utl::info FLW 114 "$edge_diodes antenna diodes on the $edge_nets nets that reach a partition pin"
+
 # ECO ON THE ROUTED DATABASE
 # Extraction finds the last few misses that the estimates of the earlier stages hid. A copy of the routed database
 # is extracted in a session of its own (top_route_eco_probe.tcl), since extraction drops the router's patches, and
