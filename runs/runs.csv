@@ -114,3 +114,7 @@ top-antenna-8,2026-12-25,0e7f8f3,gaillardia_trg,strict antenna deck (top-route-1
 correlation-1,2026-12-25,f66bdf1,both,stage correlation of release 2.0,,,,,,,,derived setup margins partition 0.40/0.60/0.35 ns and top 0.60/1.00/0.85 ns; hold 0.04 and 0.09 ns
 correlation-2,2026-12-25,ff7624e,both,stage correlation of release 2.1,,,,,,,,derived setup margins partition 0.45/0.75/0.75 ns and top 1.20/1.30/0.80 ns; hold 0.05 and 0.26 ns; not built
 top-route-20,2026-12-25,c1134af,gaillardia_trg,5_1_grt (failed),-0.51,-2.50,,1926,,,,release 2.0's 261 pin positions fixed; the tree's repair left 15 endpoints under the clock (u_acq/u_read/queue_tail[1]) and global routing failed with GRT-0116 on the read engine's gated clock nets; backed out in 703ad27
+top-probe-1,2026-12-25,c1134af,gaillardia_trg,4_1_cts (probe of top-route-20),,,,,,,,databases written around the legalization after the tree: a tree buffer above pair 3's channel sent east into the banks' halo and joined to the read engine's group left the legalizer no site for it; the legalizer then packed the engine's group against the region's edges (2257 cells moved more than 50 um; 481375 um total; 449.1 um largest); the fixed hook on the same database gives 10129 um and 64.9 um
+top-route-21,2026-12-25,d8cf8dd,gaillardia_trg,6_final,0.71,0.00,,0,0,367683,52.3,release 2.1 top on release 2.0's pin positions (all 498 pin shapes equal release 2.0's); cells sent east into the engine's group placed at the region's edge; no boundary diodes by distance; 5% antenna margin round (3 rounds); 96 diodes of which 2 on partition nets
+top-signoff-14,2026-12-25,d8cf8dd,gaillardia_trg,sign-off (top-route-21),0.711,0.00,0.024,0,0,367683,52.3,whole run --record SIGNOFF PASS (30 passed) with the die-area goal met; 119.99 mW; port skew 0.297 (clk) and 0.431 ns (pclk); slew 129.7 ps at typical; flat +0.246 / +0.009 ns
+top-antenna-9,2026-12-25,d8cf8dd,gaillardia_trg,strict antenna deck (top-route-21 GDS),,,,,,,,no gate over the ratio of 200

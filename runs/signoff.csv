@@ -23,16 +23,16 @@ gaillardia_trg,bench_readout_latency_cycles,4
 gaillardia_trg,bench_recon_latency_cycles,19
 gaillardia_trg,bench_stream_lines_per_kcycle,1000
 gaillardia_trg,bench_trigger_latency_cycles,12
-gaillardia_trg,cell_area_um2,369780
+gaillardia_trg,cell_area_um2,367683
 gaillardia_trg,core_area_um2,7.17443e+06
 gaillardia_trg,die_area_um2,7.22044e+06
 gaillardia_trg,excepted_endpoints,686
 gaillardia_trg,exceptions,18
-gaillardia_trg,hold_slack_ns,0.042574
+gaillardia_trg,hold_slack_ns,0.023584
 gaillardia_trg,max_delays_ns,68.695
 gaillardia_trg,period_ns,8.695
-gaillardia_trg,power_mw,120.121
-gaillardia_trg,setup_slack_ns,0.827551
+gaillardia_trg,power_mw,119.986
+gaillardia_trg,setup_slack_ns,0.710715
 gaillardia_trg,synth_cells,9994
 gaillardia_trg,timed_endpoints,13191
-gaillardia_trg,wire_length_um,2.00132e+06
+gaillardia_trg,wire_length_um,1.9851e+06
