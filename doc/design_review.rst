@@ -190,7 +190,7 @@ to 2.1-S5.
      - Spare flops are clocked from ``clk``: in the partition from a leaf of the tree built over them, at the top from
        the nearest ungated leaf after the tree. Data, scan and reset pins are tied inactive.
      - ``signoff run --early`` on both placed levels (``band-spares-1``, ``top-spares-2``), ``constrained`` in
-       ``band-signoff-6`` and ``top-signoff-13``, ``make check-placed``
+       ``band-signoff-6`` and ``top-signoff-14``, ``make check-placed``
    * - 2.1-S2
      - high
      - The floorplan step removes dead logic and puts a new tie beside every load before its first hook, so a
@@ -201,16 +201,16 @@ to 2.1-S5.
        and their gates and ties are dont_touch.
      - ``make check-revision`` and ``check-revision-case``, the spare rules of ``check-floorplan`` and
        ``check-top-floorplan`` with their planted cases, on the final databases of ``band-final-9`` and
-       ``top-route-19``
+       ``top-route-21``
    * - 2.1-S3
      - medium
      - Deriving the partition outline again with 1% spares counted widens the core to about 1,979 um, which changes
        the abstract that chip integration holds and misses the die goal of 998,777 um2.
      - Release 2.0's outlines and pin positions stay. The starting utilization with the islands counted is stated
        (partition 52.5%, top 49.0%) and held by the floorplan checks.
-     - ``check-floorplan``, ``check-top-floorplan``, the die goals in ``band-signoff-6`` and ``top-signoff-13``.
-       The partition's pins are release 2.0's; 247 of the top's placed pins moved, and fixing them to release 2.0's
-       list failed global routing (``top-route-20``), so the top's pins are open
+     - ``check-floorplan``, ``check-top-floorplan`` (the top's 261 placed pins at release 2.0's layer and position,
+       with a planted moved pin), the die goals in ``band-signoff-6`` and ``top-signoff-14``; all 498 pin shapes of
+       ``top-route-21`` equal release 2.0's (row L8)
    * - 2.1-S4
      - medium
      - Sign-off extracts with the kit's rules scaled 1.12 at slow and 0.88 at fast, so a comparison of routed with
@@ -219,7 +219,7 @@ to 2.1-S5.
      - The flow extracts with the two factors by corner (``EXTRACTION_FACTORS``). Each estimate stage's margin is
        derived from its own slack against sign-off's on the same endpoints (doc/plan.rst, Repair margins).
      - ``make correlation`` on release 2.0 and release 2.1 (runs/stage_correlation_1.rst), setup and hold at both
-       corners in ``band-signoff-6`` and ``top-signoff-13``
+       corners in ``band-signoff-6`` and ``top-signoff-14``
    * - 2.1-S5
      - medium
      - The bench already has twelve runs, the most the function checks allow, so a separate run for the ``CLEAR``
@@ -233,7 +233,7 @@ to 2.1-S5.
 Implementation weaknesses
 -------------------------
 
-The rows L1 to L7 are weaknesses of the layout, the constraints as the flow read them and the hand-off views, each
+The rows L1 to L9 are weaknesses of the layout, the constraints as the flow read them and the hand-off views, each
 found in the run that its failing case names.
 The last column names the run that covers the fix.
 
@@ -296,3 +296,22 @@ The last column names the run that covers the fix.
      - ``make signoff`` looks for it in both levels' netlists, databases and GDS from synthesis to the end, and in the
        kit copy and the flow's view lists.
      - ``make-signoff-2``
+   * - L8
+     - high
+     - With release 2.0's pins fixed at the top (``top-route-20``), the tree's repair stopped at -0.513 ns and global
+       routing failed with 1,926 overflows. The hook that clears the bank column had put a tree buffer into the read
+       engine's group at the column's east side, in the banks' halo, which holds no rows; the legalizer found no site
+       for it and packed the whole engine against its region's edges (2,257 cells moved up to 449 um,
+       ``top-probe-1``).
+     - A cell sent east that joins the engine's group is put at the region's west edge, within its rows.
+     - ``top-route-21`` (the legalization after the fences 10,059 um in all, global routing without overflow),
+       ``top-signoff-14``
+   * - L9
+     - medium
+     - With true diffusion at every partition pin, the top's 367 diodes by distance at the partition edge no longer
+       served (``top-route-19``), and the strict deck still found two gates at 200.5 at the top (``top-antenna-8``),
+       where the router's check leaves the gate's own Metal1 out.
+     - The diodes by distance are gone; the top runs the partition's antenna round at a 5% margin of the ratio after
+       detailed routing.
+     - ``top-route-21`` (96 diodes, 2 of them on the nets to partition pins), sign-off's antenna check in
+       ``top-signoff-14``, the strict deck ``top-antenna-9`` (no gate over 200)

@@ -7,8 +7,8 @@ It is delivered as one hard block, ``gaillardia_trg`` (3,398.88 x 2,124.36 um), 
 hardened partition ``gaillardia_band`` and eight 512x64 SRAM banks.
 
 These notes are for release 2.1. Every figure below comes from its final runs: the partition's database of run
-``band-final-9``, signed off in run ``band-signoff-6``, and the top's database of run ``top-route-19``, signed off in
-run ``top-signoff-13``. Both sign-off runs give SIGNOFF PASS. The build of release 2.1 from a clean checkout, which
+``band-final-9``, signed off in run ``band-signoff-6``, and the top's database of run ``top-route-21``, signed off in
+run ``top-signoff-14``. Both sign-off runs give SIGNOFF PASS. The build of release 2.1 from a clean checkout, which
 also writes and reads back the hand-off views, has not been run yet, so the views are to be taken from it once it
 has passed.
 What is seen at the ports and registers is specified in the Gaillardia-TRG interface specification, and these notes do
@@ -22,11 +22,11 @@ Release 2.1 keeps release 2.0's function, ports, register map and programming ru
 ``ID`` reads 0x4754_0210, with a metal revision field (Identification).
 Both levels carry spare-cell islands for later changes in metal alone (Spare islands).
 Every partition pin now reaches its own buffer and antenna diode on its own layer, so the partition's abstract gives
-true diffusion areas at its pins, and its pins are where release 2.0 had them.
-The top's pin placer has moved 247 of the block's pins by 0.84 to 325 um along the same edges (Pins), so a chip
-floorplan made for release 2.0 must take release 2.1's abstract.
-The block's insertion delay on ``clk`` grows from 3.038 to 3.101 ns at slow, its power on the workload from 114.6 to
-120.1 mW, and its port skew on ``clk`` from 0.105 to 0.262 ns. The port budgets are unchanged.
+true diffusion areas at its pins, and the block no longer adds diodes by distance at the partition edge.
+The pins of both levels are where release 2.0 had them, in layer and box, so a chip floorplan made for release 2.0
+stands (Pins).
+The block's insertion delay on ``clk`` grows from 3.038 to 3.163 ns at slow, its power on the workload from 114.6 to
+120.0 mW, and its port skew on ``clk`` from 0.105 to 0.297 ns. The port budgets are unchanged.
 Parts of releases 1.0, 1.1 and 2.0 all read 0x4754_0100, and a part of release 1.0 needs the 1.0 rule for
 ``TRIG_ALIGN``: written with both triggers disabled and the queue empty (Programming restrictions).
 
@@ -85,24 +85,25 @@ Clocks
      - scan shift
      - mean register arrival after the pin, slow / typical / fast
    * - ``clk``
-     - south edge, x = 2,062.56 um, Metal2
+     - south edge, x = 2,072.16 um, Metal2
      - 8.695 ns (115 MHz)
      - 40 ns
-     - 3.101 / not measured / 1.358 ns
+     - 3.163 / 2.012 / 1.374 ns
    * - ``pclk``
-     - south edge, x = 2,076.96 um, Metal2
+     - south edge, x = 2,084.64 um, Metal2
      - 20 ns (50 MHz), asynchronous to ``clk``
      - 40 ns
-     - 0.717 at slow
+     - 0.708 / 0.452 / 0.305 ns
 
-The chip's clock tree should treat the mean arrival as the block's insertion delay (``top-signoff-13``,
-``make check-flat-clocks``). The typical corner's arrivals were not measured in release 2.1.
+The chip's clock tree should treat the mean arrival as the block's insertion delay (``top-signoff-14``,
+``make check-flat-clocks``).
 The uncertainty is 0.29 ns for setup and 0.05 ns for hold.
-The worst clock slew is 89.5 ps at the typical corner (limit 150 ps).
+The worst clock slew is 129.7 ps at the typical corner (limit 150 ps), on the clock pin of the spare flop
+``spare_island_3_flop0``; the worst on a logic register is lower.
 
-The top's own registers on ``clk`` lie between 2.739 and 3.699 ns at slow, the spare flops included.
+The top's own registers on ``clk`` lie between 2.836 and 3.789 ns at slow, the spare flops included.
 The partitions and SRAMs hang on their own branches from the root, with these offsets in the flat analysis of
-``top-route-19`` (each partition's netlist and parasitics of ``band-final-9``, ``make check-flat-clocks``):
+``top-route-21`` (each partition's netlist and parasitics of ``band-final-9``, ``make check-flat-clocks``):
 
 .. list-table::
    :header-rows: 1
@@ -112,12 +113,12 @@ The partitions and SRAMs hang on their own branches from the root, with these of
      - fast
      - plan
    * - partition registers against the top's mean
-     - +0.279 to +0.317 ns (3.380 to 3.418 ns after the pin)
-     - +0.147 to +0.170 ns (1.505 to 1.528 ns)
+     - +0.191 to +0.209 ns (3.354 to 3.372 ns after the pin)
+     - +0.104 to +0.112 ns (1.478 to 1.486 ns)
      - within 0.5 ns
    * - acquisition banks, ahead of the top's mean
-     - 1.791 to 1.826 ns
-     - 0.800 to 0.827 ns
+     - 1.678 to 1.761 ns
+     - 0.741 to 0.802 ns
      - at least 0.85 and 0.35 ns
    * - FIFO SRAMs, ahead of their partition's registers
      - 1.936 ns
@@ -172,8 +173,8 @@ The minimum delay is 0 on every port.
 
 The reset pins are bounded by one period of their own clock from the pin to the first synchronizer stages, with no
 hold check.
-Port registers lie within 0.262 ns of the mean on ``clk`` (153 registers) and 0.438 ns on ``pclk`` (63 registers) at
-slow, against limits of 0.5 and 0.6 ns (``top-signoff-13``).
+Port registers lie within 0.297 ns of the mean on ``clk`` (153 registers) and 0.431 ns on ``pclk`` (63 registers) at
+slow, against limits of 0.5 and 0.6 ns (``top-signoff-14``).
 
 Inside the block the partition's own budgets are 3.8 ns on its band inputs and 4.5 ns on every other port,
 and 12 ns on its scan ports in shift, referred to its own mean register arrival.
@@ -195,11 +196,11 @@ Pins
    * - east
      - ``out_*``, ``trig_*``
      - Metal3
-     - y = 463.26 to 1,139.46
+     - y = 463.26 to 1,288.98
    * - north
      - ``rd_*``
      - Metal2
-     - x = 3,165.60 to 3,361.44, over the read engine
+     - x = 3,165.60 to 3,359.52, over the read engine
    * - south
      - APB, ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_*``, ``test_mode``
      - Metal2
@@ -240,11 +241,11 @@ The static drop limit of 3% is shared between the levels, since their drops add.
      - ``band-signoff-6``
    * - top
      - 2.0%
-     - 0.325% (3.90 mV) on VDD, 0.283% on VSS
-     - ``top-signoff-13``
+     - 0.314% (3.77 mV) on VSS, 0.276% on VDD
+     - ``top-signoff-14``
 
 The drops take ideal supplies at the feed points, so the chip grid ahead of them is not counted.
-On the workload test the block draws 120.1 mW at the typical corner (``top-signoff-13``).
+On the workload test the block draws 120.0 mW at the typical corner (``top-signoff-14``).
 That figure counts each partition by its own run (23.1 mW, ``band-signoff-6``) and each SRAM by its Liberty view,
 so it is an estimate.
 
@@ -281,7 +282,7 @@ except the spare flops of the islands (Spare islands).
 
 Chain 18 is the longest, so one load takes 853 shift cycles.
 The chains are stitched on the first global placement.
-The scan shift check passed through every chain on both levels' final netlists of ``band-final-9`` and ``top-route-19``,
+The scan shift check passed through every chain on both levels' final netlists of ``band-final-9`` and ``top-route-21``,
 with the spare flops on no chain.
 
 * ``scan_en`` high selects the scan input of every scan flop and holds every clock gate open.
@@ -312,7 +313,7 @@ Resets
 The sample domain leaves reset three ``clk`` edges after ``rst_n`` rises.
 The exact outcome of each case is given in the Gaillardia-TRG interface specification, section Resets.
 The testbench runs each reset alone in mid-traffic and both together at these lengths (``+test=reset_alone`` and
-``+test=reset_both`` in ``top-signoff-13``).
+``+test=reset_both`` in ``top-signoff-14``).
 
 Identification
 --------------
@@ -415,7 +416,7 @@ A used input is taken off its tie net and connected to the new net. Inputs left 
 
 The islands' places follow, as ``make spare-islands-table`` (scripts/spare_islands_table.tcl) writes them from the
 placed databases of runs ``band-spares-1`` and ``top-spares-1``, and it writes the same table from those of release
-2.1's ``band-final-9`` and ``top-route-19``.
+2.1's ``band-final-9`` and ``top-route-21``.
 No later step moves an island cell, which ``make signoff`` checks on the final databases.
 The partition's islands are in the partition's own coordinates. Its four copies stand in R0 at x = 24.96 um and
 y = 3.78, 540.54, 1,077.30 and 1,614.06 um (``u_band0`` to ``u_band3``), so each island of the partition is found
@@ -762,10 +763,7 @@ Known limits
 
 * Each hand-off SDC holds the port budgets as plain numbers at one corner, referred to the mean register arrival of
   the top at that corner. A chip tree that clocks the block differently must shift them.
-* Under the stricter reading of the kit's antenna deck, which is run by hand and is not part of sign-off, two gates
-  lie at the ratio of 200.5 and none above 220 (``top-antenna-8``), on register ``u_acq/u_pair2/read_data[19]``.
-  The reading allows such gates as listed rows. The partition has none.
-* Every partition pin reaches its buffer and diode on its own layer, and the block still adds its own diode beside
-  each gate that a partition output drives from 100 um or more away and beside each partition input whose net
-  reaches that far (367).
-* The block's pins are not where release 2.0 had them (Changes from release 2.0).
+* Under the stricter reading of the kit's antenna deck, which is run by hand and is not part of sign-off, no gate of
+  either level lies over the ratio of 200 (``band-strict-4``, ``top-antenna-9``).
+* Every partition pin reaches its buffer and diode on its own layer. At the block's level the router's antenna repair
+  places the diodes that the block's own wires need, 2 of them on the 735 nets that reach a partition pin.

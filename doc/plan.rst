@@ -763,6 +763,12 @@ placer counts some 180,000 um2 of fixed area in any region and diverges in a sma
 Held there, the engine sat halfway down the strip, 900 um from ``rd_ready``, so after global placement it moves north
 as it lies until its highest cell meets the core's top edge, and the region shrinks to the rows it then covers.
 The readout pins take the north edge over the region (flow/scripts/top_pins.tcl).
+From release 2.1 every top pin that the pin placer placed in release 2.0 is placed from release 2.0's list
+(flow/gaillardia_trg/pins.tcl, written by release 2.0's pin placement), so the block's abstract keeps its pins, and
+``make check-top-floorplan`` holds each listed pin to its layer and position.
+After the tree, a cell that the bank column hook sends east and puts into the engine's group is placed at the
+region's west edge: the banks' halo east of the column holds no rows, and the legalizer, finding no site for a group's
+cell off its rows, places the whole group again from the region's edges.
 
 Each level's own sign-off configuration holds its die to the derived outline as a goal, inside the specification's
 ceilings of 1,090,000 and 7,560,000 um2.
@@ -954,10 +960,12 @@ The difference is the stage's slack less sign-off's, so a positive figure is wha
 
 Release 2.0 repaired the partition to 0.5 ns after the tree and at global routing, and the top to 0.3 ns at global
 routing, with hold margins of 0.03 and 0.08 ns and no setup margin at placement.
-Release 2.1 is built with the margins above. Its own correlation gives partition 0.45, 0.75 and 0.75 ns of setup and
-0.05 ns of hold, and top 1.20, 1.30 and 0.80 ns and 0.26 ns (runs/stage_correlation_1.rst), so one round has not
-settled them. The partition's change at global routing is a single group-sum net that global routing estimated on
-Metal5, and the top's hold figure comes from ten pin channel registers that read 0.26 ns better at global routing,
+Release 2.1 is built with the margins above. Its own correlation gives the partition 0.45, 0.75 and 0.75 ns of setup
+and 0.05 ns of hold (``band-final-9``), and the released top 0.55, 0.70 and 0.65 ns and 0.18 ns (``top-route-21``;
+runs/stage_correlation_1.rst), so one round has not settled them. The top's setup margins stand above what its own
+figures give. The partition's change at global routing is a single group-sum net that global routing estimated on
+Metal5, and the top's hold figure comes from pin channel registers that take the packer's or a bank's data and read
+up to 0.24 ns better at global routing (the top's worst hold path, ``u_pack/pack_data[27]`` to pair 0, among them),
 so neither is taken until its cause is found.
 The largest differences are on the short filter's group sums in the partition, and on the event queue's slot counter,
 a pin channel's scan path and the east output registers at the top.

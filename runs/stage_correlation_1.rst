@@ -72,6 +72,41 @@ and 0.26 ns, so one round of derivation has not settled.
   pin channel registers of pair 2 that take a bank's output (``u_acq/u_pair2/line_data[11]``). Sign-off gives them
   +0.094 to +0.097 ns, above the hold margin, so the route ECO did not touch them.
 
+Released top
+------------
+
+Run ``correlation-3`` repeated the top's correlation on release 2.1's released top, ``top-route-21`` with
+``top-signoff-14`` (release 2.0's pin positions, no boundary diodes by distance; runs/gaillardia_trg_route_5.rst).
+Its endpoint tables replace those of ``top-route-19`` in runs/correlation/release_2_1/gaillardia_trg/.
+
+.. list-table:: Top of ``top-route-21``: stage slack less sign-off slack, ns (median, 90th percentile, largest)
+   :header-rows: 1
+
+   * - stage and corner
+     - differences
+     - largest at
+   * - placement, setup at slow
+     - +0.541, +2.045, +2.162
+     - ``u_band2/scan_in[2]``
+   * - after the tree, setup at slow
+     - +0.160, +0.363, +0.655
+     - ``u_acq/u_read/spine_data[28]``
+   * - global routing, setup at slow
+     - -0.047, +0.206, +0.636
+     - ``u_acq/u_read/spine_data[28]``
+   * - after the tree, hold at fast
+     - +0.052, +0.213, +0.414
+     - ``u_acq/u_pair1/line_data[33]`` (scan input)
+   * - global routing, hold at fast
+     - +0.041, +0.170, +0.238
+     - ``u_acq/u_pair0/line_data[27]``
+
+The rules give 0.55, 0.70 and 0.65 ns of setup and 0.18 ns of hold. The setup margins that the top was built with
+(0.60, 1.00 and 0.85 ns) stand above them; the hold margin (0.09 ns) does not. The largest hold difference at global
+routing is the top's worst hold endpoint at sign-off, ``u_acq/u_pair0/line_data[27]`` from the packer (+0.024 ns at
+sign-off, +0.262 ns at global routing), so global routing's repair did not see it and the route ECO, which mends only
+endpoints under 20 ps, left it.
+
 Not done
 --------
 

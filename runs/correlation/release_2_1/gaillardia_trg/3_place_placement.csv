@@ -1,201 +1,201 @@
 corner,delay,endpoint,signoff_slack,stage_slack,difference
-slow,max,u_acq/u_read/gen_entry[5].u_entry_gate/u_cell/GATE,0.8137,2.0875,1.2738
-slow,max,u_trigger/u_queue/g_entry[7].u_entry_gate/u_cell/GATE,0.8276,2.4455,1.6179
-slow,max,u_acq/u_read/lines_to_request[10]$_DFF_PN0_/D,0.8536,1.7777,0.9241
-slow,max,u_trigger/u_queue/g_entry[3].u_entry_gate/u_cell/GATE,0.8538,2.4472,1.5934
-slow,max,u_acq/u_read/gen_entry[4].u_entry_gate/u_cell/GATE,0.8550,2.1375,1.2825
-slow,max,u_acq/u_read/lines_to_request[6]$_DFF_PN0_/D,0.8614,1.7645,0.9031
-slow,max,u_acq/u_read/lines_to_request[7]$_DFF_PN0_/D,0.8800,1.7631,0.8831
-slow,max,u_acq/u_read/lines_to_request[11]$_DFF_PN0_/D,0.8917,1.7587,0.8670
-slow,max,u_acq/u_read/lines_to_request[4]$_DFF_PN0_/D,0.9040,1.7921,0.8881
-slow,max,u_acq/u_read/lines_to_request[3]$_DFF_PN0_/D,0.9047,1.7981,0.8934
-slow,max,u_acq/u_read/lines_to_request[8]$_DFF_PN0_/D,0.9105,1.7978,0.8873
-slow,max,u_acq/u_read/gen_entry[2].u_entry_gate/u_cell/GATE,0.9318,2.0915,1.1597
-slow,max,u_acq/u_read/u_port_gate/u_cell/GATE,0.9527,2.5940,1.6413
-slow,max,u_trigger/u_queue/g_entry[4].u_entry_gate/u_cell/GATE,0.9624,2.4422,1.4798
-slow,max,u_acq/u_read/gen_entry[1].u_entry_gate/u_cell/GATE,0.9658,2.1276,1.1618
-slow,max,u_acq/acq_state[0]$_DFFE_PN0P_/D,0.9699,0.7348,-0.2351
-slow,max,u_acq/u_read/gen_entry[0].u_entry_gate/u_cell/GATE,0.9814,2.1863,1.2049
-slow,max,u_acq/acq_state[1]$_DFFE_PN0P_/D,0.9980,0.7350,-0.2630
-slow,max,u_acq/u_read/gen_entry[3].u_entry_gate/u_cell/GATE,1.0381,2.1755,1.1374
-slow,max,u_pack/pack_data[61]$_SDFF_PN0_/D,1.0427,1.4432,0.4005
-slow,max,u_trigger/u_queue/g_entry[0].u_entry_gate/u_cell/GATE,1.0477,2.4441,1.3964
-slow,max,u_trigger/u_queue/g_entry[6].u_entry_gate/u_cell/GATE,1.0703,2.5154,1.4451
-slow,max,u_trigger/u_queue/slot_count[15]$_DFF_PN0_/D,1.0982,3.2111,2.1129
-slow,max,u_trigger/u_queue/g_entry[5].u_entry_gate/u_cell/GATE,1.1107,2.5307,1.4200
-slow,max,u_trigger/u_queue/g_entry[2].u_entry_gate/u_cell/GATE,1.1365,2.5295,1.3930
-slow,max,u_pack/pack_data[60]$_SDFF_PN0_/D,1.1596,1.4562,0.2966
-slow,max,u_trigger/u_queue/g_entry[1].u_entry_gate/u_cell/GATE,1.1663,2.5192,1.3529
-slow,max,u_acq/u_read/u_count_gate/u_cell/GATE,1.1700,2.5347,1.3647
-slow,max,u_acq/u_read/outstanding[2]$_DFF_PN0_/D,1.1742,1.3398,0.1656
-slow,max,u_acq/u_read/lines_to_request[0]$_DFF_PN0_/D,1.1897,2.0495,0.8598
-slow,max,u_pack/pack_data[62]$_DFF_P_/D,1.2395,0.9637,-0.2758
-slow,max,u_acq/u_read/lines_to_request[12]$_DFF_PN0_/D,1.2445,2.1068,0.8623
-slow,max,u_acq/u_read/lines_to_request[2]$_DFF_PN0_/D,1.2638,2.1191,0.8553
-slow,max,u_acq/u_read/lines_to_request[5]$_DFF_PN0_/D,1.2820,2.1166,0.8346
-slow,max,u_trigger/u_queue/slot_count[14]$_DFF_PN0_/D,1.3499,3.3428,1.9929
-slow,max,u_acq/u_read/read_row[0]$_DFF_PN0_/RESET_B,1.3509,3.1392,1.7883
-slow,max,u_acq/u_read/read_row[4]$_DFF_PN0_/RESET_B,1.3509,3.1407,1.7898
-slow,max,u_acq/u_read/read_row[1]$_DFF_PN0_/RESET_B,1.3537,3.1421,1.7884
-slow,max,u_acq/u_read/read_row[2]$_DFF_PN0_/RESET_B,1.3539,3.1428,1.7889
-slow,max,u_acq/u_read/read_row[6]$_DFF_PN0_/RESET_B,1.3540,3.1432,1.7892
-slow,max,u_acq/u_read/read_row[3]$_DFF_PN0_/RESET_B,1.3542,3.1440,1.7898
-slow,max,u_acq/u_read/queue_count[2]$_DFF_PN0_/D,1.3835,1.3930,0.0095
-slow,max,u_acq/u_read/lines_to_request[1]$_DFF_PN0_/D,1.3914,2.2352,0.8438
-slow,max,u_acq/u_read/outstanding[1]$_DFF_PN0_/D,1.3981,1.5020,0.1039
-slow,max,u_acq/u_read/queue_tail[2]$_DFFE_PN0P_/D,1.4723,1.7168,0.2445
-slow,max,u_trigger/u_queue/write_pointer[3]$_DFFE_PN0P_/D,1.4753,2.2102,0.7349
-slow,max,u_trigger/u_queue/write_pointer[2]$_DFFE_PN0P_/D,1.4849,2.1750,0.6901
-slow,max,u_band3/scan_in[3],1.4870,3.4994,2.0124
-slow,max,u_band3/scan_in[1],1.4915,3.5181,2.0266
-slow,max,u_band3/scan_in[0],1.5081,3.5677,2.0596
-slow,max,u_trigger/u_queue/write_pointer[0]$_DFFE_PN0P_/D,1.5356,2.2121,0.6765
-slow,max,u_acq/u_read/queue_tail[1]$_DFFE_PN0P_/D,1.5384,1.7420,0.2036
-slow,max,u_acq/u_read/queue_count[1]$_DFF_PN0_/D,1.5416,1.5748,0.0332
-slow,max,u_acq/u_read/lines_to_request[9]$_DFF_PN0_/D,1.5922,2.4141,0.8219
-slow,max,u_acq/line_address[1]$_DFF_PN0_/D,1.6161,2.5004,0.8843
-slow,max,u_trigger/u_queue/write_pointer[1]$_DFFE_PN0P_/D,1.6710,2.1982,0.5272
-slow,max,u_trigger/u_queue/slot_count[13]$_DFF_PN0_/D,1.6714,3.5152,1.8438
-slow,max,u_acq/u_read/channel_valid[1]$_DFF_PN0_/RESET_B,1.6731,3.1390,1.4659
-slow,max,u_acq/line_address[2]$_DFF_PN0_/D,1.6731,2.6174,0.9443
-slow,max,u_band3/scan_in[2],1.6754,3.6119,1.9365
-slow,max,u_trigger/u_queue/read_pointer[3]$_DFFE_PN0P_/D,1.6822,2.2948,0.6126
-slow,max,u_acq/u_read/queue_count[0]$_DFF_PN0_/D,1.6976,1.7075,0.0099
-slow,max,u_acq/u_read/rd_data[39]$_DFF_PN0_/RESET_B,1.7248,2.9338,1.2090
-slow,max,u_acq/u_read/rd_data[25]$_DFF_PN0_/RESET_B,1.7259,2.9212,1.1953
-slow,max,u_acq/u_read/rd_data[51]$_DFF_PN0_/RESET_B,1.7261,2.9262,1.2001
-slow,max,u_acq/u_read/rd_data[37]$_DFF_PN0_/RESET_B,1.7275,2.9264,1.1989
-slow,max,u_acq/u_read/rd_data[22]$_DFF_PN0_/RESET_B,1.7290,2.8991,1.1701
-slow,max,u_acq/u_read/rd_data[50]$_DFF_PN0_/RESET_B,1.7303,2.9270,1.1967
-slow,max,u_acq/u_read/rd_data[28]$_DFF_PN0_/RESET_B,1.7306,2.9037,1.1731
-slow,max,u_acq/u_read/rd_data[29]$_DFF_PN0_/RESET_B,1.7320,2.9090,1.1770
-slow,max,u_acq/u_read/rd_data[23]$_DFF_PN0_/RESET_B,1.7322,2.9006,1.1684
-slow,max,u_acq/u_read/rd_data[48]$_DFF_PN0_/RESET_B,1.7327,2.9075,1.1748
-slow,max,u_acq/u_read/rd_data[52]$_DFF_PN0_/RESET_B,1.7331,2.9217,1.1886
-slow,max,u_trigger/u_queue/read_pointer[2]$_DFFE_PN0P_/D,1.7333,2.3518,0.6185
-slow,max,u_acq/u_read/rd_data[47]$_DFF_PN0_/RESET_B,1.7336,2.9010,1.1674
-slow,max,u_acq/u_read/rd_data[49]$_DFF_PN0_/RESET_B,1.7340,2.9035,1.1695
-slow,max,u_acq/u_read/rd_data[9]$_DFF_PN0_/RESET_B,1.7349,2.9350,1.2001
-slow,max,u_acq/u_read/rd_data[56]$_DFF_PN0_/RESET_B,1.7389,2.9013,1.1624
-slow,max,u_acq/u_read/rd_data[27]$_DFF_PN0_/RESET_B,1.7399,2.9239,1.1840
-slow,max,u_band0/scan_in[2],1.7804,4.4677,2.6873
-slow,max,u_acq/u_read/queue_tail[2]$_DFFE_PN0P_/RESET_B,1.7827,3.0335,1.2508
-slow,max,u_acq/u_read/read_bank[4]$_DFF_PN0_/RESET_B,1.7835,3.0337,1.2502
-slow,max,u_acq/line_address[6]$_DFF_PN0_/D,1.7935,2.6190,0.8255
-slow,max,u_acq/line_address[5]$_DFF_PN0_/D,1.7937,2.6250,0.8313
-slow,max,u_acq/line_address[11]$_DFF_PN0_/D,1.7966,2.6293,0.8327
-slow,max,u_acq/line_address[9]$_DFF_PN0_/D,1.8045,2.6299,0.8254
-slow,max,u_sum/sum_lt_data[32]$_DFF_P_/D,1.8136,2.5147,0.7011
-slow,max,u_acq/u_read/read_bank[5]$_DFF_PN0_/RESET_B,1.8173,3.0351,1.2178
-slow,max,u_acq/u_read/queue_count[0]$_DFF_PN0_/RESET_B,1.8174,3.0342,1.2168
-slow,max,u_pack/pack_data[63]$_DFF_P_/D,1.8197,2.7439,0.9242
-slow,max,u_acq/line_address[3]$_DFF_PN0_/D,1.8215,2.6133,0.7918
-slow,max,u_band2/scan_in[3],1.8302,3.8834,2.0532
-slow,max,u_acq/u_read/queue_head[2]$_DFFE_PN0P_/D,1.8350,1.8255,-0.0095
-slow,max,u_acq/u_read/lines_to_request[1]$_DFF_PN0_/RESET_B,1.8427,3.5879,1.7452
-slow,max,u_acq/u_read/lines_to_request[0]$_DFF_PN0_/RESET_B,1.8431,3.5876,1.7445
-slow,max,u_acq/u_read/lines_to_request[9]$_DFF_PN0_/RESET_B,1.8436,3.5875,1.7439
-slow,max,u_acq/u_read/lines_to_request[3]$_DFF_PN0_/RESET_B,1.8439,3.5886,1.7447
-slow,max,u_acq/u_read/lines_to_request[8]$_DFF_PN0_/RESET_B,1.8455,3.5892,1.7437
-slow,max,u_acq/u_read/lines_to_request[4]$_DFF_PN0_/RESET_B,1.8455,3.5895,1.7440
-slow,max,u_acq/line_address[8]$_DFF_PN0_/D,1.8459,2.6574,0.8115
-fast,min,u_east/cross_data[62]$_DFF_P_/SCD,0.0426,0.2115,0.1689
-fast,min,u_acq/u_pair2/line_data[56]$_DFF_P_/D,0.0754,0.3037,0.2283
-fast,min,u_acq/u_pair2/line_data[53]$_DFF_P_/SCD,0.0780,0.3023,0.2243
-fast,min,u_trigger/u_queue/g_entry[0].line[15]$_DFF_P_/SCD,0.0823,0.1716,0.0893
-fast,min,u_trigger/slot_delay[3]$_DFF_PN0_/SCD,0.0842,0.1912,0.1070
-fast,min,u_east/out_data[12]$_DFF_PN0_/SCD,0.0849,0.2620,0.1771
-fast,min,u_sum/pair_high[1][15]$_DFF_P_/SCD,0.0858,0.1889,0.1031
-fast,min,u_trigger/u_queue/g_entry[0].line[13]$_DFF_P_/SCD,0.0865,0.1720,0.0855
-fast,min,u_east/out_data[62]$_DFF_PN0_/SCD,0.0893,0.2445,0.1552
-fast,min,u_acq/u_pair1/line_data[11]$_DFF_P_/D,0.0909,0.3677,0.2768
-fast,min,u_trigger/u_queue/overflow_event$_DFF_PN0_/SCD,0.0909,0.2028,0.1119
-fast,min,u_trigger/u_edge/armed$_DFFE_PN0P_/D,0.0912,0.2497,0.1585
-fast,min,u_trigger/u_queue/g_entry[0].line[10]$_DFF_P_/SCD,0.0927,0.1807,0.0880
-fast,min,u_trigger/u_queue/g_entry[2].line[11]$_DFF_P_/SCD,0.0932,0.1764,0.0832
-fast,min,u_trigger/u_queue/g_entry[2].line[12]$_DFF_P_/SCD,0.0936,0.1756,0.0820
-fast,min,u_acq/u_pair2/line_data[10]$_DFF_P_/D,0.0938,0.3921,0.2983
-fast,min,u_trigger/u_queue/g_entry[2].line[0]$_DFF_P_/SCD,0.0940,0.1812,0.0872
-fast,min,u_trigger/u_queue/g_entry[2].line[5]$_DFF_P_/SCD,0.0949,0.1819,0.0870
-fast,min,u_sum/pair_low[0][15]$_DFF_P_/SCD,0.0954,0.2045,0.1091
-fast,min,u_acq/u_pair2/line_data[7]$_DFF_P_/D,0.0955,0.3924,0.2969
-fast,min,u_trigger/u_queue/g_entry[2].line[15]$_DFF_P_/SCD,0.0956,0.1733,0.0777
-fast,min,u_sum/lt_capture_valid[0]$_DFF_PN0_/SCD,0.0964,0.1950,0.0986
-fast,min,u_trigger/u_queue/g_entry[2].line[2]$_DFF_P_/SCD,0.0966,0.1790,0.0824
-fast,min,u_acq/u_read/gen_entry[1].entry_data[59]$_DFF_P_/SCD,0.0967,0.2391,0.1424
-fast,min,u_trigger/u_queue/g_entry[2].line[3]$_DFF_P_/SCD,0.0967,0.1795,0.0828
-fast,min,u_acq/u_pair2/line_data[11]$_DFF_P_/D,0.0969,0.3932,0.2963
-fast,min,u_trigger/u_queue/g_entry[2].line[6]$_DFF_P_/SCD,0.0975,0.1807,0.0832
-fast,min,u_trigger/line_count[10]$_DFF_PN0_/SCD,0.0975,0.1843,0.0868
-fast,min,u_trigger/u_queue/g_entry[2].sample[1]$_DFF_P_/SCD,0.0979,0.1779,0.0800
-fast,min,u_trigger/u_queue/g_entry[0].kind$_DFF_P_/SCD,0.0983,0.1810,0.0827
-fast,min,u_acq/u_pair1/line_data[25]$_DFF_P_/D,0.0986,0.3933,0.2947
-fast,min,u_trigger/u_queue/g_entry[0].line[3]$_DFF_P_/SCD,0.0996,0.1820,0.0824
-fast,min,u_trigger/u_queue/g_entry[1].line[10]$_DFF_P_/SCD,0.0996,0.1934,0.0938
-fast,min,u_acq/u_pair2/line_data[9]$_DFF_P_/D,0.0998,0.3918,0.2920
-fast,min,u_trigger/u_queue/g_entry[1].line[0]$_DFF_P_/SCD,0.0999,0.1917,0.0918
-fast,min,u_acq/u_read/gen_entry[4].entry_data[53]$_DFF_P_/D,0.1006,0.2453,0.1447
-fast,min,u_acq/u_read/gen_entry[4].entry_data[54]$_DFF_P_/SCD,0.1014,0.1718,0.0704
-fast,min,u_sum/pair_high[1][14]$_DFF_P_/SCD,0.1018,0.2016,0.0998
-fast,min,u_acq/u_pair2/line_data[8]$_DFF_P_/D,0.1019,0.3928,0.2909
-fast,min,u_trigger/u_queue/g_entry[0].line[1]$_DFF_P_/SCD,0.1019,0.1867,0.0848
-fast,min,u_sum/pair_high[1][7]$_DFF_P_/SCD,0.1020,0.2030,0.1010
-fast,min,u_east/cross_sample[0]$_DFFE_PP_/D,0.1021,0.2510,0.1489
-fast,min,u_acq/u_read/gen_entry[4].entry_data[6]$_DFF_P_/D,0.1021,0.2405,0.1384
-fast,min,u_trigger/u_queue/g_entry[2].line[9]$_DFF_P_/SCD,0.1021,0.1850,0.0829
-fast,min,u_acq/u_read/gen_entry[4].entry_data[21]$_DFF_P_/SCD,0.1022,0.1727,0.0705
-fast,min,u_acq/u_read/gen_entry[1].entry_data[48]$_DFF_P_/D,0.1026,0.2516,0.1490
-fast,min,u_acq/u_read/gen_entry[4].entry_data[12]$_DFF_P_/SCD,0.1029,0.2364,0.1335
-fast,min,u_acq/u_pair1/line_data[8]$_DFF_P_/D,0.1030,0.3577,0.2547
-fast,min,u_east/cross_data[55]$_DFF_P_/SCD,0.1034,0.2525,0.1491
-fast,min,u_sum/pair_low[2][1]$_DFF_P_/SCD,0.1035,0.2670,0.1635
-fast,min,u_trigger/u_queue/g_entry[2].line[1]$_DFF_P_/SCD,0.1036,0.1827,0.0791
-fast,min,u_acq/u_read/gen_entry[4].entry_data[35]$_DFF_P_/SCD,0.1037,0.1753,0.0716
-fast,min,u_acq/u_read/gen_entry[4].entry_data[25]$_DFF_P_/SCD,0.1039,0.1737,0.0698
-fast,min,u_acq/u_read/gen_entry[4].entry_data[60]$_DFF_P_/SCD,0.1040,0.1725,0.0685
-fast,min,u_acq/u_read/gen_entry[4].entry_data[24]$_DFF_P_/SCD,0.1040,0.1723,0.0683
-fast,min,u_trigger/u_queue/g_entry[0].line[2]$_DFF_P_/SCD,0.1043,0.1845,0.0802
-fast,min,u_regs/access_stage[1]$_DFF_PN0_/SCD,0.1045,0.1685,0.0640
-fast,min,u_acq/u_read/gen_entry[4].entry_data[11]$_DFF_P_/D,0.1050,0.2500,0.1450
-fast,min,u_acq/u_read/gen_entry[4].entry_data[3]$_DFF_P_/D,0.1050,0.2388,0.1338
-fast,min,u_acq/u_read/gen_entry[4].entry_data[42]$_DFF_P_/SCD,0.1054,0.1711,0.0657
-fast,min,u_acq/u_read/gen_entry[4].entry_data[31]$_DFF_P_/SCD,0.1054,0.1719,0.0665
-fast,min,u_trigger/u_queue/g_entry[0].line[4]$_DFF_P_/SCD,0.1054,0.1858,0.0804
-fast,min,u_trigger/u_queue/g_entry[2].line[7]$_DFF_P_/SCD,0.1055,0.1853,0.0798
-fast,min,u_acq/u_pair2/line_data[25]$_DFF_P_/D,0.1058,0.4373,0.3315
-fast,min,u_acq/u_read/gen_entry[4].entry_data[14]$_DFF_P_/SCD,0.1058,0.1763,0.0705
-fast,min,u_acq/u_pair2/line_data[0]$_DFF_P_/D,0.1059,0.3929,0.2870
-fast,min,u_acq/u_read/gen_entry[1].entry_data[13]$_DFF_P_/SCD,0.1061,0.1763,0.0702
-fast,min,u_acq/u_read/gen_entry[4].entry_data[28]$_DFF_P_/SCD,0.1062,0.1751,0.0689
-fast,min,u_acq/u_read/gen_entry[4].entry_data[25]$_DFF_P_/D,0.1065,0.2430,0.1365
-fast,min,u_acq/u_read/gen_entry[1].entry_data[11]$_DFF_P_/D,0.1067,0.2498,0.1431
-fast,min,u_regs/access_stage[1]$_DFF_PN0_/D,0.1068,0.1710,0.0642
-fast,min,u_acq/u_read/gen_entry[1].entry_data[49]$_DFF_P_/SCD,0.1071,0.2410,0.1339
-fast,min,u_acq/u_read/gen_entry[4].entry_data[20]$_DFF_P_/D,0.1071,0.2538,0.1467
-fast,min,u_trigger/line_count[9]$_DFF_PN0_/SCD,0.1072,0.1956,0.0884
-fast,min,u_acq/u_read/gen_entry[4].entry_data[15]$_DFF_P_/SCD,0.1073,0.1744,0.0671
-fast,min,u_acq/u_read/gen_entry[1].entry_data[7]$_DFF_P_/D,0.1074,0.2413,0.1339
-fast,min,u_acq/u_read/gen_entry[1].entry_data[5]$_DFF_P_/SCD,0.1075,0.2409,0.1334
-fast,min,u_acq/u_read/gen_entry[1].entry_data[19]$_DFF_P_/D,0.1077,0.2477,0.1400
-fast,min,u_regs/access_stage[2]$_DFF_PN0_/SCD,0.1078,0.2347,0.1269
-fast,min,u_acq/u_read/gen_entry[1].entry_data[22]$_DFF_P_/D,0.1079,0.2416,0.1337
-fast,min,u_acq/u_read/gen_entry[4].entry_data[19]$_DFF_P_/D,0.1079,0.2485,0.1406
-fast,min,u_acq/u_read/gen_entry[1].entry_data[6]$_DFF_P_/D,0.1080,0.2421,0.1341
-fast,min,u_acq/u_read/gen_entry[1].entry_data[29]$_DFF_P_/D,0.1082,0.2536,0.1454
-fast,min,u_acq/u_read/gen_entry[4].entry_data[60]$_DFF_P_/D,0.1082,0.2471,0.1389
-fast,min,u_acq/u_pair1/line_data[21]$_DFF_P_/D,0.1083,0.3171,0.2088
-fast,min,u_acq/u_read/gen_entry[4].entry_data[44]$_DFF_P_/SCD,0.1083,0.1721,0.0638
-fast,min,u_acq/u_read/gen_entry[4].entry_data[26]$_DFF_P_/SCD,0.1084,0.1765,0.0681
-fast,min,u_acq/u_read/gen_entry[4].entry_data[29]$_DFF_P_/D,0.1085,0.2528,0.1443
-fast,min,u_trigger/trig_fire$_DFF_PN0_/SCD,0.1088,0.2262,0.1174
-fast,min,u_sum/g_band[2].fp_word[40]$_DFF_P_/SCD,0.1091,0.2313,0.1222
-fast,min,u_acq/u_read/gen_entry[1].entry_data[53]$_DFF_P_/D,0.1094,0.2459,0.1365
-fast,min,u_acq/u_read/gen_entry[4].entry_data[40]$_DFF_P_/SCD,0.1095,0.1751,0.0656
-fast,min,u_acq/u_read/gen_entry[1].entry_data[3]$_DFF_P_/D,0.1096,0.2388,0.1292
-fast,min,u_acq/u_pair1/line_data[22]$_DFF_P_/D,0.1098,0.2803,0.1705
-fast,min,u_trigger/fire_line[10]$_DFF_P_/SCD,0.1101,0.1948,0.0847
-fast,min,u_acq/u_read/gen_entry[4].entry_data[40]$_DFF_P_/D,0.1103,0.2457,0.1354
-fast,min,u_acq/u_pair2/line_data[6]$_DFF_P_/D,0.1104,0.4084,0.2980
-fast,min,u_acq/u_read/gen_entry[1].entry_data[14]$_DFF_P_/D,0.1106,0.2438,0.1332
-fast,min,u_acq/u_read/gen_entry[1].entry_data[26]$_DFF_P_/D,0.1107,0.2466,0.1359
-fast,min,u_regs/cfg_select[1]$_DFF_PN0_/SCD,0.1107,0.1904,0.0797
+slow,max,u_pack/pack_data[60]$_SDFF_PN0_/D,0.7107,1.8187,1.1080
+slow,max,u_acq/u_read/gen_entry[2].u_entry_gate/u_cell/GATE,0.7659,2.1176,1.3517
+slow,max,u_pack/pack_data[61]$_SDFF_PN0_/D,0.8111,1.8136,1.0025
+slow,max,u_trigger/u_queue/g_entry[7].u_entry_gate/u_cell/GATE,0.8166,1.9859,1.1693
+slow,max,u_acq/u_read/gen_entry[5].u_entry_gate/u_cell/GATE,0.8438,2.1933,1.3495
+slow,max,u_pack/pack_data[62]$_DFF_P_/D,0.8621,1.3181,0.4560
+slow,max,u_acq/u_read/gen_entry[4].u_entry_gate/u_cell/GATE,0.8737,2.2062,1.3325
+slow,max,u_acq/acq_state[0]$_DFFE_PN0P_/D,0.9184,1.0906,0.1722
+slow,max,u_acq/acq_state[1]$_DFFE_PN0P_/D,0.9225,1.0974,0.1749
+slow,max,u_trigger/u_queue/g_entry[5].u_entry_gate/u_cell/GATE,0.9488,1.9898,1.0410
+slow,max,u_acq/u_read/gen_entry[0].u_entry_gate/u_cell/GATE,0.9914,2.1984,1.2070
+slow,max,u_acq/u_read/gen_entry[3].u_entry_gate/u_cell/GATE,1.0238,2.2181,1.1943
+slow,max,u_trigger/u_queue/g_entry[2].u_entry_gate/u_cell/GATE,1.0253,1.9756,0.9503
+slow,max,u_acq/u_read/outstanding[2]$_DFF_PN0_/D,1.0443,1.3865,0.3422
+slow,max,u_trigger/u_queue/g_entry[4].u_entry_gate/u_cell/GATE,1.0491,1.9836,0.9345
+slow,max,u_trigger/u_queue/g_entry[6].u_entry_gate/u_cell/GATE,1.0540,1.9890,0.9350
+slow,max,u_acq/u_read/gen_entry[1].u_entry_gate/u_cell/GATE,1.0548,2.1579,1.1031
+slow,max,u_acq/u_read/lines_to_request[7]$_DFF_PN0_/D,1.0716,1.6022,0.5306
+slow,max,u_acq/u_read/u_port_gate/u_cell/GATE,1.0874,2.7226,1.6352
+slow,max,u_acq/u_read/lines_to_request[11]$_DFF_PN0_/D,1.0922,1.6120,0.5198
+slow,max,u_acq/u_read/lines_to_request[4]$_DFF_PN0_/D,1.1001,1.6204,0.5203
+slow,max,u_acq/u_read/lines_to_request[8]$_DFF_PN0_/D,1.1065,1.6328,0.5263
+slow,max,u_acq/u_read/lines_to_request[3]$_DFF_PN0_/D,1.1121,1.6336,0.5215
+slow,max,u_trigger/u_queue/g_entry[3].u_entry_gate/u_cell/GATE,1.1125,2.1439,1.0314
+slow,max,u_acq/u_read/lines_to_request[6]$_DFF_PN0_/D,1.1141,1.6281,0.5140
+slow,max,u_acq/u_read/lines_to_request[10]$_DFF_PN0_/D,1.1156,1.6204,0.5048
+slow,max,u_trigger/u_queue/g_entry[1].u_entry_gate/u_cell/GATE,1.1176,1.9876,0.8700
+slow,max,u_trigger/u_queue/g_entry[0].u_entry_gate/u_cell/GATE,1.1243,1.9900,0.8657
+slow,max,u_acq/u_read/queue_count[2]$_DFF_PN0_/D,1.1560,1.4135,0.2575
+slow,max,u_acq/u_read/u_count_gate/u_cell/GATE,1.2531,2.4071,1.1540
+slow,max,u_acq/u_read/outstanding[1]$_DFF_PN0_/D,1.2922,1.5348,0.2426
+slow,max,u_acq/u_read/lines_to_request[0]$_DFF_PN0_/D,1.4022,1.8921,0.4899
+slow,max,u_acq/u_read/queue_count[1]$_DFF_PN0_/D,1.4236,1.6349,0.2113
+slow,max,u_band3/scan_in[0],1.4253,3.5669,2.1416
+slow,max,u_acq/u_read/lines_to_request[9]$_DFF_PN0_/D,1.4445,1.9346,0.4901
+slow,max,u_acq/u_read/lines_to_request[12]$_DFF_PN0_/D,1.4521,1.9465,0.4944
+slow,max,u_band3/scan_in[3],1.4688,3.4955,2.0267
+slow,max,u_acq/u_read/lines_to_request[2]$_DFF_PN0_/D,1.4773,1.9651,0.4878
+slow,max,u_band3/scan_in[1],1.4776,3.5229,2.0453
+slow,max,u_acq/u_read/lines_to_request[5]$_DFF_PN0_/D,1.4808,1.9680,0.4872
+slow,max,u_acq/u_read/queue_count[0]$_DFF_PN0_/D,1.5719,1.7917,0.2198
+slow,max,u_band3/scan_in[2],1.6488,3.6125,1.9637
+slow,max,u_sum/g_band[0].fp_word[63]$_DFF_P_/SCD,1.6615,3.3339,1.6724
+slow,max,u_acq/u_read/queue_head[2]$_DFFE_PN0P_/D,1.6649,1.8379,0.1730
+slow,max,u_band2/scan_in[0],1.6809,3.8302,2.1493
+slow,max,u_acq/u_read/queue_head[1]$_DFFE_PN0P_/D,1.6922,1.9161,0.2239
+slow,max,u_trigger/u_queue/overflow_event$_DFF_PN0_/D,1.6950,1.9255,0.2305
+slow,max,u_acq/u_read/queue_tail[2]$_DFFE_PN0P_/D,1.6998,1.7628,0.0630
+slow,max,u_acq/u_read/queue_tail[1]$_DFFE_PN0P_/D,1.7104,1.7940,0.0836
+slow,max,u_acq/u_read/queue_tail[0]$_DFFE_PN0P_/D,1.7146,1.8102,0.0956
+slow,max,u_band2/scan_in[1],1.7262,3.7867,2.0605
+slow,max,u_band1/scan_in[1],1.7670,3.8646,2.0976
+slow,max,u_band2/scan_in[2],1.7704,3.9327,2.1623
+slow,max,u_sum/sum_lt_data[32]$_DFF_P_/D,1.7719,2.5560,0.7841
+slow,max,u_band1/scan_in[0],1.7733,3.8802,2.1069
+slow,max,u_acq/line_address[0]$_DFF_PN0_/D,1.7760,2.3470,0.5710
+slow,max,u_trigger/u_queue/write_pointer[2]$_DFFE_PN0P_/D,1.7791,1.8744,0.0953
+slow,max,u_acq/u_read/lines_to_request[1]$_DFF_PN0_/D,1.7931,2.2725,0.4794
+slow,max,u_trigger/u_queue/write_pointer[3]$_DFFE_PN0P_/D,1.8057,1.7275,-0.0782
+slow,max,u_acq/u_read/queue_head[0]$_DFFE_PN0P_/D,1.8150,2.0322,0.2172
+slow,max,u_acq/u_read/outstanding[0]$_DFF_PN0_/D,1.8197,1.9928,0.1731
+slow,max,u_band1/scan_in[2],1.8255,3.9225,2.0970
+slow,max,u_band2/scan_in[3],1.8388,3.8945,2.0557
+slow,max,u_acq/line_address[11]$_DFF_PN0_/D,1.8517,2.4534,0.6017
+slow,max,u_sum/sum_lt_data[25]$_DFF_P_/D,1.8580,2.6543,0.7963
+slow,max,rd_data[37],1.8837,2.3694,0.4857
+slow,max,rd_data[2],1.8915,2.5102,0.6187
+slow,max,u_sum/sum_lt_data[30]$_DFF_P_/D,1.9181,2.6673,0.7492
+slow,max,rd_data[39],1.9211,2.4112,0.4901
+slow,max,u_trigger/u_queue/write_pointer[0]$_DFFE_PN0P_/D,1.9241,1.8496,-0.0745
+slow,max,u_trigger/u_queue/read_pointer[3]$_DFFE_PN0P_/D,1.9377,2.6282,0.6905
+slow,max,u_trigger/u_queue/write_pointer[1]$_DFFE_PN0P_/D,1.9425,1.8658,-0.0767
+slow,max,u_sum/sum_lt_data[31]$_DFF_P_/D,1.9426,2.6731,0.7305
+slow,max,u_sum/sum_lt_data[29]$_DFF_P_/D,1.9473,2.7271,0.7798
+slow,max,u_acq/line_address[1]$_DFF_PN0_/D,1.9493,2.4789,0.5296
+slow,max,u_acq/line_address[10]$_DFF_PN0_/D,1.9603,2.4805,0.5202
+slow,max,scan_out[14],1.9678,2.3136,0.3458
+slow,max,u_acq/line_address[6]$_DFF_PN0_/D,1.9803,2.5012,0.5209
+slow,max,u_acq/line_address[3]$_DFF_PN0_/D,1.9807,2.5081,0.5274
+slow,max,u_sum/sum_lt_data[24]$_DFF_P_/D,1.9828,2.7252,0.7424
+slow,max,u_sum/sum_lt_data[28]$_DFF_P_/D,1.9879,2.7253,0.7374
+slow,max,u_pack/pack_data[63]$_DFF_P_/D,1.9893,3.0981,1.1088
+slow,max,u_sum/sum_lt_data[27]$_DFF_P_/D,1.9907,2.7311,0.7404
+slow,max,u_trigger/u_queue/read_pointer[2]$_DFFE_PN0P_/D,1.9916,2.6885,0.6969
+slow,max,u_acq/line_address[9]$_DFF_PN0_/D,2.0177,2.5249,0.5072
+slow,max,u_acq/line_address[2]$_DFF_PN0_/D,2.0202,2.5101,0.4899
+slow,max,u_sum/sum_lt_data[26]$_DFF_P_/D,2.0257,2.7453,0.7196
+slow,max,u_acq/line_address[5]$_DFF_PN0_/D,2.0636,2.5760,0.5124
+slow,max,scan_out[7],2.0709,2.6233,0.5524
+slow,max,u_band1/scan_in[3],2.0979,4.1430,2.0451
+slow,max,scan_out[13],2.1020,2.4821,0.3801
+slow,max,rd_data[11],2.1063,2.4384,0.3321
+slow,max,u_acq/line_address[4]$_DFF_PN0_/D,2.1134,2.5953,0.4819
+slow,max,rd_data[9],2.1147,2.5158,0.4011
+slow,max,u_acq/line_address[7]$_DFF_PN0_/D,2.1154,2.6152,0.4998
+slow,max,u_acq/line_address[8]$_DFF_PN0_/D,2.1192,2.5957,0.4765
+slow,max,rd_data[0],2.1293,2.4889,0.3596
+slow,max,u_acq/u_read/spine_data[28]$_DFF_P_/D,2.1680,3.7387,1.5707
+slow,max,u_trigger/u_queue/slot_count[6]$_DFF_PN0_/RESET_B,2.1736,3.2675,1.0939
+slow,max,u_trigger/u_queue/slot_count[5]$_DFF_PN0_/RESET_B,2.1746,3.2676,1.0930
+fast,min,u_acq/u_pair0/line_data[27]$_DFF_P_/D,0.0236,0.4403,0.4167
+fast,min,u_acq/u_pair1/line_data[0]$_DFF_P_/D,0.0248,0.2721,0.2473
+fast,min,u_acq/u_pair0/line_data[26]$_DFF_P_/D,0.0267,0.4465,0.4198
+fast,min,u_acq/u_pair0/line_data[24]$_DFF_P_/D,0.0284,0.4441,0.4157
+fast,min,u_acq/u_pair0/line_data[17]$_DFF_P_/D,0.0346,0.3969,0.3623
+fast,min,u_acq/u_pair0/line_data[0]$_DFF_P_/D,0.0460,0.3933,0.3473
+fast,min,u_acq/u_pair0/line_data[1]$_DFF_P_/D,0.0509,0.3827,0.3318
+fast,min,u_acq/u_pair1/line_data[15]$_DFF_P_/SCD,0.0565,0.2856,0.2291
+fast,min,u_acq/u_pair0/line_data[4]$_DFF_P_/D,0.0571,0.3866,0.3295
+fast,min,u_acq/u_pair0/line_data[25]$_DFF_P_/D,0.0591,0.4584,0.3993
+fast,min,u_acq/u_pair1/line_data[44]$_DFF_P_/D,0.0603,0.3210,0.2607
+fast,min,u_acq/u_pair1/line_data[23]$_DFF_P_/D,0.0610,0.2921,0.2311
+fast,min,u_acq/u_pair1/line_data[16]$_DFF_P_/D,0.0612,0.3164,0.2552
+fast,min,u_acq/u_pair0/line_data[35]$_DFF_P_/D,0.0620,0.6328,0.5708
+fast,min,u_acq/u_pair1/line_data[33]$_DFF_P_/SCD,0.0634,0.6150,0.5516
+fast,min,u_acq/u_pair0/line_data[23]$_DFF_P_/D,0.0646,0.3913,0.3267
+fast,min,u_acq/u_pair2/line_data[53]$_DFF_P_/SCD,0.0650,0.3026,0.2376
+fast,min,u_acq/u_pair1/line_data[5]$_DFF_P_/SCD,0.0653,0.2973,0.2320
+fast,min,u_acq/u_pair0/line_data[29]$_DFF_P_/D,0.0656,0.4454,0.3798
+fast,min,u_acq/u_read/gen_entry[3].entry_data[37]$_DFF_P_/D,0.0660,0.2891,0.2231
+fast,min,u_acq/u_pair2/line_data[56]$_DFF_P_/D,0.0673,0.3041,0.2368
+fast,min,u_acq/u_pair1/line_data[18]$_DFF_P_/D,0.0674,0.3037,0.2363
+fast,min,u_acq/u_pair0/line_data[2]$_DFF_P_/D,0.0683,0.3769,0.3086
+fast,min,u_acq/u_pair0/line_data[44]$_DFF_P_/D,0.0687,0.4311,0.3624
+fast,min,u_acq/u_read/gen_entry[3].entry_data[41]$_DFF_P_/D,0.0691,0.2826,0.2135
+fast,min,u_acq/u_pair1/line_data[13]$_DFF_P_/D,0.0696,0.3036,0.2340
+fast,min,u_acq/u_pair1/line_data[27]$_DFF_P_/D,0.0709,0.4021,0.3312
+fast,min,u_acq/acq_count[3]$_DFF_PN0_/SCD,0.0721,0.3104,0.2383
+fast,min,u_acq/u_pair1/line_data[5]$_DFF_P_/D,0.0745,0.2784,0.2039
+fast,min,u_acq/u_pair1/line_data[24]$_DFF_P_/D,0.0748,0.4046,0.3298
+fast,min,u_acq/u_read/gen_entry[3].entry_data[39]$_DFF_P_/D,0.0758,0.2853,0.2095
+fast,min,u_acq/u_pair1/line_data[26]$_DFF_P_/D,0.0769,0.4071,0.3302
+fast,min,u_acq/u_pair0/line_data[16]$_DFF_P_/D,0.0787,0.4246,0.3459
+fast,min,u_acq/u_pair0/line_data[7]$_DFF_P_/D,0.0789,0.3840,0.3051
+fast,min,u_acq/u_read/read_bank[0]$_DFF_PN0_/SCD,0.0810,0.2327,0.1517
+fast,min,u_acq/u_pair1/line_data[15]$_DFF_P_/D,0.0810,0.3140,0.2330
+fast,min,u_acq/u_pair1/line_data[1]$_DFF_P_/D,0.0812,0.3435,0.2623
+fast,min,u_acq/u_pair1/line_data[25]$_DFF_P_/D,0.0823,0.4170,0.3347
+fast,min,u_trigger/u_queue/g_entry[6].line[13]$_DFF_P_/SCD,0.0827,0.1743,0.0916
+fast,min,u_east/out_data[61]$_DFF_PN0_/SCD,0.0841,0.1915,0.1074
+fast,min,u_acq/u_pair1/line_data[29]$_DFF_P_/D,0.0862,0.4089,0.3227
+fast,min,u_acq/u_pair0/line_data[12]$_DFF_P_/D,0.0883,0.4085,0.3202
+fast,min,u_trigger/u_queue/g_entry[6].sample[1]$_DFF_P_/SCD,0.0896,0.1786,0.0890
+fast,min,u_east/cross_data[62]$_DFF_P_/SCD,0.0898,0.2134,0.1236
+fast,min,u_acq/u_pair1/line_data[8]$_DFF_P_/SCD,0.0902,0.3458,0.2556
+fast,min,u_trigger/u_queue/g_entry[1].line[15]$_DFF_P_/SCD,0.0909,0.1777,0.0868
+fast,min,u_trigger/line_count[13]$_DFF_PN0_/SCD,0.0911,0.1721,0.0810
+fast,min,u_acq/u_pair0/line_data[13]$_DFF_P_/D,0.0911,0.4140,0.3229
+fast,min,u_acq/u_pair0/line_data[10]$_DFF_P_/D,0.0913,0.3924,0.3011
+fast,min,u_acq/u_read/gen_entry[3].entry_data[45]$_DFF_P_/SCD,0.0917,0.1736,0.0819
+fast,min,u_apb/prdata[7]$_DFF_PN0_/RESET_B,0.0920,0.3337,0.2417
+fast,min,u_apb/prdata[5]$_DFF_PN0_/RESET_B,0.0925,0.3338,0.2413
+fast,min,u_trigger/u_queue/g_entry[0].line[15]$_DFF_P_/SCD,0.0925,0.1710,0.0785
+fast,min,u_apb/prdata[4]$_DFF_PN0_/RESET_B,0.0926,0.3340,0.2414
+fast,min,u_trigger/u_queue/g_entry[2].line[12]$_DFF_P_/SCD,0.0926,0.1770,0.0844
+fast,min,u_acq/u_read/gen_entry[3].entry_data[40]$_DFF_P_/SCD,0.0930,0.1748,0.0818
+fast,min,u_acq/u_read/gen_entry[3].entry_data[44]$_DFF_P_/SCD,0.0932,0.1735,0.0803
+fast,min,u_acq/u_pair0/line_data[6]$_DFF_P_/D,0.0934,0.3885,0.2951
+fast,min,u_acq/u_read/gen_entry[3].entry_data[62]$_DFF_P_/SCD,0.0934,0.1730,0.0796
+fast,min,u_trigger/u_queue/g_entry[2].line[2]$_DFF_P_/SCD,0.0936,0.1866,0.0930
+fast,min,u_acq/u_read/gen_entry[2].entry_data[39]$_DFF_P_/D,0.0938,0.2854,0.1916
+fast,min,u_acq/u_pair1/read_data[2]$_DFF_P_/SCD,0.0948,0.3264,0.2316
+fast,min,u_acq/u_read/gen_entry[3].entry_data[46]$_DFF_P_/SCD,0.0948,0.1702,0.0754
+fast,min,u_acq/u_pair1/line_data[10]$_DFF_P_/D,0.0949,0.3533,0.2584
+fast,min,u_apb/prdata[10]$_DFF_PN0_/D,0.0951,0.3529,0.2578
+fast,min,u_acq/u_read/gen_entry[3].entry_data[17]$_DFF_P_/SCD,0.0953,0.1727,0.0774
+fast,min,u_acq/u_read/gen_entry[3].entry_data[59]$_DFF_P_/SCD,0.0954,0.1730,0.0776
+fast,min,u_acq/u_read/gen_entry[3].entry_data[16]$_DFF_P_/SCD,0.0955,0.1766,0.0811
+fast,min,u_acq/u_read/gen_entry[3].entry_data[18]$_DFF_P_/SCD,0.0959,0.1740,0.0781
+fast,min,u_acq/u_read/gen_entry[3].entry_data[56]$_DFF_P_/SCD,0.0962,0.1747,0.0785
+fast,min,u_apb/prdata[12]$_DFF_PN0_/D,0.0962,0.3551,0.2589
+fast,min,u_acq/u_pair1/line_data[20]$_DFF_P_/D,0.0966,0.3202,0.2236
+fast,min,u_acq/u_read/gen_entry[3].entry_data[33]$_DFF_P_/SCD,0.0968,0.1739,0.0771
+fast,min,u_trigger/slot_delay[3]$_DFF_PN0_/SCD,0.0969,0.1934,0.0965
+fast,min,u_acq/u_pair0/line_data[21]$_DFF_P_/D,0.0969,0.4241,0.3272
+fast,min,u_acq/u_read/gen_entry[3].entry_data[20]$_DFF_P_/SCD,0.0969,0.1748,0.0779
+fast,min,u_acq/u_read/gen_entry[3].entry_data[61]$_DFF_P_/SCD,0.0971,0.1771,0.0800
+fast,min,u_acq/u_read/gen_entry[3].entry_data[22]$_DFF_P_/SCD,0.0974,0.1760,0.0786
+fast,min,u_acq/u_read/gen_entry[3].entry_data[3]$_DFF_P_/SCD,0.0977,0.1722,0.0745
+fast,min,u_apb/prdata[2]$_DFF_PN0_/D,0.0977,0.3535,0.2558
+fast,min,u_acq/u_pair1/line_data[2]$_DFF_P_/D,0.0978,0.3400,0.2422
+fast,min,u_apb/prdata[0]$_DFF_PN0_/D,0.0984,0.3541,0.2557
+fast,min,u_apb/prdata[6]$_DFF_PN0_/D,0.0989,0.3566,0.2577
+fast,min,u_acq/u_read/gen_entry[3].entry_data[49]$_DFF_P_/SCD,0.0991,0.1737,0.0746
+fast,min,u_apb/prdata[11]$_DFF_PN0_/D,0.0995,0.3560,0.2565
+fast,min,u_acq/u_read/gen_entry[3].entry_data[60]$_DFF_P_/SCD,0.0996,0.1730,0.0734
+fast,min,u_trigger/u_queue/g_entry[1].line[0]$_DFF_P_/SCD,0.0998,0.1895,0.0897
+fast,min,u_acq/u_read/gen_entry[3].entry_data[41]$_DFF_P_/SCD,0.0998,0.1786,0.0788
+fast,min,u_apb/prdata[7]$_DFF_PN0_/D,0.1001,0.3587,0.2586
+fast,min,u_acq/u_pair0/line_data[18]$_DFF_P_/D,0.1005,0.4378,0.3373
+fast,min,u_trigger/u_queue/slot_count[12]$_DFF_PN0_/SCD,0.1005,0.1700,0.0695
+fast,min,u_acq/u_read/gen_entry[3].entry_data[25]$_DFF_P_/SCD,0.1006,0.1764,0.0758
+fast,min,u_acq/u_read/gen_entry[3].entry_data[53]$_DFF_P_/SCD,0.1008,0.1723,0.0715
+fast,min,u_sum/fp_capture_valid[2]$_DFF_PN0_/SCD,0.1009,0.2657,0.1648
+fast,min,u_acq/u_read/gen_entry[3].entry_data[52]$_DFF_P_/SCD,0.1012,0.1778,0.0766
+fast,min,u_acq/u_read/gen_entry[3].entry_data[37]$_DFF_P_/SCD,0.1012,0.1721,0.0709
+fast,min,u_acq/u_read/gen_entry[3].entry_data[4]$_DFF_P_/SCD,0.1013,0.1763,0.0750
+fast,min,u_acq/u_read/gen_entry[3].entry_data[58]$_DFF_P_/SCD,0.1019,0.1734,0.0715
+fast,min,u_acq/u_read/gen_entry[3].entry_data[9]$_DFF_P_/SCD,0.1020,0.1725,0.0705
+fast,min,u_acq/u_read/gen_entry[3].entry_data[48]$_DFF_P_/SCD,0.1022,0.1755,0.0733

@@ -1,201 +1,201 @@
 corner,delay,endpoint,signoff_slack,stage_slack,difference
-slow,max,u_acq/u_read/gen_entry[5].u_entry_gate/u_cell/GATE,0.8137,0.7974,-0.0163
-slow,max,u_trigger/u_queue/g_entry[7].u_entry_gate/u_cell/GATE,0.8276,0.8740,0.0464
-slow,max,u_acq/u_read/lines_to_request[10]$_DFF_PN0_/D,0.8536,0.9651,0.1115
-slow,max,u_trigger/u_queue/g_entry[3].u_entry_gate/u_cell/GATE,0.8538,0.9466,0.0928
-slow,max,u_acq/u_read/gen_entry[4].u_entry_gate/u_cell/GATE,0.8550,0.7490,-0.1060
-slow,max,u_acq/u_read/lines_to_request[6]$_DFF_PN0_/D,0.8614,0.9994,0.1380
-slow,max,u_acq/u_read/lines_to_request[7]$_DFF_PN0_/D,0.8800,1.0124,0.1324
-slow,max,u_acq/u_read/lines_to_request[11]$_DFF_PN0_/D,0.8917,0.9939,0.1022
-slow,max,u_acq/u_read/lines_to_request[4]$_DFF_PN0_/D,0.9040,1.0168,0.1128
-slow,max,u_acq/u_read/lines_to_request[3]$_DFF_PN0_/D,0.9047,1.0340,0.1293
-slow,max,u_acq/u_read/lines_to_request[8]$_DFF_PN0_/D,0.9105,1.0354,0.1249
-slow,max,u_acq/u_read/gen_entry[2].u_entry_gate/u_cell/GATE,0.9318,0.7741,-0.1577
-slow,max,u_acq/u_read/u_port_gate/u_cell/GATE,0.9527,0.8487,-0.1040
-slow,max,u_trigger/u_queue/g_entry[4].u_entry_gate/u_cell/GATE,0.9624,0.9697,0.0073
-slow,max,u_acq/u_read/gen_entry[1].u_entry_gate/u_cell/GATE,0.9658,0.7998,-0.1660
-slow,max,u_acq/acq_state[0]$_DFFE_PN0P_/D,0.9699,1.0031,0.0332
-slow,max,u_acq/u_read/gen_entry[0].u_entry_gate/u_cell/GATE,0.9814,0.7860,-0.1954
-slow,max,u_acq/acq_state[1]$_DFFE_PN0P_/D,0.9980,1.1284,0.1304
-slow,max,u_acq/u_read/gen_entry[3].u_entry_gate/u_cell/GATE,1.0381,0.7995,-0.2386
-slow,max,u_pack/pack_data[61]$_SDFF_PN0_/D,1.0427,1.0789,0.0362
-slow,max,u_trigger/u_queue/g_entry[0].u_entry_gate/u_cell/GATE,1.0477,1.0559,0.0082
-slow,max,u_trigger/u_queue/g_entry[6].u_entry_gate/u_cell/GATE,1.0703,1.1388,0.0685
-slow,max,u_trigger/u_queue/slot_count[15]$_DFF_PN0_/D,1.0982,1.7356,0.6374
-slow,max,u_trigger/u_queue/g_entry[5].u_entry_gate/u_cell/GATE,1.1107,1.1638,0.0531
-slow,max,u_trigger/u_queue/g_entry[2].u_entry_gate/u_cell/GATE,1.1365,1.2264,0.0899
-slow,max,u_pack/pack_data[60]$_SDFF_PN0_/D,1.1596,1.0714,-0.0882
-slow,max,u_trigger/u_queue/g_entry[1].u_entry_gate/u_cell/GATE,1.1663,1.2120,0.0457
-slow,max,u_acq/u_read/u_count_gate/u_cell/GATE,1.1700,1.3725,0.2025
-slow,max,u_acq/u_read/outstanding[2]$_DFF_PN0_/D,1.1742,0.9749,-0.1993
-slow,max,u_acq/u_read/lines_to_request[0]$_DFF_PN0_/D,1.1897,1.3478,0.1581
-slow,max,u_pack/pack_data[62]$_DFF_P_/D,1.2395,1.0768,-0.1627
-slow,max,u_acq/u_read/lines_to_request[12]$_DFF_PN0_/D,1.2445,1.3499,0.1054
-slow,max,u_acq/u_read/lines_to_request[2]$_DFF_PN0_/D,1.2638,1.3926,0.1288
-slow,max,u_acq/u_read/lines_to_request[5]$_DFF_PN0_/D,1.2820,1.4100,0.1280
-slow,max,u_trigger/u_queue/slot_count[14]$_DFF_PN0_/D,1.3499,1.9911,0.6412
-slow,max,u_acq/u_read/read_row[0]$_DFF_PN0_/RESET_B,1.3509,2.1269,0.7760
-slow,max,u_acq/u_read/read_row[4]$_DFF_PN0_/RESET_B,1.3509,2.1247,0.7738
-slow,max,u_acq/u_read/read_row[1]$_DFF_PN0_/RESET_B,1.3537,2.1273,0.7736
-slow,max,u_acq/u_read/read_row[2]$_DFF_PN0_/RESET_B,1.3539,2.1284,0.7745
-slow,max,u_acq/u_read/read_row[6]$_DFF_PN0_/RESET_B,1.3540,2.1284,0.7744
-slow,max,u_acq/u_read/read_row[3]$_DFF_PN0_/RESET_B,1.3542,2.1295,0.7753
-slow,max,u_acq/u_read/queue_count[2]$_DFF_PN0_/D,1.3835,1.1446,-0.2389
-slow,max,u_acq/u_read/lines_to_request[1]$_DFF_PN0_/D,1.3914,1.5617,0.1703
-slow,max,u_acq/u_read/outstanding[1]$_DFF_PN0_/D,1.3981,1.1936,-0.2045
-slow,max,u_acq/u_read/queue_tail[2]$_DFFE_PN0P_/D,1.4723,1.2689,-0.2034
-slow,max,u_trigger/u_queue/write_pointer[3]$_DFFE_PN0P_/D,1.4753,1.4871,0.0118
-slow,max,u_trigger/u_queue/write_pointer[2]$_DFFE_PN0P_/D,1.4849,1.5597,0.0748
-slow,max,u_band3/scan_in[3],1.4870,1.4221,-0.0649
-slow,max,u_band3/scan_in[1],1.4915,1.3783,-0.1132
-slow,max,u_band3/scan_in[0],1.5081,1.3596,-0.1485
-slow,max,u_trigger/u_queue/write_pointer[0]$_DFFE_PN0P_/D,1.5356,1.5421,0.0065
-slow,max,u_acq/u_read/queue_tail[1]$_DFFE_PN0P_/D,1.5384,1.2786,-0.2598
-slow,max,u_acq/u_read/queue_count[1]$_DFF_PN0_/D,1.5416,1.2901,-0.2515
-slow,max,u_acq/u_read/lines_to_request[9]$_DFF_PN0_/D,1.5922,1.7507,0.1585
-slow,max,u_acq/line_address[1]$_DFF_PN0_/D,1.6161,1.7333,0.1172
-slow,max,u_trigger/u_queue/write_pointer[1]$_DFFE_PN0P_/D,1.6710,1.5945,-0.0765
-slow,max,u_trigger/u_queue/slot_count[13]$_DFF_PN0_/D,1.6714,2.2771,0.6057
-slow,max,u_acq/u_read/channel_valid[1]$_DFF_PN0_/RESET_B,1.6731,2.4430,0.7699
-slow,max,u_acq/line_address[2]$_DFF_PN0_/D,1.6731,1.7885,0.1154
-slow,max,u_band3/scan_in[2],1.6754,1.4811,-0.1943
-slow,max,u_trigger/u_queue/read_pointer[3]$_DFFE_PN0P_/D,1.6822,1.2710,-0.4112
-slow,max,u_acq/u_read/queue_count[0]$_DFF_PN0_/D,1.6976,1.4487,-0.2489
-slow,max,u_acq/u_read/rd_data[39]$_DFF_PN0_/RESET_B,1.7248,2.2555,0.5307
-slow,max,u_acq/u_read/rd_data[25]$_DFF_PN0_/RESET_B,1.7259,2.2466,0.5207
-slow,max,u_acq/u_read/rd_data[51]$_DFF_PN0_/RESET_B,1.7261,2.2508,0.5247
-slow,max,u_acq/u_read/rd_data[37]$_DFF_PN0_/RESET_B,1.7275,2.2578,0.5303
-slow,max,u_acq/u_read/rd_data[22]$_DFF_PN0_/RESET_B,1.7290,2.2007,0.4717
-slow,max,u_acq/u_read/rd_data[50]$_DFF_PN0_/RESET_B,1.7303,2.2524,0.5221
-slow,max,u_acq/u_read/rd_data[28]$_DFF_PN0_/RESET_B,1.7306,2.1966,0.4660
-slow,max,u_acq/u_read/rd_data[29]$_DFF_PN0_/RESET_B,1.7320,2.1973,0.4653
-slow,max,u_acq/u_read/rd_data[23]$_DFF_PN0_/RESET_B,1.7322,2.1974,0.4652
-slow,max,u_acq/u_read/rd_data[48]$_DFF_PN0_/RESET_B,1.7327,2.1992,0.4665
-slow,max,u_acq/u_read/rd_data[52]$_DFF_PN0_/RESET_B,1.7331,2.2484,0.5153
-slow,max,u_trigger/u_queue/read_pointer[2]$_DFFE_PN0P_/D,1.7333,1.3118,-0.4215
-slow,max,u_acq/u_read/rd_data[47]$_DFF_PN0_/RESET_B,1.7336,2.1951,0.4615
-slow,max,u_acq/u_read/rd_data[49]$_DFF_PN0_/RESET_B,1.7340,2.1969,0.4629
-slow,max,u_acq/u_read/rd_data[9]$_DFF_PN0_/RESET_B,1.7349,2.2656,0.5307
-slow,max,u_acq/u_read/rd_data[56]$_DFF_PN0_/RESET_B,1.7389,2.1988,0.4599
-slow,max,u_acq/u_read/rd_data[27]$_DFF_PN0_/RESET_B,1.7399,2.2552,0.5153
-slow,max,u_band0/scan_in[2],1.7804,1.6940,-0.0864
-slow,max,u_acq/u_read/queue_tail[2]$_DFFE_PN0P_/RESET_B,1.7827,2.3549,0.5722
-slow,max,u_acq/u_read/read_bank[4]$_DFF_PN0_/RESET_B,1.7835,2.3574,0.5739
-slow,max,u_acq/line_address[6]$_DFF_PN0_/D,1.7935,1.8736,0.0801
-slow,max,u_acq/line_address[5]$_DFF_PN0_/D,1.7937,1.8830,0.0893
-slow,max,u_acq/line_address[11]$_DFF_PN0_/D,1.7966,1.8579,0.0613
-slow,max,u_acq/line_address[9]$_DFF_PN0_/D,1.8045,1.8821,0.0776
-slow,max,u_sum/sum_lt_data[32]$_DFF_P_/D,1.8136,1.4782,-0.3354
-slow,max,u_acq/u_read/read_bank[5]$_DFF_PN0_/RESET_B,1.8173,2.3994,0.5821
-slow,max,u_acq/u_read/queue_count[0]$_DFF_PN0_/RESET_B,1.8174,2.3755,0.5581
-slow,max,u_pack/pack_data[63]$_DFF_P_/D,1.8197,1.7245,-0.0952
-slow,max,u_acq/line_address[3]$_DFF_PN0_/D,1.8215,1.8903,0.0688
-slow,max,u_band2/scan_in[3],1.8302,1.7811,-0.0491
-slow,max,u_acq/u_read/queue_head[2]$_DFFE_PN0P_/D,1.8350,1.5985,-0.2365
-slow,max,u_acq/u_read/lines_to_request[1]$_DFF_PN0_/RESET_B,1.8427,2.6253,0.7826
-slow,max,u_acq/u_read/lines_to_request[0]$_DFF_PN0_/RESET_B,1.8431,2.6254,0.7823
-slow,max,u_acq/u_read/lines_to_request[9]$_DFF_PN0_/RESET_B,1.8436,2.6254,0.7818
-slow,max,u_acq/u_read/lines_to_request[3]$_DFF_PN0_/RESET_B,1.8439,2.6273,0.7834
-slow,max,u_acq/u_read/lines_to_request[8]$_DFF_PN0_/RESET_B,1.8455,2.6271,0.7816
-slow,max,u_acq/u_read/lines_to_request[4]$_DFF_PN0_/RESET_B,1.8455,2.6271,0.7816
-slow,max,u_acq/line_address[8]$_DFF_PN0_/D,1.8459,1.9171,0.0712
-fast,min,u_east/cross_data[62]$_DFF_P_/SCD,0.0426,0.2709,0.2283
-fast,min,u_acq/u_pair2/line_data[56]$_DFF_P_/D,0.0754,0.3287,0.2533
-fast,min,u_acq/u_pair2/line_data[53]$_DFF_P_/SCD,0.0780,0.3287,0.2507
-fast,min,u_trigger/u_queue/g_entry[0].line[15]$_DFF_P_/SCD,0.0823,0.0926,0.0103
-fast,min,u_trigger/slot_delay[3]$_DFF_PN0_/SCD,0.0842,0.0967,0.0125
-fast,min,u_east/out_data[12]$_DFF_PN0_/SCD,0.0849,0.3065,0.2216
-fast,min,u_sum/pair_high[1][15]$_DFF_P_/SCD,0.0858,0.1019,0.0161
-fast,min,u_trigger/u_queue/g_entry[0].line[13]$_DFF_P_/SCD,0.0865,0.0941,0.0076
-fast,min,u_east/out_data[62]$_DFF_PN0_/SCD,0.0893,0.3085,0.2192
-fast,min,u_acq/u_pair1/line_data[11]$_DFF_P_/D,0.0909,0.3505,0.2596
-fast,min,u_trigger/u_queue/overflow_event$_DFF_PN0_/SCD,0.0909,0.1017,0.0108
-fast,min,u_trigger/u_edge/armed$_DFFE_PN0P_/D,0.0912,0.0942,0.0030
-fast,min,u_trigger/u_queue/g_entry[0].line[10]$_DFF_P_/SCD,0.0927,0.1102,0.0175
-fast,min,u_trigger/u_queue/g_entry[2].line[11]$_DFF_P_/SCD,0.0932,0.1005,0.0073
-fast,min,u_trigger/u_queue/g_entry[2].line[12]$_DFF_P_/SCD,0.0936,0.0987,0.0051
-fast,min,u_acq/u_pair2/line_data[10]$_DFF_P_/D,0.0938,0.3804,0.2866
-fast,min,u_trigger/u_queue/g_entry[2].line[0]$_DFF_P_/SCD,0.0940,0.1001,0.0061
-fast,min,u_trigger/u_queue/g_entry[2].line[5]$_DFF_P_/SCD,0.0949,0.1027,0.0078
-fast,min,u_sum/pair_low[0][15]$_DFF_P_/SCD,0.0954,0.1189,0.0235
-fast,min,u_acq/u_pair2/line_data[7]$_DFF_P_/D,0.0955,0.3929,0.2974
-fast,min,u_trigger/u_queue/g_entry[2].line[15]$_DFF_P_/SCD,0.0956,0.0977,0.0021
-fast,min,u_sum/lt_capture_valid[0]$_DFF_PN0_/SCD,0.0964,0.0951,-0.0013
-fast,min,u_trigger/u_queue/g_entry[2].line[2]$_DFF_P_/SCD,0.0966,0.1076,0.0110
-fast,min,u_acq/u_read/gen_entry[1].entry_data[59]$_DFF_P_/SCD,0.0967,0.1316,0.0349
-fast,min,u_trigger/u_queue/g_entry[2].line[3]$_DFF_P_/SCD,0.0967,0.1054,0.0087
-fast,min,u_acq/u_pair2/line_data[11]$_DFF_P_/D,0.0969,0.4113,0.3144
-fast,min,u_trigger/u_queue/g_entry[2].line[6]$_DFF_P_/SCD,0.0975,0.1042,0.0067
-fast,min,u_trigger/line_count[10]$_DFF_PN0_/SCD,0.0975,0.1075,0.0100
-fast,min,u_trigger/u_queue/g_entry[2].sample[1]$_DFF_P_/SCD,0.0979,0.1068,0.0089
-fast,min,u_trigger/u_queue/g_entry[0].kind$_DFF_P_/SCD,0.0983,0.1034,0.0051
-fast,min,u_acq/u_pair1/line_data[25]$_DFF_P_/D,0.0986,0.3468,0.2482
-fast,min,u_trigger/u_queue/g_entry[0].line[3]$_DFF_P_/SCD,0.0996,0.1091,0.0095
-fast,min,u_trigger/u_queue/g_entry[1].line[10]$_DFF_P_/SCD,0.0996,0.1030,0.0034
-fast,min,u_acq/u_pair2/line_data[9]$_DFF_P_/D,0.0998,0.3615,0.2617
-fast,min,u_trigger/u_queue/g_entry[1].line[0]$_DFF_P_/SCD,0.0999,0.1145,0.0146
-fast,min,u_acq/u_read/gen_entry[4].entry_data[53]$_DFF_P_/D,0.1006,0.1170,0.0164
-fast,min,u_acq/u_read/gen_entry[4].entry_data[54]$_DFF_P_/SCD,0.1014,0.3174,0.2160
-fast,min,u_sum/pair_high[1][14]$_DFF_P_/SCD,0.1018,0.1116,0.0098
-fast,min,u_acq/u_pair2/line_data[8]$_DFF_P_/D,0.1019,0.3787,0.2768
-fast,min,u_trigger/u_queue/g_entry[0].line[1]$_DFF_P_/SCD,0.1019,0.1216,0.0197
-fast,min,u_sum/pair_high[1][7]$_DFF_P_/SCD,0.1020,0.1259,0.0239
-fast,min,u_east/cross_sample[0]$_DFFE_PP_/D,0.1021,0.1070,0.0049
-fast,min,u_acq/u_read/gen_entry[4].entry_data[6]$_DFF_P_/D,0.1021,0.1220,0.0199
-fast,min,u_trigger/u_queue/g_entry[2].line[9]$_DFF_P_/SCD,0.1021,0.1037,0.0016
-fast,min,u_acq/u_read/gen_entry[4].entry_data[21]$_DFF_P_/SCD,0.1022,0.3155,0.2133
-fast,min,u_acq/u_read/gen_entry[1].entry_data[48]$_DFF_P_/D,0.1026,0.1292,0.0266
-fast,min,u_acq/u_read/gen_entry[4].entry_data[12]$_DFF_P_/SCD,0.1029,0.1182,0.0153
-fast,min,u_acq/u_pair1/line_data[8]$_DFF_P_/D,0.1030,0.3588,0.2558
-fast,min,u_east/cross_data[55]$_DFF_P_/SCD,0.1034,0.3202,0.2168
-fast,min,u_sum/pair_low[2][1]$_DFF_P_/SCD,0.1035,0.0910,-0.0125
-fast,min,u_trigger/u_queue/g_entry[2].line[1]$_DFF_P_/SCD,0.1036,0.1058,0.0022
-fast,min,u_acq/u_read/gen_entry[4].entry_data[35]$_DFF_P_/SCD,0.1037,0.3063,0.2026
-fast,min,u_acq/u_read/gen_entry[4].entry_data[25]$_DFF_P_/SCD,0.1039,0.3189,0.2150
-fast,min,u_acq/u_read/gen_entry[4].entry_data[60]$_DFF_P_/SCD,0.1040,0.3150,0.2110
-fast,min,u_acq/u_read/gen_entry[4].entry_data[24]$_DFF_P_/SCD,0.1040,0.3130,0.2090
-fast,min,u_trigger/u_queue/g_entry[0].line[2]$_DFF_P_/SCD,0.1043,0.1312,0.0269
-fast,min,u_regs/access_stage[1]$_DFF_PN0_/SCD,0.1045,0.1169,0.0124
-fast,min,u_acq/u_read/gen_entry[4].entry_data[11]$_DFF_P_/D,0.1050,0.1262,0.0212
-fast,min,u_acq/u_read/gen_entry[4].entry_data[3]$_DFF_P_/D,0.1050,0.1204,0.0154
-fast,min,u_acq/u_read/gen_entry[4].entry_data[42]$_DFF_P_/SCD,0.1054,0.3033,0.1979
-fast,min,u_acq/u_read/gen_entry[4].entry_data[31]$_DFF_P_/SCD,0.1054,0.3033,0.1979
-fast,min,u_trigger/u_queue/g_entry[0].line[4]$_DFF_P_/SCD,0.1054,0.1231,0.0177
-fast,min,u_trigger/u_queue/g_entry[2].line[7]$_DFF_P_/SCD,0.1055,0.1065,0.0010
-fast,min,u_acq/u_pair2/line_data[25]$_DFF_P_/D,0.1058,0.3710,0.2652
-fast,min,u_acq/u_read/gen_entry[4].entry_data[14]$_DFF_P_/SCD,0.1058,0.3052,0.1994
-fast,min,u_acq/u_pair2/line_data[0]$_DFF_P_/D,0.1059,0.3791,0.2732
-fast,min,u_acq/u_read/gen_entry[1].entry_data[13]$_DFF_P_/SCD,0.1061,0.3289,0.2228
-fast,min,u_acq/u_read/gen_entry[4].entry_data[28]$_DFF_P_/SCD,0.1062,0.3166,0.2104
-fast,min,u_acq/u_read/gen_entry[4].entry_data[25]$_DFF_P_/D,0.1065,0.1282,0.0217
-fast,min,u_acq/u_read/gen_entry[1].entry_data[11]$_DFF_P_/D,0.1067,0.1319,0.0252
-fast,min,u_regs/access_stage[1]$_DFF_PN0_/D,0.1068,0.1192,0.0124
-fast,min,u_acq/u_read/gen_entry[1].entry_data[49]$_DFF_P_/SCD,0.1071,0.1365,0.0294
-fast,min,u_acq/u_read/gen_entry[4].entry_data[20]$_DFF_P_/D,0.1071,0.1290,0.0219
-fast,min,u_trigger/line_count[9]$_DFF_PN0_/SCD,0.1072,0.1164,0.0092
-fast,min,u_acq/u_read/gen_entry[4].entry_data[15]$_DFF_P_/SCD,0.1073,0.3067,0.1994
-fast,min,u_acq/u_read/gen_entry[1].entry_data[7]$_DFF_P_/D,0.1074,0.1378,0.0304
-fast,min,u_acq/u_read/gen_entry[1].entry_data[5]$_DFF_P_/SCD,0.1075,0.1313,0.0238
-fast,min,u_acq/u_read/gen_entry[1].entry_data[19]$_DFF_P_/D,0.1077,0.1385,0.0308
-fast,min,u_regs/access_stage[2]$_DFF_PN0_/SCD,0.1078,0.1218,0.0140
-fast,min,u_acq/u_read/gen_entry[1].entry_data[22]$_DFF_P_/D,0.1079,0.1405,0.0326
-fast,min,u_acq/u_read/gen_entry[4].entry_data[19]$_DFF_P_/D,0.1079,0.1313,0.0234
-fast,min,u_acq/u_read/gen_entry[1].entry_data[6]$_DFF_P_/D,0.1080,0.1404,0.0324
-fast,min,u_acq/u_read/gen_entry[1].entry_data[29]$_DFF_P_/D,0.1082,0.1342,0.0260
-fast,min,u_acq/u_read/gen_entry[4].entry_data[60]$_DFF_P_/D,0.1082,0.1289,0.0207
-fast,min,u_acq/u_pair1/line_data[21]$_DFF_P_/D,0.1083,0.3886,0.2803
-fast,min,u_acq/u_read/gen_entry[4].entry_data[44]$_DFF_P_/SCD,0.1083,0.2986,0.1903
-fast,min,u_acq/u_read/gen_entry[4].entry_data[26]$_DFF_P_/SCD,0.1084,0.3206,0.2122
-fast,min,u_acq/u_read/gen_entry[4].entry_data[29]$_DFF_P_/D,0.1085,0.1278,0.0193
-fast,min,u_trigger/trig_fire$_DFF_PN0_/SCD,0.1088,0.1042,-0.0046
-fast,min,u_sum/g_band[2].fp_word[40]$_DFF_P_/SCD,0.1091,0.1017,-0.0074
-fast,min,u_acq/u_read/gen_entry[1].entry_data[53]$_DFF_P_/D,0.1094,0.1389,0.0295
-fast,min,u_acq/u_read/gen_entry[4].entry_data[40]$_DFF_P_/SCD,0.1095,0.2994,0.1899
-fast,min,u_acq/u_read/gen_entry[1].entry_data[3]$_DFF_P_/D,0.1096,0.1391,0.0295
-fast,min,u_acq/u_pair1/line_data[22]$_DFF_P_/D,0.1098,0.3136,0.2038
-fast,min,u_trigger/fire_line[10]$_DFF_P_/SCD,0.1101,0.1176,0.0075
-fast,min,u_acq/u_read/gen_entry[4].entry_data[40]$_DFF_P_/D,0.1103,0.1145,0.0042
-fast,min,u_acq/u_pair2/line_data[6]$_DFF_P_/D,0.1104,0.3877,0.2773
-fast,min,u_acq/u_read/gen_entry[1].entry_data[14]$_DFF_P_/D,0.1106,0.1364,0.0258
-fast,min,u_acq/u_read/gen_entry[1].entry_data[26]$_DFF_P_/D,0.1107,0.1354,0.0247
-fast,min,u_regs/cfg_select[1]$_DFF_PN0_/SCD,0.1107,0.0957,-0.0150
+slow,max,u_pack/pack_data[60]$_SDFF_PN0_/D,0.7107,1.2410,0.5303
+slow,max,u_acq/u_read/gen_entry[2].u_entry_gate/u_cell/GATE,0.7659,0.8399,0.0740
+slow,max,u_pack/pack_data[61]$_SDFF_PN0_/D,0.8111,1.2410,0.4299
+slow,max,u_trigger/u_queue/g_entry[7].u_entry_gate/u_cell/GATE,0.8166,0.8301,0.0135
+slow,max,u_acq/u_read/gen_entry[5].u_entry_gate/u_cell/GATE,0.8438,0.7401,-0.1037
+slow,max,u_pack/pack_data[62]$_DFF_P_/D,0.8621,1.4220,0.5599
+slow,max,u_acq/u_read/gen_entry[4].u_entry_gate/u_cell/GATE,0.8737,0.9361,0.0624
+slow,max,u_acq/acq_state[0]$_DFFE_PN0P_/D,0.9184,1.0480,0.1296
+slow,max,u_acq/acq_state[1]$_DFFE_PN0P_/D,0.9225,1.0411,0.1186
+slow,max,u_trigger/u_queue/g_entry[5].u_entry_gate/u_cell/GATE,0.9488,0.8808,-0.0680
+slow,max,u_acq/u_read/gen_entry[0].u_entry_gate/u_cell/GATE,0.9914,0.7022,-0.2892
+slow,max,u_acq/u_read/gen_entry[3].u_entry_gate/u_cell/GATE,1.0238,0.9835,-0.0403
+slow,max,u_trigger/u_queue/g_entry[2].u_entry_gate/u_cell/GATE,1.0253,0.9417,-0.0836
+slow,max,u_acq/u_read/outstanding[2]$_DFF_PN0_/D,1.0443,0.9382,-0.1061
+slow,max,u_trigger/u_queue/g_entry[4].u_entry_gate/u_cell/GATE,1.0491,0.9769,-0.0722
+slow,max,u_trigger/u_queue/g_entry[6].u_entry_gate/u_cell/GATE,1.0540,0.8809,-0.1731
+slow,max,u_acq/u_read/gen_entry[1].u_entry_gate/u_cell/GATE,1.0548,0.9299,-0.1249
+slow,max,u_acq/u_read/lines_to_request[7]$_DFF_PN0_/D,1.0716,1.0566,-0.0150
+slow,max,u_acq/u_read/u_port_gate/u_cell/GATE,1.0874,1.2728,0.1854
+slow,max,u_acq/u_read/lines_to_request[11]$_DFF_PN0_/D,1.0922,1.0524,-0.0398
+slow,max,u_acq/u_read/lines_to_request[4]$_DFF_PN0_/D,1.1001,1.0817,-0.0184
+slow,max,u_acq/u_read/lines_to_request[8]$_DFF_PN0_/D,1.1065,1.1014,-0.0051
+slow,max,u_acq/u_read/lines_to_request[3]$_DFF_PN0_/D,1.1121,1.1126,0.0005
+slow,max,u_trigger/u_queue/g_entry[3].u_entry_gate/u_cell/GATE,1.1125,1.0485,-0.0640
+slow,max,u_acq/u_read/lines_to_request[6]$_DFF_PN0_/D,1.1141,1.1006,-0.0135
+slow,max,u_acq/u_read/lines_to_request[10]$_DFF_PN0_/D,1.1156,1.0866,-0.0290
+slow,max,u_trigger/u_queue/g_entry[1].u_entry_gate/u_cell/GATE,1.1176,0.9888,-0.1288
+slow,max,u_trigger/u_queue/g_entry[0].u_entry_gate/u_cell/GATE,1.1243,1.0098,-0.1145
+slow,max,u_acq/u_read/queue_count[2]$_DFF_PN0_/D,1.1560,0.9073,-0.2487
+slow,max,u_acq/u_read/u_count_gate/u_cell/GATE,1.2531,1.4000,0.1469
+slow,max,u_acq/u_read/outstanding[1]$_DFF_PN0_/D,1.2922,1.1986,-0.0936
+slow,max,u_acq/u_read/lines_to_request[0]$_DFF_PN0_/D,1.4022,1.4101,0.0079
+slow,max,u_acq/u_read/queue_count[1]$_DFF_PN0_/D,1.4236,1.1669,-0.2567
+slow,max,u_band3/scan_in[0],1.4253,1.4000,-0.0253
+slow,max,u_acq/u_read/lines_to_request[9]$_DFF_PN0_/D,1.4445,1.3886,-0.0558
+slow,max,u_acq/u_read/lines_to_request[12]$_DFF_PN0_/D,1.4521,1.4578,0.0057
+slow,max,u_band3/scan_in[3],1.4688,1.4015,-0.0673
+slow,max,u_acq/u_read/lines_to_request[2]$_DFF_PN0_/D,1.4773,1.5042,0.0269
+slow,max,u_band3/scan_in[1],1.4776,1.3810,-0.0966
+slow,max,u_acq/u_read/lines_to_request[5]$_DFF_PN0_/D,1.4808,1.4983,0.0175
+slow,max,u_acq/u_read/queue_count[0]$_DFF_PN0_/D,1.5719,1.4151,-0.1568
+slow,max,u_band3/scan_in[2],1.6488,1.6428,-0.0060
+slow,max,u_sum/g_band[0].fp_word[63]$_DFF_P_/SCD,1.6615,1.5950,-0.0665
+slow,max,u_acq/u_read/queue_head[2]$_DFFE_PN0P_/D,1.6649,1.5598,-0.1051
+slow,max,u_band2/scan_in[0],1.6809,1.6881,0.0072
+slow,max,u_acq/u_read/queue_head[1]$_DFFE_PN0P_/D,1.6922,1.5618,-0.1304
+slow,max,u_trigger/u_queue/overflow_event$_DFF_PN0_/D,1.6950,1.6484,-0.0466
+slow,max,u_acq/u_read/queue_tail[2]$_DFFE_PN0P_/D,1.6998,1.5226,-0.1772
+slow,max,u_acq/u_read/queue_tail[1]$_DFFE_PN0P_/D,1.7104,1.5960,-0.1144
+slow,max,u_acq/u_read/queue_tail[0]$_DFFE_PN0P_/D,1.7146,1.6100,-0.1046
+slow,max,u_band2/scan_in[1],1.7262,1.6505,-0.0757
+slow,max,u_band1/scan_in[1],1.7670,1.6993,-0.0677
+slow,max,u_band2/scan_in[2],1.7704,1.7779,0.0075
+slow,max,u_sum/sum_lt_data[32]$_DFF_P_/D,1.7719,1.2554,-0.5165
+slow,max,u_band1/scan_in[0],1.7733,1.7132,-0.0601
+slow,max,u_acq/line_address[0]$_DFF_PN0_/D,1.7760,1.7889,0.0129
+slow,max,u_trigger/u_queue/write_pointer[2]$_DFFE_PN0P_/D,1.7791,1.7122,-0.0669
+slow,max,u_acq/u_read/lines_to_request[1]$_DFF_PN0_/D,1.7931,1.8107,0.0176
+slow,max,u_trigger/u_queue/write_pointer[3]$_DFFE_PN0P_/D,1.8057,1.6487,-0.1570
+slow,max,u_acq/u_read/queue_head[0]$_DFFE_PN0P_/D,1.8150,1.7057,-0.1093
+slow,max,u_acq/u_read/outstanding[0]$_DFF_PN0_/D,1.8197,1.6663,-0.1534
+slow,max,u_band1/scan_in[2],1.8255,1.7908,-0.0347
+slow,max,u_band2/scan_in[3],1.8388,1.7973,-0.0415
+slow,max,u_acq/line_address[11]$_DFF_PN0_/D,1.8517,1.8162,-0.0355
+slow,max,u_sum/sum_lt_data[25]$_DFF_P_/D,1.8580,1.3494,-0.5086
+slow,max,rd_data[37],1.8837,2.2250,0.3413
+slow,max,rd_data[2],1.8915,2.1281,0.2366
+slow,max,u_sum/sum_lt_data[30]$_DFF_P_/D,1.9181,1.3562,-0.5619
+slow,max,rd_data[39],1.9211,2.2989,0.3778
+slow,max,u_trigger/u_queue/write_pointer[0]$_DFFE_PN0P_/D,1.9241,1.8174,-0.1067
+slow,max,u_trigger/u_queue/read_pointer[3]$_DFFE_PN0P_/D,1.9377,1.7722,-0.1655
+slow,max,u_trigger/u_queue/write_pointer[1]$_DFFE_PN0P_/D,1.9425,1.8347,-0.1078
+slow,max,u_sum/sum_lt_data[31]$_DFF_P_/D,1.9426,1.3456,-0.5970
+slow,max,u_sum/sum_lt_data[29]$_DFF_P_/D,1.9473,1.4189,-0.5284
+slow,max,u_acq/line_address[1]$_DFF_PN0_/D,1.9493,1.8948,-0.0545
+slow,max,u_acq/line_address[10]$_DFF_PN0_/D,1.9603,1.9348,-0.0255
+slow,max,scan_out[14],1.9678,1.9952,0.0274
+slow,max,u_acq/line_address[6]$_DFF_PN0_/D,1.9803,1.9328,-0.0475
+slow,max,u_acq/line_address[3]$_DFF_PN0_/D,1.9807,1.9450,-0.0357
+slow,max,u_sum/sum_lt_data[24]$_DFF_P_/D,1.9828,1.4112,-0.5716
+slow,max,u_sum/sum_lt_data[28]$_DFF_P_/D,1.9879,1.4001,-0.5878
+slow,max,u_pack/pack_data[63]$_DFF_P_/D,1.9893,2.1953,0.2060
+slow,max,u_sum/sum_lt_data[27]$_DFF_P_/D,1.9907,1.4251,-0.5656
+slow,max,u_trigger/u_queue/read_pointer[2]$_DFFE_PN0P_/D,1.9916,1.9244,-0.0672
+slow,max,u_acq/line_address[9]$_DFF_PN0_/D,2.0177,1.9700,-0.0477
+slow,max,u_acq/line_address[2]$_DFF_PN0_/D,2.0202,1.9802,-0.0400
+slow,max,u_sum/sum_lt_data[26]$_DFF_P_/D,2.0257,1.4219,-0.6038
+slow,max,u_acq/line_address[5]$_DFF_PN0_/D,2.0636,2.0580,-0.0056
+slow,max,scan_out[7],2.0709,2.2863,0.2154
+slow,max,u_band1/scan_in[3],2.0979,1.9527,-0.1452
+slow,max,scan_out[13],2.1020,2.1163,0.0143
+slow,max,rd_data[11],2.1063,2.2708,0.1645
+slow,max,u_acq/line_address[4]$_DFF_PN0_/D,2.1134,2.0833,-0.0301
+slow,max,rd_data[9],2.1147,2.2941,0.1794
+slow,max,u_acq/line_address[7]$_DFF_PN0_/D,2.1154,2.0845,-0.0309
+slow,max,u_acq/line_address[8]$_DFF_PN0_/D,2.1192,2.0875,-0.0317
+slow,max,rd_data[0],2.1293,2.4706,0.3413
+slow,max,u_acq/u_read/spine_data[28]$_DFF_P_/D,2.1680,2.8043,0.6363
+slow,max,u_trigger/u_queue/slot_count[6]$_DFF_PN0_/RESET_B,2.1736,1.9817,-0.1919
+slow,max,u_trigger/u_queue/slot_count[5]$_DFF_PN0_/RESET_B,2.1746,1.9845,-0.1901
+fast,min,u_acq/u_pair0/line_data[27]$_DFF_P_/D,0.0236,0.2620,0.2384
+fast,min,u_acq/u_pair1/line_data[0]$_DFF_P_/D,0.0248,0.1679,0.1431
+fast,min,u_acq/u_pair0/line_data[26]$_DFF_P_/D,0.0267,0.1839,0.1572
+fast,min,u_acq/u_pair0/line_data[24]$_DFF_P_/D,0.0284,0.1367,0.1083
+fast,min,u_acq/u_pair0/line_data[17]$_DFF_P_/D,0.0346,0.1340,0.0994
+fast,min,u_acq/u_pair0/line_data[0]$_DFF_P_/D,0.0460,0.0943,0.0483
+fast,min,u_acq/u_pair0/line_data[1]$_DFF_P_/D,0.0509,0.1513,0.1004
+fast,min,u_acq/u_pair1/line_data[15]$_DFF_P_/SCD,0.0565,0.1995,0.1430
+fast,min,u_acq/u_pair0/line_data[4]$_DFF_P_/D,0.0571,0.0984,0.0413
+fast,min,u_acq/u_pair0/line_data[25]$_DFF_P_/D,0.0591,0.1516,0.0925
+fast,min,u_acq/u_pair1/line_data[44]$_DFF_P_/D,0.0603,0.1893,0.1290
+fast,min,u_acq/u_pair1/line_data[23]$_DFF_P_/D,0.0610,0.2022,0.1412
+fast,min,u_acq/u_pair1/line_data[16]$_DFF_P_/D,0.0612,0.1966,0.1354
+fast,min,u_acq/u_pair0/line_data[35]$_DFF_P_/D,0.0620,0.0921,0.0301
+fast,min,u_acq/u_pair1/line_data[33]$_DFF_P_/SCD,0.0634,0.1804,0.1170
+fast,min,u_acq/u_pair0/line_data[23]$_DFF_P_/D,0.0646,0.1666,0.1020
+fast,min,u_acq/u_pair2/line_data[53]$_DFF_P_/SCD,0.0650,0.1592,0.0942
+fast,min,u_acq/u_pair1/line_data[5]$_DFF_P_/SCD,0.0653,0.2021,0.1368
+fast,min,u_acq/u_pair0/line_data[29]$_DFF_P_/D,0.0656,0.2143,0.1487
+fast,min,u_acq/u_read/gen_entry[3].entry_data[37]$_DFF_P_/D,0.0660,0.0916,0.0256
+fast,min,u_acq/u_pair2/line_data[56]$_DFF_P_/D,0.0673,0.1637,0.0964
+fast,min,u_acq/u_pair1/line_data[18]$_DFF_P_/D,0.0674,0.1553,0.0879
+fast,min,u_acq/u_pair0/line_data[2]$_DFF_P_/D,0.0683,0.1179,0.0496
+fast,min,u_acq/u_pair0/line_data[44]$_DFF_P_/D,0.0687,0.2154,0.1467
+fast,min,u_acq/u_read/gen_entry[3].entry_data[41]$_DFF_P_/D,0.0691,0.0974,0.0283
+fast,min,u_acq/u_pair1/line_data[13]$_DFF_P_/D,0.0696,0.2051,0.1355
+fast,min,u_acq/u_pair1/line_data[27]$_DFF_P_/D,0.0709,0.2765,0.2056
+fast,min,u_acq/acq_count[3]$_DFF_PN0_/SCD,0.0721,0.1463,0.0742
+fast,min,u_acq/u_pair1/line_data[5]$_DFF_P_/D,0.0745,0.2860,0.2115
+fast,min,u_acq/u_pair1/line_data[24]$_DFF_P_/D,0.0748,0.2616,0.1868
+fast,min,u_acq/u_read/gen_entry[3].entry_data[39]$_DFF_P_/D,0.0758,0.1008,0.0250
+fast,min,u_acq/u_pair1/line_data[26]$_DFF_P_/D,0.0769,0.2844,0.2075
+fast,min,u_acq/u_pair0/line_data[16]$_DFF_P_/D,0.0787,0.1097,0.0310
+fast,min,u_acq/u_pair0/line_data[7]$_DFF_P_/D,0.0789,0.1402,0.0613
+fast,min,u_acq/u_read/read_bank[0]$_DFF_PN0_/SCD,0.0810,0.1017,0.0207
+fast,min,u_acq/u_pair1/line_data[15]$_DFF_P_/D,0.0810,0.1962,0.1152
+fast,min,u_acq/u_pair1/line_data[1]$_DFF_P_/D,0.0812,0.2235,0.1423
+fast,min,u_acq/u_pair1/line_data[25]$_DFF_P_/D,0.0823,0.2858,0.2035
+fast,min,u_trigger/u_queue/g_entry[6].line[13]$_DFF_P_/SCD,0.0827,0.0979,0.0152
+fast,min,u_east/out_data[61]$_DFF_PN0_/SCD,0.0841,0.2416,0.1575
+fast,min,u_acq/u_pair1/line_data[29]$_DFF_P_/D,0.0862,0.2755,0.1893
+fast,min,u_acq/u_pair0/line_data[12]$_DFF_P_/D,0.0883,0.1268,0.0385
+fast,min,u_trigger/u_queue/g_entry[6].sample[1]$_DFF_P_/SCD,0.0896,0.0980,0.0084
+fast,min,u_east/cross_data[62]$_DFF_P_/SCD,0.0898,0.2472,0.1574
+fast,min,u_acq/u_pair1/line_data[8]$_DFF_P_/SCD,0.0902,0.3065,0.2163
+fast,min,u_trigger/u_queue/g_entry[1].line[15]$_DFF_P_/SCD,0.0909,0.1018,0.0109
+fast,min,u_trigger/line_count[13]$_DFF_PN0_/SCD,0.0911,0.1015,0.0104
+fast,min,u_acq/u_pair0/line_data[13]$_DFF_P_/D,0.0911,0.1325,0.0414
+fast,min,u_acq/u_pair0/line_data[10]$_DFF_P_/D,0.0913,0.1985,0.1072
+fast,min,u_acq/u_read/gen_entry[3].entry_data[45]$_DFF_P_/SCD,0.0917,0.1271,0.0354
+fast,min,u_apb/prdata[7]$_DFF_PN0_/RESET_B,0.0920,0.1055,0.0135
+fast,min,u_apb/prdata[5]$_DFF_PN0_/RESET_B,0.0925,0.1043,0.0118
+fast,min,u_trigger/u_queue/g_entry[0].line[15]$_DFF_P_/SCD,0.0925,0.1066,0.0141
+fast,min,u_apb/prdata[4]$_DFF_PN0_/RESET_B,0.0926,0.1045,0.0119
+fast,min,u_trigger/u_queue/g_entry[2].line[12]$_DFF_P_/SCD,0.0926,0.1123,0.0197
+fast,min,u_acq/u_read/gen_entry[3].entry_data[40]$_DFF_P_/SCD,0.0930,0.1277,0.0347
+fast,min,u_acq/u_read/gen_entry[3].entry_data[44]$_DFF_P_/SCD,0.0932,0.1257,0.0325
+fast,min,u_acq/u_pair0/line_data[6]$_DFF_P_/D,0.0934,0.1447,0.0513
+fast,min,u_acq/u_read/gen_entry[3].entry_data[62]$_DFF_P_/SCD,0.0934,0.1300,0.0366
+fast,min,u_trigger/u_queue/g_entry[2].line[2]$_DFF_P_/SCD,0.0936,0.1168,0.0232
+fast,min,u_acq/u_read/gen_entry[2].entry_data[39]$_DFF_P_/D,0.0938,0.0943,0.0005
+fast,min,u_acq/u_pair1/read_data[2]$_DFF_P_/SCD,0.0948,0.1105,0.0157
+fast,min,u_acq/u_read/gen_entry[3].entry_data[46]$_DFF_P_/SCD,0.0948,0.1936,0.0988
+fast,min,u_acq/u_pair1/line_data[10]$_DFF_P_/D,0.0949,0.3084,0.2135
+fast,min,u_apb/prdata[10]$_DFF_PN0_/D,0.0951,0.1130,0.0179
+fast,min,u_acq/u_read/gen_entry[3].entry_data[17]$_DFF_P_/SCD,0.0953,0.1292,0.0339
+fast,min,u_acq/u_read/gen_entry[3].entry_data[59]$_DFF_P_/SCD,0.0954,0.1290,0.0336
+fast,min,u_acq/u_read/gen_entry[3].entry_data[16]$_DFF_P_/SCD,0.0955,0.1360,0.0405
+fast,min,u_acq/u_read/gen_entry[3].entry_data[18]$_DFF_P_/SCD,0.0959,0.1257,0.0298
+fast,min,u_acq/u_read/gen_entry[3].entry_data[56]$_DFF_P_/SCD,0.0962,0.1487,0.0525
+fast,min,u_apb/prdata[12]$_DFF_PN0_/D,0.0962,0.1110,0.0148
+fast,min,u_acq/u_pair1/line_data[20]$_DFF_P_/D,0.0966,0.2067,0.1101
+fast,min,u_acq/u_read/gen_entry[3].entry_data[33]$_DFF_P_/SCD,0.0968,0.1314,0.0346
+fast,min,u_trigger/slot_delay[3]$_DFF_PN0_/SCD,0.0969,0.1158,0.0189
+fast,min,u_acq/u_pair0/line_data[21]$_DFF_P_/D,0.0969,0.2672,0.1703
+fast,min,u_acq/u_read/gen_entry[3].entry_data[20]$_DFF_P_/SCD,0.0969,0.1320,0.0351
+fast,min,u_acq/u_read/gen_entry[3].entry_data[61]$_DFF_P_/SCD,0.0971,0.1391,0.0420
+fast,min,u_acq/u_read/gen_entry[3].entry_data[22]$_DFF_P_/SCD,0.0974,0.1384,0.0410
+fast,min,u_acq/u_read/gen_entry[3].entry_data[3]$_DFF_P_/SCD,0.0977,0.1351,0.0374
+fast,min,u_apb/prdata[2]$_DFF_PN0_/D,0.0977,0.1144,0.0167
+fast,min,u_acq/u_pair1/line_data[2]$_DFF_P_/D,0.0978,0.2570,0.1592
+fast,min,u_apb/prdata[0]$_DFF_PN0_/D,0.0984,0.1225,0.0241
+fast,min,u_apb/prdata[6]$_DFF_PN0_/D,0.0989,0.1145,0.0156
+fast,min,u_acq/u_read/gen_entry[3].entry_data[49]$_DFF_P_/SCD,0.0991,0.1331,0.0340
+fast,min,u_apb/prdata[11]$_DFF_PN0_/D,0.0995,0.1191,0.0196
+fast,min,u_acq/u_read/gen_entry[3].entry_data[60]$_DFF_P_/SCD,0.0996,0.1321,0.0325
+fast,min,u_trigger/u_queue/g_entry[1].line[0]$_DFF_P_/SCD,0.0998,0.1230,0.0232
+fast,min,u_acq/u_read/gen_entry[3].entry_data[41]$_DFF_P_/SCD,0.0998,0.1448,0.0450
+fast,min,u_apb/prdata[7]$_DFF_PN0_/D,0.1001,0.1203,0.0203
+fast,min,u_acq/u_pair0/line_data[18]$_DFF_P_/D,0.1005,0.0880,-0.0125
+fast,min,u_trigger/u_queue/slot_count[12]$_DFF_PN0_/SCD,0.1005,0.1336,0.0331
+fast,min,u_acq/u_read/gen_entry[3].entry_data[25]$_DFF_P_/SCD,0.1006,0.1353,0.0347
+fast,min,u_acq/u_read/gen_entry[3].entry_data[53]$_DFF_P_/SCD,0.1008,0.1910,0.0902
+fast,min,u_sum/fp_capture_valid[2]$_DFF_PN0_/SCD,0.1009,0.1245,0.0236
+fast,min,u_acq/u_read/gen_entry[3].entry_data[52]$_DFF_P_/SCD,0.1012,0.1311,0.0299
+fast,min,u_acq/u_read/gen_entry[3].entry_data[37]$_DFF_P_/SCD,0.1012,0.1327,0.0315
+fast,min,u_acq/u_read/gen_entry[3].entry_data[4]$_DFF_P_/SCD,0.1013,0.1359,0.0346
+fast,min,u_acq/u_read/gen_entry[3].entry_data[58]$_DFF_P_/SCD,0.1019,0.1340,0.0321
+fast,min,u_acq/u_read/gen_entry[3].entry_data[9]$_DFF_P_/SCD,0.1020,0.1299,0.0279
+fast,min,u_acq/u_read/gen_entry[3].entry_data[48]$_DFF_P_/SCD,0.1022,0.1949,0.0927

@@ -16,7 +16,7 @@ table in doc/design_review.rst.
 
 ![Routed top: four partitions on the west, the logic column, the eight banks in facing pairs with their pin channels, the read engine in the north-east corner](runs/images/gaillardia_trg_route.png)
 
-The picture is the routed top of release 2.1 (run `top-route-19`): partitions in blue, banks in orange, logic cells
+The picture is the routed top of release 2.1 (run `top-route-21`): partitions in blue, banks in orange, logic cells
 in dark grey, signal wires on Metal4, Metal5 and TopMetal1 in light teal, coral and green, and the TopMetal2 supply
 straps in lilac. The read engine is the dense block at the east end of the north edge, under the readout pins.
 
@@ -35,7 +35,7 @@ Release 2.0 (below) stays the last release built from a clean clone. CI on a cle
 | level | state | verdict of the last whole sign-off run |
 | --- | --- | --- |
 | `gaillardia_band` | release 2.1 partition on release 2.0's outline and pins, 18 spare islands, a buffer and an antenna diode at each of its 196 signal pins, routed to GDS, 0 DRC, LVS clean (`band-final-9`) | SIGNOFF PASS (`band-signoff-6`) |
-| `gaillardia_trg` | release 2.1 top with the metal revision field in `ID`, 45 spare islands, the read engine in its own region east of the banks, 367 antenna diodes on the nets across the partition edge, routed to GDS, 0 DRC, LVS clean (`top-route-19`) | SIGNOFF PASS (`top-signoff-13`) |
+| `gaillardia_trg` | release 2.1 top on release 2.0's outline and pins, with the metal revision field in `ID`, 45 spare islands, the read engine in its own region east of the banks, no antenna diodes by distance at the partition edge, routed to GDS, 0 DRC, LVS clean (`top-route-21`) | SIGNOFF PASS (`top-signoff-14`) |
 
 Releases
 --------
@@ -62,6 +62,14 @@ What changed:
 - Each partition pin's net holds only the pin, a buffer and an antenna diode placed against the edge at the pin, so
   all 196 pins reach their diode and driver on their own layer (`make check-pin-layers`; 32 failed on release 2.0) and
   the abstract's diffusion areas are true (runs/gaillardia_band_antenna_1.rst).
+- The top keeps release 2.0's pin positions: all 498 pin shapes of its final database equal release 2.0's. The
+  first attempt failed after the tree, because a tree buffer sent off the bank column into the read engine's group
+  stood in the banks' halo, off the region's rows, and the legalizer then packed the whole engine against the
+  region's edges; such a cell now goes to the region's edge (runs/gaillardia_trg_route_5.rst).
+- With true diffusion at every partition pin, the top no longer places diodes by distance at the partition edge
+  (367 in the first build of release 2.1): its wires get diodes only from the router's antenna repair and a round at
+  a 5% margin of the ratio, as in the partition, which leaves 2 diodes on the 735 nets that reach a partition pin and
+  96 in all (456 in release 2.0).
 - The flow extracts with sign-off's factors by corner (`EXTRACTION_FACTORS`), and its final report equals sign-off's
   slack on every endpoint of release 2.0 within 0.4 ps. Placement, the tree and global routing repair to margins
   derived from each stage's slack against sign-off's on sign-off's worst endpoints (`make correlation`; doc/plan.rst,
@@ -73,30 +81,37 @@ What changed:
 | top cells, synthesized (without buffers and ties) | 9,958 (9,581) | 9,994 (9,603), and 855 spare cells |
 | whole design, synthesized without buffers and ties | 130,613 | 130,635 |
 | partition standard-cell area, final | 468,182 um2 | 474,362 um2 |
-| top standard-cell area, final | 350,956 um2 | 369,780 um2 |
+| top standard-cell area, final | 350,956 um2 | 367,683 um2 |
 | partition and top die | 998,776 and 7,220,445 um2 | unchanged |
 | utilization at the floorplan and final, partition | 52.0%, 58.5% | 52.5% (52.0% without the islands), 59.2% |
-| utilization at the floorplan and final, top | 48.6%, 51.8% | 49.0% (48.6% without the islands), 52.4% |
-| setup slack at slow, partition / top | +0.355 / +0.544 ns | +0.246 / +0.828 ns |
-| hold slack at fast, partition / top | +0.013 / +0.046 ns | +0.009 / +0.043 ns |
+| utilization at the floorplan and final, top | 48.6%, 51.8% | 49.0% (48.6% without the islands), 52.3% |
+| setup slack at slow, partition / top | +0.355 / +0.544 ns | +0.246 / +0.711 ns |
+| hold slack at fast, partition / top | +0.013 / +0.046 ns | +0.009 / +0.024 ns |
 | flat timing, setup at slow / hold at fast | +0.299 / +0.013 ns | +0.246 / +0.009 ns |
-| port skew at slow on `clk` / `pclk` | 0.105 / 0.430 ns | 0.262 / 0.438 ns |
-| clock slew at typical | 88.1 ps | 89.5 ps |
-| mean register clock arrival on `clk` at slow (insertion delay) | 3.038 ns | 3.101 ns |
+| port skew at slow on `clk` / `pclk` | 0.105 / 0.430 ns | 0.297 / 0.431 ns |
+| clock slew at typical | 88.1 ps | 129.7 ps |
+| mean register clock arrival on `clk` at slow (insertion delay) | 3.038 ns | 3.163 ns (2.012 ns typical, 1.374 ns fast) |
 | static IR drop, partition (VSS / VDD) | 0.074% / 0.069% | 0.079% / 0.067% |
-| static IR drop, top (VSS / VDD) | 0.304% / 0.266% | 0.283% / 0.325% |
-| power on the workload, partition / block | 22.3 / 114.6 mW | 23.1 / 120.1 mW |
-| strict antenna deck, gates over 200 (over 220) | 4 (0) | 2 (0), none in the partition |
+| static IR drop, top (VSS / VDD) | 0.304% / 0.266% | 0.314% / 0.276% |
+| power on the workload, partition / block | 22.3 / 114.6 mW | 23.1 / 120.0 mW |
+| top pins at release 2.0's positions | all | all |
+| antenna diodes at the top (on nets to a partition pin) | 456 (369) | 96 (2) |
+| strict antenna deck, gates over 200 (over 220) | 4 (0) | 0 (0) on both levels |
 
 Lower figures:
 - The partition's setup falls to +0.246 ns on the FIR coefficient register `g_fir_phase[2].g_fir_tap[1].coefficient[5]`
   into `u_fir/group_sum[215]`: the register's weakest flop drives 119 fF, and repair at global routing stopped at
   +0.235 ns against its margin of 0.35 ns. A trial without islands and with release 2.0's margins gave +0.452 ns on
   the same RTL (runs/gaillardia_band_final_5.rst). The flat setup is this path.
-- The partition's hold falls to +0.009 ns in scan shift (`u_fifo/depth[0]` to `u_config/depth_next[0]`), and the top's
-  by 3 ps to +0.043 ns (`u_pack/pack_data[30]` to `u_east/cross_data[62]`) (runs/gaillardia_trg_route_4.rst).
-- Port skew on `clk` rises to 0.262 ns (`u_acq/u_read/queue_tail[0]`), within the 0.5 ns budget, and power by 5.5 mW,
-  of which 3.0 mW is in the four partitions and much of the rest in the clocks of the 234 spare flops.
+- The partition's hold falls to +0.009 ns in scan shift (`u_fifo/depth[0]` to `u_config/depth_next[0]`). The top's
+  falls to +0.024 ns from the packer's `u_pack/pack_data[27]` to pair 0's `u_acq/u_pair0/line_data[27]`: the balance
+  passes moved the packer's clock gate up the tree, so its registers are clocked 0.37 ns ahead of pair 0's line
+  registers at fast. Global routing read the path at +0.262 ns, above its hold margin of 0.09 ns, so only the route
+  ECO saw it, and that mends endpoints under 20 ps (runs/gaillardia_trg_route_5.rst).
+- Port skew on `clk` rises to 0.297 ns (`u_acq/u_pair0/line_data[33]`), within the 0.5 ns budget, and power by
+  5.4 mW, of which 3.0 mW is in the four partitions and much of the rest in the clocks of the 234 spare flops.
+- The worst clock slew, 129.7 ps within the 150 ps limit, is at the spare flop `spare_island_3_flop0`, which joined a
+  leaf whose delay stage the balance passes then put 627 um away at the centre of the leaf's registers.
 
 Release 2.0
 -----------
@@ -158,45 +173,45 @@ Own checks
 | check | command | last result |
 | --- | --- | --- |
 | withdrawn 1024x64 SRAM in no netlist or floorplan, with a planted case | `make check-withdrawn-shape check-withdrawn-shape-case` | pass (CI, placed partition) |
-| withdrawn 1024x64 SRAM in neither level's synthesized or final netlist, floorplan, placed or final database, DEF or GDS, nor in the kit copy and the flow's view lists, with planted cases | `make check-withdrawn-final check-withdrawn-final-case` | pass: none of 19 final and intermediate views of release 2.1 names the shape (`top-route-19`, `band-final-9`) |
+| withdrawn 1024x64 SRAM in neither level's synthesized or final netlist, floorplan, placed or final database, DEF or GDS, nor in the kit copy and the flow's view lists, with planted cases | `make check-withdrawn-final check-withdrawn-final-case` | pass: none of 19 final and intermediate views of release 2.1 names the shape (`top-route-21`, `band-final-9`) |
 | placed partition: macros legal, supplies connected, constraints match, no unconstrained endpoint | `make check-placed check-placed-case` | pass (CI) |
 | partition floorplan and scan targets: utilization, keep-outs, pin sides, macro orientation, chains, layers, top outline, spare islands (count, cells, ties, clock, open outputs, off the chains, 240 um reach) | `make check-floorplan check-floorplan-case` | pass on the final partition of `band-final-9`: 52.5% with the islands, 18 islands, every logic cell within 231.57 um of one; the planted case passes (CI) |
-| top floorplan and scan targets: utilization, partition stack and channels, bank orientation, pin sides, layers, 20 chains, spare islands as in the partition | `make check-top-floorplan check-top-floorplan-case` | pass on the final top of `top-route-19`: 49.0% with the islands, 20 chains, 45 islands, every logic cell within 233.37 um of one; the planted case passes on its placement (build of 703ad27) |
-| no control output unknown after both resets, four-state Icarus on both levels' netlists | `make check-reset-known check-reset-known-case` | pass on both levels' final netlists (`band-final-9`, `top-route-19`), 515 cycles, none with an unknown control output, `ID` read as 0x4754_0210 |
-| scan shift through every chain of both levels, with zeros and ones in every reset stage | `make check-scan-shift check-scan-shift-case` | pass on both levels' final netlists: 20 chains, 10,130 scan flops, 8,530 shift cycles, 10 reset stages, the 234 spare flops on no chain (`top-route-19`) |
-| flat timing of the top with each partition's netlist and parasitics, both modes, slow and fast | `make check-flat-timing` | pass: worst setup +0.246 ns (functional, slow), worst hold +0.009 ns (fast) (`top-signoff-13` with `band-signoff-6`) |
-| flat clock arrival: partition registers within 0.5 ns of the top's, SRAMs and banks 0.85 ns (slow) and 0.35 ns (fast) ahead | `make check-flat-clocks check-flat-clocks-case` | pass: partitions +0.279 to +0.317 ns (slow) and +0.147 to +0.170 ns (fast) from the top's mean; banks 1.791 and 0.800 ns ahead at least, FIFO SRAMs 1.936 and 0.851 ns (`top-signoff-13`) |
-| utilization by the plan's definition at each level and stage | `make report-utilization` | partition 52.5% at the floorplan and 59.2% final (`band-final-9`), top 49.0% and 52.4% (`top-route-19`) |
+| top floorplan and scan targets: utilization, partition stack and channels, bank orientation, pin sides, layers, release 2.0's pin positions, 20 chains, spare islands as in the partition | `make check-top-floorplan check-top-floorplan-case` | pass on the final top of `top-route-21`: 49.0% with the islands, 261 listed pins at release 2.0's layer and position, 20 chains, 45 islands, every logic cell within 234.27 um of one; the planted case (a pin moved 10 um among its faults) passes on it |
+| no control output unknown after both resets, four-state Icarus on both levels' netlists | `make check-reset-known check-reset-known-case` | pass on both levels' final netlists (`band-final-9`, `top-route-21`), 515 cycles, none with an unknown control output, `ID` read as 0x4754_0210 |
+| scan shift through every chain of both levels, with zeros and ones in every reset stage | `make check-scan-shift check-scan-shift-case` | pass on both levels' final netlists: 20 chains, 10,130 scan flops, 8,530 shift cycles, 10 reset stages, the 234 spare flops on no chain (`top-route-21`) |
+| flat timing of the top with each partition's netlist and parasitics, both modes, slow and fast | `make check-flat-timing` | pass: worst setup +0.246 ns (functional, slow), worst hold +0.009 ns (fast) (`top-signoff-14` with `band-signoff-6`) |
+| flat clock arrival: partition registers within 0.5 ns of the top's, SRAMs and banks 0.85 ns (slow) and 0.35 ns (fast) ahead | `make check-flat-clocks check-flat-clocks-case` | pass: partitions +0.191 to +0.209 ns (slow) and +0.104 to +0.112 ns (fast) from the top's mean; banks 1.678 and 0.741 ns ahead at least, FIFO SRAMs 1.936 and 0.851 ns (`top-signoff-14`) |
+| utilization by the plan's definition at each level and stage | `make report-utilization` | partition 52.5% at the floorplan and 59.2% final (`band-final-9`), top 49.0% and 52.3% (`top-route-21`) |
 | both outlines from the synthesis after scan replacement | `make derive-outline` | partition 1,971.84 x 506.52 um at 52.0%, top 3,398.88 x 2,124.36 um at 48.6% (the outlines in flow/ and the die-area goals) |
 | hand-off views: each abstract's pins, obstructions and supply layer; each SDC read back at its corner without the sign-off scripts, port slacks equal to sign-off's | `make lef sdc check-handoff-case` | pass on release 2.0's views (`make-signoff-4`); not yet run on release 2.1's |
-| `ID`'s revision field on the top's final database and netlist: each bit's tie and value against the RTL, its supplies, its partner of the other value within 10 um, its path into `read_data` | `make check-revision check-revision-case` | pass on `top-route-19`: four bits of 0, partners 1.92 um away; a wrong value, a tie off its ground, a distant and a missing partner each caught |
+| `ID`'s revision field on the top's final database and netlist: each bit's tie and value against the RTL, its supplies, its partner of the other value within 10 um, its path into `read_data` | `make check-revision check-revision-case` | pass on `top-route-21`: four bits of 0, partners 1.92 um away; a wrong value, a tie off its ground, a distant and a missing partner each caught |
 | partition pins: highest layer from each signal pin to its diode and driver | `make check-pin-layers` | pass on `band-final-9`: all 196 pins on Metal3; release 2.0's partition fails it (32 pins) |
-| each estimate stage's slack against sign-off's on sign-off's 100 worst setup and hold endpoints, and the margins that follow | `make correlation` | release 2.0 and 2.1 in runs/stage_correlation_1.rst |
+| each estimate stage's slack against sign-off's on sign-off's 100 worst setup and hold endpoints, and the margins that follow | `make correlation` | release 2.0, the 2.1 partition and the released 2.1 top in runs/stage_correlation_1.rst |
 
 Targets and results
 -------------------
 
 | target | specification | result | run |
 | --- | --- | --- | --- |
-| sample clock at slow, 1.08 V, 125 C | 8.695 ns | setup slack: partition +0.246 ns, top +0.828 ns, flat +0.246 ns | `band-signoff-6`, `top-signoff-13` |
-| hold at slow and fast | 50 ps uncertainty, slack >= 0 | partition +0.009 ns, top +0.043 ns, flat +0.009 ns, all at fast | `band-signoff-6`, `top-signoff-13` |
-| port skew and clock slew | registers on port paths within 0.5 ns (`clk`) and 0.6 ns (`pclk`) of the mean, slew at most 150 ps at typical | 0.262 ns on `clk` (153 registers), 0.438 ns on `pclk` (63), 89.5 ps | `top-signoff-13` |
+| sample clock at slow, 1.08 V, 125 C | 8.695 ns | setup slack: partition +0.246 ns, top +0.711 ns, flat +0.246 ns | `band-signoff-6`, `top-signoff-14` |
+| hold at slow and fast | 50 ps uncertainty, slack >= 0 | partition +0.009 ns, top +0.024 ns, flat +0.009 ns, all at fast | `band-signoff-6`, `top-signoff-14` |
+| port skew and clock slew | registers on port paths within 0.5 ns (`clk`) and 0.6 ns (`pclk`) of the mean, slew at most 150 ps at typical | 0.297 ns on `clk` (153 registers), 0.431 ns on `pclk` (63), 129.7 ps | `top-signoff-14` |
 | throughput | one line per clock | 1000 lines per 1,000 cycles | bench `+test=workload` |
 | acquisition capacity | 4,096 lines | 4,096 | bench `+test=capture` |
 | readout latency | at most 5 cycles | 4 | bench `+test=capture` |
 | reconstructed output latency | at most 24 + D cycles | 19 + D | bench `+test=latency` |
 | trigger latency | within 16 cycles | 12 | bench `+test=latency` |
 | partition size | estimate 18,000 cells, ceiling 36,000 | 32,434 synthesized (30,258 without buffers and ties) at `TAPS_PER_PHASE` = 3, and 342 spare cells; doc/plan.rst, Size, gives the cause | `band-signoff-6` |
-| top size | estimate 10,000 cells | 9,994 synthesized (9,603 without buffers and ties), and 855 spare cells | `top-signoff-13` |
-| whole design | estimate 82,000 cells | 130,635 without buffers and ties over all levels | `top-signoff-13` |
-| outline | 1.6:1, west to east; at most 1,090,000 and 7,560,000 um2 | partition 1,971.84 x 506.52 um (998,776 um2), top 3,398.88 x 2,124.36 um (7,220,445 um2, 1.60:1), each within its derived goal | `band-signoff-6`, `top-signoff-13` |
-| utilization | 52% partition, 50% top, at start | 52.5% and 49.0% at the floorplan with the spare islands (52.0% and 48.6% without), 59.2% and 52.4% final | `band-final-9`, `top-route-19` |
-| channels between partitions | at most 40 um | 30.24 um | `top-route-19` |
-| static IR drop | 3% in all, 1.0% partition, 2.0% top | partition 0.079%, top 0.325% on VDD and 0.283% on VSS, fed at the TopMetal2 strap ends | `band-signoff-6`, `top-signoff-13` |
-| withdrawn 1024x64 SRAM | in no netlist or floorplan | in none of release 2.1's 19 final and intermediate views | `make check-withdrawn-final` on `top-route-19` |
-| function checks | bench, coverage 90%, mutants 26/30 and 14/20 | bench passes on the RTL and both levels' netlists, coverage 100% lines and branches, mutants 29 of 30 and 19 of 20 in the partition, 28 of 30 and 19 of 20 at the top | `band-signoff-6`, `top-signoff-13` |
+| top size | estimate 10,000 cells | 9,994 synthesized (9,603 without buffers and ties), and 855 spare cells | `top-signoff-14` |
+| whole design | estimate 82,000 cells | 130,635 without buffers and ties over all levels | `top-signoff-14` |
+| outline | 1.6:1, west to east; at most 1,090,000 and 7,560,000 um2 | partition 1,971.84 x 506.52 um (998,776 um2), top 3,398.88 x 2,124.36 um (7,220,445 um2, 1.60:1), each within its derived goal | `band-signoff-6`, `top-signoff-14` |
+| utilization | 52% partition, 50% top, at start | 52.5% and 49.0% at the floorplan with the spare islands (52.0% and 48.6% without), 59.2% and 52.3% final | `band-final-9`, `top-route-21` |
+| channels between partitions | at most 40 um | 30.24 um | `top-route-21` |
+| static IR drop | 3% in all, 1.0% partition, 2.0% top | partition 0.079%, top 0.314% on VSS and 0.276% on VDD, fed at the TopMetal2 strap ends | `band-signoff-6`, `top-signoff-14` |
+| withdrawn 1024x64 SRAM | in no netlist or floorplan | in none of release 2.1's 19 final and intermediate views | `make check-withdrawn-final` on `top-route-21` |
+| function checks | bench, coverage 90%, mutants 26/30 and 14/20 | bench passes on the RTL and both levels' netlists, coverage 100% lines and branches, mutants 29 of 30 and 19 of 20 in the partition, 28 of 30 and 19 of 20 at the top | `band-signoff-6`, `top-signoff-14` |
 
-Power on the workload is 23.1 mW for the partition (`band-signoff-6`) and 120.1 mW for the block (`top-signoff-13`),
+Power on the workload is 23.1 mW for the partition (`band-signoff-6`) and 120.0 mW for the block (`top-signoff-14`),
 an estimate that counts each partition by its own run and each SRAM by its Liberty view.
 
 Known limits
@@ -204,32 +219,19 @@ Known limits
 
 - Release 2.1 is not yet built from a clean clone. `make signoff` and the hand-off views in a clean clone of
   703ad27 are the next step, and only then is release 2.1 released.
-- The top's signal pins do not keep release 2.0's positions: the pin placer moved 247 of the 261 pins that it places (the
-  band inputs keep theirs), by 0.84 to 325 um (`clk` 9.6 um west, `out_data[24]` 325 um along the east edge), so a chip
-  floorplan must take release 2.1's abstract. With release
-  2.0's positions fixed, the tree's repair left -0.513 ns at `u_acq/u_read/queue_tail[1]` and global routing ended with
-  1,926 overflows in the read engine's region (runs/gaillardia_trg_route_4.rst), and the cause is not yet found. The
-  partition's outline and pins are release 2.0's.
 - The strict antenna deck, the stricter reading of the kit's deck in 'signoff help closing', is run by hand and is
-  not part of sign-off. It finds no gate over the ratio of 200 in the partition (`band-strict-4`) and two at 200.5 at
-  the top (`top-antenna-8`), on register `u_acq/u_pair2/read_data[19]` (x = 2,601 um, y = 1,279 to 1,280 um), where the
-  router's own check leaves the gate's Metal1 out and reads just under 200. The reading allows such gates as listed
-  rows.
-- The top still adds a diode beside each top gate that a partition output drives from 100 um or more away and beside
-  each partition input whose net reaches that far (367). The partition's pins now reach their own buffer and diode on
-  their own layer, so most of these no longer serve; taking them out needs a further top run.
+  not part of sign-off. It finds no gate over the ratio of 200 on either level (`band-strict-4`, `top-antenna-9`).
 - The repair margins are derived from release 2.0's stage correlation. Release 2.1's own correlation gives larger ones
-  (partition 0.45, 0.75 and 0.75 ns, top 1.20, 1.30 and 0.80 ns of setup, and 0.26 ns of hold at the top), driven by
-  one partition net that global routing estimated on Metal5 and by ten pin channel registers whose hold reads 0.26 ns
-  better at global routing. They are not built until those causes are known (runs/stage_correlation_1.rst).
-- The partition's setup (+0.246 ns) and hold (+0.009 ns) and the top's hold (+0.043 ns) end below release 2.0's, on
+  in the partition (0.45, 0.75 and 0.75 ns of setup, 0.05 ns of hold), driven by one net that global routing
+  estimated on Metal5, and at the released top setup margins below those built (0.55, 0.70 and 0.65 ns) but 0.18 ns
+  of hold against 0.09 ns, driven by pin channel registers that take the packer's or a bank's data and read up to
+  0.24 ns better at global routing. They are not built until those causes are known (runs/stage_correlation_1.rst).
+- The partition's setup (+0.246 ns) and hold (+0.009 ns) and the top's hold (+0.024 ns) end below release 2.0's, on
   the paths that the release note names.
 - The partition's pin cells are not packed beside their pins again after global routing, which a trial needed for one
   pin (`band-antenna-1`). `make check-pin-layers` shows such a pin; release 2.1's partition has none.
 - At the top the spare flops leave `clk` while the tree is built and each joins the nearest ungated leaf afterwards,
   since on `clk` they stretched the root tree and delayed every register by 0.7 ns (`top-spares-1`).
-- The mean register arrival of release 2.1 at the typical corner is not measured; the slow and fast figures are in
-  the integration notes.
 - The top's read engine region is found from the banks and rows, but its first form is the whole east strip, since
   the global placer counts some 180,000 um2 of fixed area in any region and diverges in a smaller one; the engine is
   moved north as it lies afterwards (doc/plan.rst, Floorplan).
