@@ -117,6 +117,14 @@ check-top-floorplan (a listed pin moved 10 um among them) and check-revision pas
      - +0.544 / +0.046 ns
      - +0.828 / +0.043 ns
      - +0.711 / +0.024 ns
+   * - setup at fast / hold at slow
+     - +2.743 / +0.254 ns
+     - +2.890 / +0.262 ns
+     - +2.868 / +0.211 ns
+   * - flat, setup at slow and fast / hold at slow and fast
+     - +0.299, +2.621 / +0.154, +0.013 ns
+     - +0.246, +2.768 / +0.158, +0.009 ns
+     - +0.246, +2.781 / +0.158, +0.009 ns
    * - port skew at slow, ``clk`` / ``pclk``
      - 0.105 / 0.430 ns
      - 0.262 / 0.438 ns

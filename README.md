@@ -85,9 +85,10 @@ What changed:
 | partition and top die | 998,776 and 7,220,445 um2 | unchanged |
 | utilization at the floorplan and final, partition | 52.0%, 58.5% | 52.5% (52.0% without the islands), 59.2% |
 | utilization at the floorplan and final, top | 48.6%, 51.8% | 49.0% (48.6% without the islands), 52.3% |
-| setup slack at slow, partition / top | +0.355 / +0.544 ns | +0.246 / +0.711 ns |
-| hold slack at fast, partition / top | +0.013 / +0.046 ns | +0.009 / +0.024 ns |
-| flat timing, setup at slow / hold at fast | +0.299 / +0.013 ns | +0.246 / +0.009 ns |
+| setup slack at slow, partition / top / flat | +0.355 / +0.544 / +0.299 ns | +0.246 / +0.711 / +0.246 ns |
+| setup slack at fast, partition / top / flat | +3.089 / +2.743 / +2.621 ns | +3.139 / +2.868 / +2.781 ns |
+| hold slack at slow, partition / top / flat | +0.154 / +0.254 / +0.154 ns | +0.158 / +0.211 / +0.158 ns |
+| hold slack at fast, partition / top / flat | +0.013 / +0.046 / +0.013 ns | +0.009 / +0.024 / +0.009 ns |
 | port skew at slow on `clk` / `pclk` | 0.105 / 0.430 ns | 0.297 / 0.431 ns |
 | clock slew at typical | 88.1 ps | 129.7 ps |
 | mean register clock arrival on `clk` at slow (insertion delay) | 3.038 ns | 3.163 ns (2.012 ns typical, 1.374 ns fast) |
