@@ -39,6 +39,9 @@ Result
    * - hold at fast
      - +0.013 ns
      - +0.009 ns
+   * - setup at fast / hold at slow
+     - +3.089 / +0.154 ns
+     - +3.139 / +0.158 ns
    * - clock slew at typical
      - not recorded
      - 68.9 ps
