@@ -181,7 +181,9 @@ Strict deck
 
 ``top-antenna-9`` ran the strict reading of the kit's deck (the one that 'signoff help closing' describes) by hand on
 the merged GDS of ``top-route-21``: 92,696,694 polygons, every antenna rule executed, no marker in any category, so
-no gate over the ratio of 200. On ``top-route-19``'s GDS the same deck finds its two gates at 200.5 (``top-antenna-8``).
+no gate over the ratio of 200. Run again in the same way on ``top-route-19``'s GDS (``top-antenna-10``), the deck finds
+that top's two gates at 200.5 on ``u_acq/u_pair2/read_data[19]``, as ``top-antenna-8`` did, so it still reads the
+gates that the margin round now mends.
 The partition's GDS is that of ``band-final-9``, with no gate over 200 (``band-strict-4``).
 
 Not run
