@@ -8,9 +8,9 @@ hardened partition ``gaillardia_band`` and eight 512x64 SRAM banks.
 
 These notes are for release 2.1. Every figure below comes from its final runs: the partition's database of run
 ``band-final-9``, signed off in run ``band-signoff-6``, and the top's database of run ``top-route-21``, signed off in
-run ``top-signoff-14``. Both sign-off runs give SIGNOFF PASS. The build of release 2.1 from a clean checkout, which
-also writes and reads back the hand-off views, has not been run yet, so the views are to be taken from it once it
-has passed.
+run ``top-signoff-14``. Both sign-off runs give SIGNOFF PASS. The build of release 2.1 from a clean checkout of
+commit 57834a2 (run ``make-signoff-5``) repeated both databases exactly, gave SIGNOFF PASS on both levels again, and
+wrote and read back the hand-off views below; the views are to be taken from that build.
 What is seen at the ports and registers is specified in the Gaillardia-TRG interface specification, and these notes do
 not repeat it.
 
@@ -24,7 +24,8 @@ Both levels carry spare-cell islands for later changes in metal alone (Spare isl
 Every partition pin now reaches its own buffer and antenna diode on its own layer, so the partition's abstract gives
 true diffusion areas at its pins, and the block no longer adds diodes by distance at the partition edge.
 The pins of both levels are where release 2.0 had them, in layer and box, so a chip floorplan made for release 2.0
-stands (Pins).
+stands (Pins): the block's hand-off abstract is byte for byte release 2.0's, and the partition's differs only in its
+pins' gate and diffusion areas and in the height of its obstructions.
 The block's insertion delay on ``clk`` grows from 3.038 to 3.163 ns at slow, its power on the workload from 114.6 to
 120.0 mW, and its port skew on ``clk`` from 0.105 to 0.297 ns. The port budgets are unchanged.
 Parts of releases 1.0, 1.1 and 2.0 all read 0x4754_0100, and a part of release 1.0 needs the 1.0 rule for

@@ -120,3 +120,4 @@ top-signoff-14,2026-12-25,d8cf8dd,gaillardia_trg,sign-off (top-route-21),0.711,0
 top-antenna-9,2026-12-25,d8cf8dd,gaillardia_trg,strict antenna deck (top-route-21 GDS),,,,,,,,no gate over the ratio of 200
 correlation-3,2026-12-25,57834a2,gaillardia_trg,stage correlation of the released top (top-route-21 with top-signoff-14),,,,,,,,derived setup margins 0.55/0.70/0.65 ns (built with 0.60/1.00/0.85) and hold 0.18 ns (built with 0.09); largest hold difference at global routing on u_acq/u_pair0/line_data[27] (+0.238 ns)
 top-antenna-10,2026-12-25,0e7f8f3,gaillardia_trg,strict antenna deck (top-route-19 GDS again),,,,,,,,the deck run again beside top-antenna-9 finds top-route-19's 2 gates at 200.5 (u_acq/u_pair2/read_data[19]) as top-antenna-8 did
+make-signoff-5,2026-12-25,57834a2,both,make signoff and hand-off (clean clone),0.246,0.00,0.009,0,0,,,release 2.1 from a clean clone: SIGNOFF PASS on both levels (30 and 31 passed with the lock and record checks) and all ten own checks in 85 minutes; hand-off views written and read back with every planted fault caught; databases and netlists equal the working build's (band-final-9 and top-route-21); the top's abstract equals release 2.0's

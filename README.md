@@ -23,19 +23,18 @@ straps in lilac. The read engine is the dense block at the east end of the north
 Status
 ------
 
-Release 2.1 is signed off in the working build and waits for its build from a clean clone. Both levels give SIGNOFF
-PASS with the lock check (partition `band-signoff-6`, top `top-signoff-13`, both recorded with `--record`), and every
-own check of `make signoff` passes on the final views. The design and flow files are those of commit 703ad27, the files
-that built the partition of `band-final-9` and the top of `top-route-19`, and the figures below come from those
-runs. The clean-clone build of release 2.1 (`make signoff`, then the hand-off views) has not been run yet, so the
-hand-off views of release 2.1 are not yet written or read back.
-Release 2.0 (below) stays the last release built from a clean clone. CI on a clean clone of 703ad27 passed (12 of
-12 steps, 347 s), and the top built again from 703ad27 has the final database of `top-route-19` to the digest.
+Release 2.1 is released: it was built from a clean clone of commit 57834a2 with an empty build folder and HOME
+(`make signoff`, then the hand-off views; run `make-signoff-5`, runs/make_signoff_5.rst). Both levels give SIGNOFF
+PASS with the lock and record checks, all ten own checks of `make signoff` pass, the hand-off views are written and
+read back with every planted fault caught, and the final databases and netlists equal those of the working build's
+runs `band-final-9` (sign-off `band-signoff-6`) and `top-route-21` (sign-off `top-signoff-14`). The figures below
+come from those runs. The design and flow files are those of 57834a2; the commits after it add documents and run
+records. CI on a clean clone of a later commit passed (12 of 12 steps, 537 s).
 
 | level | state | verdict of the last whole sign-off run |
 | --- | --- | --- |
-| `gaillardia_band` | release 2.1 partition on release 2.0's outline and pins, 18 spare islands, a buffer and an antenna diode at each of its 196 signal pins, routed to GDS, 0 DRC, LVS clean (`band-final-9`) | SIGNOFF PASS (`band-signoff-6`) |
-| `gaillardia_trg` | release 2.1 top on release 2.0's outline and pins, with the metal revision field in `ID`, 45 spare islands, the read engine in its own region east of the banks, no antenna diodes by distance at the partition edge, routed to GDS, 0 DRC, LVS clean (`top-route-21`) | SIGNOFF PASS (`top-signoff-14`) |
+| `gaillardia_band` | release 2.1 partition on release 2.0's outline and pins, 18 spare islands, a buffer and an antenna diode at each of its 196 signal pins, routed to GDS, 0 DRC, LVS clean (`band-final-9`) | SIGNOFF PASS (`band-signoff-6`, again in `make-signoff-5`) |
+| `gaillardia_trg` | release 2.1 top on release 2.0's outline and pins, with the metal revision field in `ID`, 45 spare islands, the read engine in its own region east of the banks, no antenna diodes by distance at the partition edge, routed to GDS, 0 DRC, LVS clean (`top-route-21`) | SIGNOFF PASS (`top-signoff-14`, again in `make-signoff-5`) |
 
 Releases
 --------
@@ -45,7 +44,7 @@ Releases
 | 1.0 | 90de5a0 (design files of 3932ffe) | both levels signed off at the specification's targets | `make signoff` in a clean clone of 3932ffe (run `make-signoff-2`) |
 | 1.1 | 5b4513e (design files of dad6e16) | release 1.0 with a functional ECO of the event queue on its routed top | `make signoff` in a clean clone of dad6e16 builds 1.0 and then the ECO (run `make-signoff-3`) |
 | 2.0 | 1dd86b9 (design files of 07b5cba) | release 1.1's function on new filter RTL and smaller outlines | `make signoff` in a clean clone of 07b5cba (run `make-signoff-4`) |
-| 2.1, signed off in the working build | this README's commit (design files of 703ad27) | spare islands on both levels, a metal revision field in `ID`, the partition's pins at their own layer, extraction by corner | `make signoff` in a clean clone of 703ad27, not yet run |
+| 2.1 | this README's commit (design files of 57834a2) | spare islands on both levels, a metal revision field in `ID`, the partition's pins at their own layer, extraction by corner, on release 2.0's outlines and pins | `make signoff` in a clean clone of 57834a2 (run `make-signoff-5`) |
 
 Release 2.1
 -----------
@@ -184,7 +183,7 @@ Own checks
 | flat clock arrival: partition registers within 0.5 ns of the top's, SRAMs and banks 0.85 ns (slow) and 0.35 ns (fast) ahead | `make check-flat-clocks check-flat-clocks-case` | pass: partitions +0.191 to +0.209 ns (slow) and +0.104 to +0.112 ns (fast) from the top's mean; banks 1.678 and 0.741 ns ahead at least, FIFO SRAMs 1.936 and 0.851 ns (`top-signoff-14`) |
 | utilization by the plan's definition at each level and stage | `make report-utilization` | partition 52.5% at the floorplan and 59.2% final (`band-final-9`), top 49.0% and 52.3% (`top-route-21`) |
 | both outlines from the synthesis after scan replacement | `make derive-outline` | partition 1,971.84 x 506.52 um at 52.0%, top 3,398.88 x 2,124.36 um at 48.6% (the outlines in flow/ and the die-area goals) |
-| hand-off views: each abstract's pins, obstructions and supply layer; each SDC read back at its corner without the sign-off scripts, port slacks equal to sign-off's | `make lef sdc check-handoff-case` | pass on release 2.0's views (`make-signoff-4`); not yet run on release 2.1's |
+| hand-off views: each abstract's pins, obstructions and supply layer; each SDC read back at its corner without the sign-off scripts, port slacks equal to sign-off's | `make lef sdc check-handoff-case` | pass on release 2.1's views (`make-signoff-5`): both abstracts, all twelve SDC files, every planted fault caught; the top's abstract equals release 2.0's byte for byte |
 | `ID`'s revision field on the top's final database and netlist: each bit's tie and value against the RTL, its supplies, its partner of the other value within 10 um, its path into `read_data` | `make check-revision check-revision-case` | pass on `top-route-21`: four bits of 0, partners 1.92 um away; a wrong value, a tie off its ground, a distant and a missing partner each caught |
 | partition pins: highest layer from each signal pin to its diode and driver | `make check-pin-layers` | pass on `band-final-9`: all 196 pins on Metal3; release 2.0's partition fails it (32 pins) |
 | each estimate stage's slack against sign-off's on sign-off's 100 worst setup and hold endpoints, and the margins that follow | `make correlation` | release 2.0, the 2.1 partition and the released 2.1 top in runs/stage_correlation_1.rst |
@@ -218,8 +217,6 @@ an estimate that counts each partition by its own run and each SRAM by its Liber
 Known limits
 ------------
 
-- Release 2.1 is not yet built from a clean clone. `make signoff` and the hand-off views in a clean clone of
-  703ad27 are the next step, and only then is release 2.1 released.
 - The strict antenna deck, the stricter reading of the kit's deck in 'signoff help closing', is run by hand and is
   not part of sign-off. It finds no gate over the ratio of 200 on either level (`band-strict-4`, `top-antenna-9`).
 - The repair margins are derived from release 2.0's stage correlation. Release 2.1's own correlation gives larger ones
