@@ -352,7 +352,7 @@ Size
 
 The figures below are the flow's synthesis of the release 2.0 RTL at T = 3, in the build of run ``band-final-8``
 for the partition and ``top-route-15`` for the top, against release 1.1, whose partition is that of release 1.0
-(``band-signoff-4``). Release 2.1 changes only the top's register file (``top-route-19``).
+(``band-signoff-4``). Release 2.1 changes only the top's register file (``top-route-21``).
 A count is of standard cells, so the SRAMs and the partitions placed at the top are left out, and the clock gates are
 counted in their units.
 
@@ -518,7 +518,7 @@ Whole design
      - 130,635
      - 159,939
 
-The figures of release 2.1 are sign-off's counts of standard cells (``band-signoff-6``, ``top-signoff-13``), without
+The figures of release 2.1 are sign-off's counts of standard cells (``band-signoff-6``, ``top-signoff-14``), without
 the 1,197 spare cells that the flow adds after placement (342 in each partition and 855 at the top).
 The whole design is 1.6 times the requirements' 82,000 cells, against 1.95 times in release 1.1.
 
@@ -893,6 +893,9 @@ An island in a pin channel or in the read engine's region belongs to that fence'
      - 12,247 um2
      - 3.49% of 350,956 um2
      - 234.75 um, the same after the tree and global routing (``top-spares-2``)
+
+On the final databases of release 2.1 the farthest logic cell lies 231.57 um from an island in the partition and
+234.27 um at the top (``make-signoff-5``).
 
 With its islands the partition starts at 52.5% (506,234 um2 over its 964,106 um2 core, 52.0% without them), and
 the top at 49.0% (48.6% without them).
