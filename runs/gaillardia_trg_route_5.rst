@@ -168,6 +168,10 @@ Worst paths:
   the flop and two buffers, 0.302 ns. The route ECO mends only endpoints under 20 ps, so the path stays at +0.024 ns.
   The next ones are of the same kind (``pack_data[0]`` to pair 1 at +0.025 ns, ``scan_in[18]`` to pair 1 at
   +0.026 ns).
+- Hold at slow +0.211 ns (release 2.0: +0.254 ns) on the read engine's scan path from ``u_acq/u_read/read_row[8]`` to
+  the scan input of ``u_acq/u_read/read_bank[0]``: the row register is clocked behind the row gate at 2.894 ns, and
+  ``read_bank[0]`` behind three balance stages and a leaf split on an ungated leaf at 3.619 ns, with the flop's own
+  delay between them (0.454 ns). Hold binds at fast.
 - The worst clock slew is at the spare flop ``spare_island_3_flop0`` (x = 2,796 um, y = 106 um), within the 150 ps
   limit: it joined the nearest ungated leaf after the tree, and the balance passes then put a delay stage for that
   leaf at the centre of its registers, 627 um away (x plus y). Its partner ``spare_island_3_flop1`` was split off by

@@ -108,6 +108,10 @@ Lower figures:
   passes moved the packer's clock gate up the tree, so its registers are clocked 0.37 ns ahead of pair 0's line
   registers at fast. Global routing read the path at +0.262 ns, above its hold margin of 0.09 ns, so only the route
   ECO saw it, and that mends endpoints under 20 ps (runs/gaillardia_trg_route_5.rst).
+- The top's hold at slow falls to +0.211 ns (release 2.0: +0.254 ns) on the read engine's scan path from
+  `u_acq/u_read/read_row[8]` to the scan input of `u_acq/u_read/read_bank[0]`: the row register sits behind the row
+  clock gate at 2.894 ns, and `read_bank[0]` on an ungated leaf behind three balance stages and a leaf split at
+  3.619 ns, with only the flop between them. Hold binds at fast, where the top's worst is the path above.
 - Port skew on `clk` rises to 0.297 ns (`u_acq/u_pair0/line_data[33]`), within the 0.5 ns budget, and power by
   5.4 mW, of which 3.0 mW is in the four partitions and much of the rest in the clocks of the 234 spare flops.
 - The worst clock slew, 129.7 ps within the 150 ps limit, is at the spare flop `spare_island_3_flop0`, which joined a
