@@ -29,7 +29,7 @@ PASS with the lock and record checks, all ten own checks of `make signoff` pass,
 read back with every planted fault caught, and the final databases and netlists equal those of the working build's
 runs `band-final-9` (sign-off `band-signoff-6`) and `top-route-21` (sign-off `top-signoff-14`). The figures below
 come from those runs. The design and flow files are those of 57834a2; the commits after it add documents and run
-records. CI on a clean clone of a later commit passed (12 of 12 steps, 537 s).
+records. CI on a clean clone of 4893d75, a later documents commit, passed (12 of 12 steps, 376 s).
 
 | level | state | verdict of the last whole sign-off run |
 | --- | --- | --- |
