@@ -49,7 +49,7 @@ Every port is driven or loaded as the constraints give (driver ``sg13g2_buf_4``,
      - 1
      - clk
      - east
-     - one-cycle pulse for each accepted trigger
+     - one-cycle pulse for each accepted trigger, none while ``TRIG_CONFIG.PULSE_OFF`` is 1
    * - ``trig_sample``
      - out
      - 2
@@ -137,6 +137,17 @@ A write takes effect at one ``clk`` edge between the setup phase and ``pready``,
 (APB transfer), so the new value applies to each trigger pulsed two or more cycles after that edge.
 Events already waiting keep their targets.
 
+While ``TRIG_CONFIG.PULSE_OFF`` is 1, an accepted trigger is not pulsed: ``trig_pulse`` stays low and
+``trig_sample`` holds its value, as it does between pulses.
+Everything else about the trigger is as with the bit at 0: it is accepted and starts its holdoff, it enters the event
+queue or sets ``STATUS.QUEUE_OVERFLOW`` in the same cycle, its target line is tagged, and ``STATUS.TRIGGERED`` is set
+when that line is recorded.
+A write takes effect at one ``clk`` edge W between the setup phase and ``pready`` (APB transfer).
+A trigger whose ``trig_pulse`` would rise at edge W or earlier follows the bit's old value, and one whose
+``trig_pulse`` would rise at edge W+1 or later follows the new value.
+A system that shares one trigger line among several engines sets the bit in every engine but the one that drives
+the line, so that each engine still records and tags its own triggers.
+
 An accepted trigger does not enter the queue in two cases:
 
 * the queue holds eight events (only possible with ``TRIG_ALIGN`` above 1,088), or
@@ -210,7 +221,7 @@ Top registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x4754_0210
+     - 0x4754_0211
      - 31:16 device code 0x4754, 15:8 major release, 7:4 minor release, 3:0 ``METAL_REVISION``
    * - 0x004
      - ``CONTROL``
@@ -227,7 +238,8 @@ Top registers
      - ``TRIG_CONFIG``
      - RW
      - 0
-     - 0 ``EDGE_ENABLE``, 1 ``EDGE_FALLING``, 2 ``GLITCH_ENABLE``, 3 ``GLITCH_BELOW``
+     - 0 ``EDGE_ENABLE``, 1 ``EDGE_FALLING``, 2 ``GLITCH_ENABLE``, 3 ``GLITCH_BELOW``, 4 ``PULSE_OFF``
+       (Trigger events; metal revision 1 and later)
    * - 0x014
      - ``TRIG_LEVEL``
      - RW
@@ -265,10 +277,30 @@ Top registers
      - 12:0 lines written since the arm, saturating at 4,096; the readout length
 
 ``ID`` gives the release as major 2 and minor 1 in this release.
-``METAL_REVISION`` counts revisions made in metal alone on the same base layers and is 0 here.
+``METAL_REVISION`` counts revisions made in metal alone on the same base layers and is 1 here (release 2.1.1).
 Each of its bits is driven by its own tie cell, with a tie cell of the other value beside it, so a metal-only
 revision changes the value without new base layers.
-Releases before 2.1 read 0x4754_0100.
+Release 2.1 reads 0x4754_0210 and releases before 2.1 read 0x4754_0100.
+
+Software tells the releases apart by ``ID`` alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ID``
+     - release
+     - ``TRIG_CONFIG`` bit 4
+   * - 0x4754_0100
+     - 1.0, 1.1 and 2.0
+     - reads 0 and ignores writes
+   * - 0x4754_0210
+     - 2.1
+     - reads 0 and ignores writes
+   * - 0x4754_0211
+     - 2.1.1
+     - ``PULSE_OFF``, read/write, reset 0
+
+Software that finds 0x4754_0210 or an earlier value has no ``PULSE_OFF``: every trigger is pulsed.
 
 Band registers
 ~~~~~~~~~~~~~~

@@ -53,7 +53,7 @@ SHORT_COEFF = 0x60
 DEVICE_CODE = 0x4754
 RELEASE_MAJOR = 2
 RELEASE_MINOR = 1
-METAL_REVISION = 0
+METAL_REVISION = 1
 ID_VALUE = DEVICE_CODE << 16 | RELEASE_MAJOR << 8 | RELEASE_MINOR << 4 | METAL_REVISION
 
 ARM = 1
@@ -64,6 +64,7 @@ EDGE_ENABLE = 1
 EDGE_FALLING = 2
 GLITCH_ENABLE = 4
 GLITCH_BELOW = 8
+PULSE_OFF = 16
 
 EDGE = 0
 GLITCH = 1
@@ -220,7 +221,7 @@ class Registers:
         if address == CONTROL:
             return data & (ARM | COMMIT | CLEAR)
         if address == TRIG_CONFIG:
-            self.trig_config = data & 0xF
+            self.trig_config = data & 0x1F
         elif address == TRIG_LEVEL:
             self.level = signed(data, 12)
         elif address == TRIG_HYSTERESIS:
@@ -358,6 +359,7 @@ def trigger(result, trigger_config, count, queue_offset=QUEUE_WAIT_OFFSET):
     result.glitch_fires = np.zeros((count, 4), bool)
     result.pulse_ends = []
     result.triggers = []
+    result.pulses = []
     result.rejected = []
     result.events = []
     result.dropped = []
@@ -413,6 +415,8 @@ def trigger(result, trigger_config, count, queue_offset=QUEUE_WAIT_OFFSET):
         held_until = slot + max(holdoff, MINIMUM_HOLDOFF)
         target = 4 * slot + phase + align
         result.triggers.append((slot, phase, kind))
+        if not config & PULSE_OFF:
+            result.pulses.append((slot, phase))
 
         # Compared with the last event that entered, whether it still waits or not: one that has left lies on a
         # line before the decision, so before any new target.

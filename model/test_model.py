@@ -358,6 +358,20 @@ class TriggerTest(unittest.TestCase):
         edge_only = self.run_trigger(low, model.EDGE_ENABLE | model.GLITCH_BELOW, 10, 20, 5, 0)
         self.assertEqual([trigger[0] for trigger in edge_only.triggers], [0, 36, 78])
 
+    def test_pulse_off(self):
+        """PULSE_OFF removes the pulses and leaves every accepted trigger, rejection and event as it was."""
+        both = [20, -50, 20, 20]
+        plateau = [50] * 4
+        low = (both + plateau * 40) * 4
+        config = model.EDGE_ENABLE | model.GLITCH_ENABLE | model.GLITCH_BELOW
+        pulsed = self.run_trigger(low, config, 10, 20, 5, 0)
+        silent = self.run_trigger(low, config | model.PULSE_OFF, 10, 20, 5, 0)
+        self.assertEqual(pulsed.pulses, [(slot, phase) for slot, phase, kind in pulsed.triggers])
+        self.assertEqual(silent.pulses, [])
+        for field in ('triggers', 'rejected', 'events', 'dropped'):
+            self.assertEqual(getattr(silent, field), getattr(pulsed, field))
+        self.assertEqual(len(pulsed.triggers), 4)
+
 
 class AlignmentTest(unittest.TestCase):
     def test_tag_on_crossing(self):
@@ -502,13 +516,22 @@ class AlignWriteTest(unittest.TestCase):
 
 class RegisterTest(unittest.TestCase):
     def test_identification(self):
-        """ID reads 0x4754_0210 at every slot and byte offset, and a write leaves it unchanged."""
+        """ID reads 0x4754_0211 at every slot and byte offset, and a write leaves it unchanged."""
         count = 40
         words = np.zeros((model.BANDS, count, 2), np.int64)
         result = model.run(words, [(10, model.ID, 0), (20, model.ID, 0xFFFFFFFF)])
         for slot in (0, 15, count):
             for offset in range(4):
-                self.assertEqual(model.read_register(result, slot, model.ID + offset), 0x4754_0210)
+                self.assertEqual(model.read_register(result, slot, model.ID + offset), 0x4754_0211)
+
+    def test_pulse_off_read_back(self):
+        """TRIG_CONFIG keeps bits 4:0, resets to 0 and ignores bits above 4."""
+        count = 40
+        words = np.zeros((model.BANDS, count, 2), np.int64)
+        result = model.run(words, [(10, model.TRIG_CONFIG, 0xFFFFFFFF), (20, model.TRIG_CONFIG, model.PULSE_OFF)])
+        self.assertEqual(model.read_register(result, 0, model.TRIG_CONFIG), 0)
+        self.assertEqual(model.read_register(result, 15, model.TRIG_CONFIG), 0x1F)
+        self.assertEqual(model.read_register(result, 25, model.TRIG_CONFIG), model.PULSE_OFF)
 
 
 class AcquisitionTest(unittest.TestCase):
