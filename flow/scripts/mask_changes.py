@@ -229,6 +229,8 @@ def xor_area(first, second, key, window):
         iterator = db.RecursiveShapeIterator(hierarchy.layout, hierarchy.layout.top_cell(), index, window, True)
         iterator.shape_flags = flags
         regions.append(db.Region(iterator) & window)
+    if regions[0].is_empty() and regions[1].is_empty():
+        return None
     return (regions[0] ^ regions[1]).area() * first.layout.dbu ** 2
 
 
@@ -289,7 +291,8 @@ def compare(first_path, second_path, names, metal_numbers):
         elif texts_only[key]:
             areas[key] = "text"
         else:
-            areas[key] = f"{xor_area(first, second, key, windows[key]):.6f}"
+            area = xor_area(first, second, key, windows[key])
+            areas[key] = "text" if area is None else f"{area:.6f}"
     area_time = time.time() - started
 
     # LAYER TABLE
@@ -303,7 +306,7 @@ def compare(first_path, second_path, names, metal_numbers):
     metal_changed = [row for row in rows if row[2] == "metal" and (row[3] or row[4])]
 
     def listed(changed):
-        return ", ".join(f"{row[1]} ({layer_text(row[0])})" for row in changed)
+        return ", ".join(f"{row[1]} ({layer_text(row[0])})" if row[1] != "-" else layer_text(row[0]) for row in changed)
 
     if base_changed:
         verdict = f"MASK CHANGES FAIL: base layers changed: {listed(base_changed)}"
@@ -352,14 +355,16 @@ def compare(first_path, second_path, names, metal_numbers):
                 nets = shape_nets(hierarchy.layout, hierarchy.layout.cell(name), hierarchy.indexes[key], set(shown)) \
                     if shown else {}
                 for shape in shown:
-                    lines.append(f"    {label}: {describe_shape(hierarchy.layout, shape, ' '.join(nets.get(shape, [])))}")
+                    net = " ".join(name for name in nets.get(shape, []) if name)
+                    lines.append(f"    {label}: {describe_shape(hierarchy.layout, shape, net)}")
                 if len(differing[side]) > EXAMPLES:
                     lines.append(f"    {label}: and {len(differing[side]) - EXAMPLES} more")
         for side, hierarchy, label in ((0, first, "only in first"), (1, second, "only in second")):
             shown = sorted(change["instances"][side])[:EXAMPLES]
             known = instance_names(hierarchy.layout, hierarchy.layout.cell(name), set(shown)) if shown else {}
             for key in shown:
-                lines.append(f"  instance {label}: {describe_instance(hierarchy.layout, key, ' '.join(known.get(key, [])))}")
+                instance = " ".join(name for name in known.get(key, []) if name)
+                lines.append(f"  instance {label}: {describe_instance(hierarchy.layout, key, instance)}")
             if len(change["instances"][side]) > EXAMPLES:
                 lines.append(f"  instance {label}: and {len(change['instances'][side]) - EXAMPLES} more")
     if not changes and cells_first == cells_second:
