@@ -13,7 +13,7 @@ LEVELS = gaillardia_band gaillardia_trg
 .PHONY: check-scan-shift check-scan-shift-case
 .PHONY: check-flat-clocks check-flat-clocks-case
 .PHONY: check-revision check-revision-case correlation
-.PHONY: spare-islands-table
+.PHONY: spare-islands-table mask-changes mask-changes-case
 
 all: place
 
@@ -144,6 +144,44 @@ check-revision-case:
 	  grep -q "^FAIL revision: $$fault" $(REVISION_CASE).log || { echo "not caught: $$fault"; exit 1; }; \
 	done
 	echo "PASS: every planted fault was caught"
+
+# MASK CHANGES
+# Every layer of the release's top GDS against the ECO's, cell by cell. A metal-only ECO changes no base layer, so
+# any shape that differs below Metal1 or off the metal and via layers fails.
+MASK_BEFORE ?= $(TOP_RESULTS)/6_final.gds
+MASK_AFTER ?= $(ECO_RESULTS)/6_final.gds
+MASK_REPORT ?= build/own_checks/mask_changes.rpt
+MASK_LAYERS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+MASK_CASE = build/own_checks/mask_changes_case
+mask_changes = $(PYTHON_EXE) flow/scripts/mask_changes.py --layers $(MASK_LAYERS) --report $(2) $(MASK_BEFORE) $(1)
+
+mask-changes:
+	$(call mask_changes,$(MASK_AFTER),$(MASK_REPORT))
+
+# The release against itself, a moved Metal2 wire, and three base changes in copies of the release's GDS: an
+# Activ box in the top cell, a GatPoly box in a standard cell and a logic instance moved by one site. A truncated
+# copy and a missing file must fail as unreadable.
+mask-changes-case:
+	rm -rf $(MASK_CASE) && mkdir -p $(MASK_CASE)
+	$(PYTHON_EXE) tests/cases/mask_changes/plant_changes.py $(MASK_BEFORE) $(MASK_LAYERS) $(MASK_CASE)
+	for change in release:0 metal_moved:0 base_added:1 cell_changed:1 instance_moved:1 truncated:2 missing:2; do \
+	  name=$${change%%:*}; gds=$(MASK_CASE)/$$name.gds; if [ $$name = release ]; then gds=$(MASK_BEFORE); fi; \
+	  status=0; $(call mask_changes,$$gds,$(MASK_CASE)/$$name.rpt) > $(MASK_CASE)/$$name.log 2>&1 || status=$$?; \
+	  echo "$$name: exit $$status, $$(grep '^total run time' $(MASK_CASE)/$$name.rpt)"; grep '^MASK CHANGES\|^layers changed\|^cells:' $(MASK_CASE)/$$name.rpt; \
+	  test $$status = $${change##*:} || { echo "not caught: $$name exits $$status"; exit 1; }; \
+	done
+	for caught in "release:^layers changed: 0 base and 0 metal of" "release:^cells: 0 added, 0 removed, 0 changed" \
+	  "metal_moved:^MASK CHANGES PASS: metal only, changed layers: Metal2$$" "metal_moved:^layers changed: 0 base and 1 metal of" \
+	  "metal_moved: Metal2\.drawing +metal +1 +1 " \
+	  "base_added:^MASK CHANGES FAIL: base layers changed: Activ\.drawing \(1/0\)$$" "base_added: Activ\.drawing +base +0 +1 " \
+	  "cell_changed:^MASK CHANGES FAIL: base layers changed: GatPoly\.drawing \(5/0\)$$" \
+	  "cell_changed: GatPoly\.drawing +base +0 +1 " "cell_changed:^changed: sg13g2_" \
+	  "instance_moved:^MASK CHANGES FAIL: base layers changed: Activ\.drawing" "instance_moved: Activ\.drawing +base +([1-9][0-9]*) +\1 " \
+	  "instance_moved:^  instance only in first: " "instance_moved:^  instance only in second: " \
+	  "truncated:^MASK CHANGES FAIL: cannot read .*truncated\.gds" "missing:^MASK CHANGES FAIL: cannot read .*missing\.gds: no such file"; do \
+	  grep -Eq "$${caught#*:}" $(MASK_CASE)/$${caught%%:*}.rpt || { echo "not caught: $$caught"; exit 1; }; \
+	done
+	echo "PASS: every planted change was reported"
 
 # STAGE CORRELATION
 # Sign-off's 100 worst setup endpoints at slow and hold endpoints at fast, timed by each estimate stage of the same
