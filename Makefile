@@ -13,7 +13,7 @@ LEVELS = gaillardia_band gaillardia_trg
 .PHONY: check-scan-shift check-scan-shift-case
 .PHONY: check-flat-clocks check-flat-clocks-case
 .PHONY: check-revision check-revision-case correlation
-.PHONY: spare-islands-table
+.PHONY: spare-islands-table eco-edited-netlist
 
 all: place
 
@@ -94,6 +94,20 @@ check-floorplan-case: band-settings
 	  grep -q "^FAIL $$target:" build/ci/floorplan_faults.log || { echo "not caught: $$target"; exit 1; }; \
 	done
 	echo "PASS: every planted fault was caught"
+
+# ECO EDIT LIST
+# The layout edits of the ECO in eco/. ECO_EDIT_LIST stays empty in the release's checks and names the list in the
+# ECO's, where the spare cells that it takes may leave their ties.
+ECO_LAYOUT_EDITS = eco/pulse_off.edits
+ECO_EDIT_LIST ?=
+ECO_EDITED_NETLIST = build/eco/edited/gaillardia_trg.v
+
+# The release's final netlist with the edits applied, for checks and simulation before the ECO's layout exists
+eco-edited-netlist:
+	mkdir -p $(dir $(ECO_EDITED_NETLIST))
+	$(PYTHON) scripts/apply_eco_edits.py --lef $(FLOW_ROOT)/build/platform/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --lef $(FLOW_ROOT)/build/platform/ihp-sg13g2/lef/$(BANK).lef --lef $(BAND_RESULTS)/gaillardia_band.lef \
+	  $(ECO_LAYOUT_EDITS) $(TOP_RESULTS)/6_final.v $(ECO_EDITED_NETLIST)
 
 # TOP FLOORPLAN AND SCAN TARGETS
 # The top's floorplan and first global placement, from the top's flow by default
