@@ -139,24 +139,30 @@ check-top-floorplan-case:
 	echo "PASS: every planted fault was caught"
 
 # REVISION FIELD
-# Each bit of ID's metal revision in the top's final database and netlist
+# Each bit of ID's metal revision in the top's final database and netlist, against the register file that the top
+# was built from (an ECO's patched copy in the ECO's checks)
 REVISION_DATABASE ?= $(TOP_RESULTS)/6_final.odb
 REVISION_NETLIST ?= $(TOP_RESULTS)/6_final.v
+REVISION_SOURCE ?= rtl/top/register_file.sv
 REVISION_CASE = build/own_checks/revision_faults
 
 check-revision:
-	DATABASE=$(REVISION_DATABASE) openroad -no_init -exit scripts/check_revision.tcl
-	NETLIST=$(REVISION_NETLIST) PLATFORM_DIR=$(FLOW_ROOT)/build/platform/ihp-sg13g2 \
+	DATABASE=$(REVISION_DATABASE) REVISION_SOURCE=$(REVISION_SOURCE) openroad -no_init -exit scripts/check_revision.tcl
+	NETLIST=$(REVISION_NETLIST) REVISION_SOURCE=$(REVISION_SOURCE) PLATFORM_DIR=$(FLOW_ROOT)/build/platform/ihp-sg13g2 \
 	  MACRO_LEFS="$(FLOW_ROOT)/build/platform/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(BAND_RESULTS)/gaillardia_band.lef" \
 	  openroad -no_init -exit scripts/check_revision.tcl
 
+# Four faults on four bits, and bit 0 moved to its partner, which on the ECO is its value before the revision
 check-revision-case:
 	mkdir -p build/own_checks
 	DATABASE=$(REVISION_DATABASE) FAULTY_ODB=$(REVISION_CASE).odb openroad -no_init -exit tests/cases/revision_faults.tcl
-	! DATABASE=$(REVISION_CASE).odb openroad -no_init -exit scripts/check_revision.tcl > $(REVISION_CASE).log 2>&1
+	! DATABASE=$(REVISION_CASE).odb REVISION_SOURCE=$(REVISION_SOURCE) openroad -no_init -exit scripts/check_revision.tcl > $(REVISION_CASE).log 2>&1
 	for fault in "bit 0 tie .* pin on no ground net" "bit 1 is driven by sg13g2_tiehi" "bit 2 partner" "bit 3 has 1 tie cells"; do \
 	  grep -q "^FAIL revision: $$fault" $(REVISION_CASE).log || { echo "not caught: $$fault"; exit 1; }; \
 	done
+	DATABASE=$(REVISION_DATABASE) FAULTY_ODB=$(REVISION_CASE).swap.odb openroad -no_init -exit tests/cases/revision_swap/plant_fault.tcl
+	! DATABASE=$(REVISION_CASE).swap.odb REVISION_SOURCE=$(REVISION_SOURCE) openroad -no_init -exit scripts/check_revision.tcl > $(REVISION_CASE).swap.log 2>&1
+	grep "^FAIL revision: bit 0 is driven by" $(REVISION_CASE).swap.log || { echo "not caught: bit 0 on its partner"; exit 1; }
 	echo "PASS: every planted fault was caught"
 
 # STAGE CORRELATION

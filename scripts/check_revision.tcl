@@ -1,6 +1,6 @@
 # INPUTS
 # DATABASE is a placed or routed top, or NETLIST a top netlist with PLATFORM_DIR's cells and the partition's LEF.
-set rtl_file [expr { [info exists ::env(RTL)] ? $::env(RTL) : "rtl/top/register_file.sv" }]
+# REVISION_SOURCE is the register file that the top was built from: the release's RTL or an ECO's patched copy.
 set partner_limit [expr { [info exists ::env(PARTNER_DISTANCE)] ? $::env(PARTNER_DISTANCE) : 10.0 }]
 set failures 0
 
@@ -31,15 +31,19 @@ set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 
 # EXPECTED VALUE
-set source [open $rtl_file]
+if { ![info exists ::env(REVISION_SOURCE)] || [catch { open $::env(REVISION_SOURCE) } source] } {
+  fail "no register file to take the revision from (REVISION_SOURCE: [expr { [info exists ::env(REVISION_SOURCE)] ? $::env(REVISION_SOURCE) : "not set" }])"
+  exit 1
+}
+set source_file $::env(REVISION_SOURCE)
 set text [read $source]
 close $source
 if { ![regexp {METAL_REVISION\s*=\s*4'h([0-9a-fA-F])} $text -> digit] } {
-  fail "no METAL_REVISION in $rtl_file"
+  fail "no METAL_REVISION in $source_file"
   exit 1
 }
 set revision [scan $digit %x]
-puts "Metal revision in the RTL: $revision"
+puts "Metal revision in $source_file: $revision"
 
 # TIE PAIRS
 for { set revision_bit 0 } { $revision_bit < 4 } { incr revision_bit } {
@@ -77,7 +81,7 @@ for { set revision_bit 0 } { $revision_bit < 4 } { incr revision_bit } {
   set partner_master [[$partner getMaster] getName]
   set value [expr { $bit_master == "sg13g2_tiehi" ? 1 : ($bit_master == "sg13g2_tielo" ? 0 : -1) }]
   if { $value != $expected } {
-    fail "bit $revision_bit is driven by $bit_master ([$bit_tie getName]), the RTL gives $expected"
+    fail "bit $revision_bit is driven by $bit_master ([$bit_tie getName]), the source gives $expected"
   }
   if { ![string match sg13g2_tie* $partner_master] || $partner_master == $bit_master } {
     fail "bit $revision_bit has partner $partner_master beside $bit_master"
@@ -151,4 +155,4 @@ if { $failures > 0 } {
   puts "FAIL revision: $failures problems"
   exit 1
 }
-puts "PASS revision: four bits, each from its own tie with the RTL's value and an open partner of the other value"
+puts "PASS revision: four bits of revision $revision, each from its own tie with the source's value and an open partner of the other value"
