@@ -220,20 +220,32 @@ report-utilization:
 	ODBS="$(UTILIZATION_ODBS)" TOP_SETTINGS=build/own_checks/gaillardia_trg.halo openroad -no_init -exit scripts/report_utilization.tcl
 
 # KNOWN CONTROL OUTPUTS AFTER RESET
-# Four-state run of both levels' netlists; the case cuts the sample reset synchronizer off its pin
+# Four-state run of both levels' netlists, with ID read against the register file that the top was built from. The
+# case cuts the sample reset synchronizer off its pin, and with an ECO edit list puts the reset of the flop that the
+# list takes back on its island's tie.
 RESET_KNOWN_TOP ?= $(TOP_RESULTS)/1_2_yosys.v
 RESET_KNOWN_BAND ?= $(BAND_RESULTS)/1_2_yosys.v
 RESET_KNOWN_OUT ?= build/reset_known
 
 check-reset-known:
-	scripts/check_reset_known.sh $(RESET_KNOWN_TOP) $(RESET_KNOWN_BAND) $(RESET_KNOWN_OUT)
+	REVISION_SOURCE=$(REVISION_SOURCE) scripts/check_reset_known.sh $(RESET_KNOWN_TOP) $(RESET_KNOWN_BAND) $(RESET_KNOWN_OUT)
 
 check-reset-known-case:
 	mkdir -p build/reset_known_case
+ifeq ($(ECO_EDIT_LIST),)
 	$(PYTHON) tests/cases/reset_known/plant_fault.py $(RESET_KNOWN_TOP) build/reset_known_case/top_fault.v
-	! scripts/check_reset_known.sh build/reset_known_case/top_fault.v $(RESET_KNOWN_BAND) build/reset_known_case > build/reset_known_case/check.log 2>&1
+else
+	$(PYTHON) tests/cases/reset_known_eco/plant_fault.py $(ECO_EDIT_LIST) $(RESET_KNOWN_TOP) build/reset_known_case/top_fault.v
+endif
+	! REVISION_SOURCE=$(REVISION_SOURCE) scripts/check_reset_known.sh build/reset_known_case/top_fault.v $(RESET_KNOWN_BAND) \
+	  build/reset_known_case > build/reset_known_case/check.log 2>&1
 	grep -q '^RESET KNOWN FAIL$$' build/reset_known_case/check.log
+ifeq ($(ECO_EDIT_LIST),)
 	echo "PASS: the cut reset was caught"
+else
+	grep '^TRIG_CONFIG .* gave' build/reset_known_case/check.log || { echo "not caught: TRIG_CONFIG after reset"; exit 1; }
+	echo "PASS: the taken flop's reset on its tie was caught"
+endif
 
 # SCAN SHIFT
 # Every chain of both levels shifted in test mode with zeros in every reset stage. The cases break the partition's

@@ -35,9 +35,11 @@ module reset_known_tb;
   integer checking;
   integer unknown_cycles;
   integer id_errors;
+  integer config_errors;
   integer cycles;
   integer seed;
   reg [31:0] read_data;
+  reg [31:0] expected_id;
 
   gaillardia_trg dut (
     .band_valid  (band_valid),
@@ -118,6 +120,18 @@ module reset_known_tb;
     end
   end
 
+  // TRIG_CONFIG resets to 0 in every bit, PULSE_OFF (bit 4) included
+  task check_config(input [8*24-1:0] moment);
+    begin
+      apb_access(1'b0, 12'h010, 32'h0);
+      $display("TRIG_CONFIG %0s: %h", moment, read_data);
+      if (read_data !== 32'h0) begin
+        $display("TRIG_CONFIG %0s gave %h, not 00000000 (bit 4 %b, bits 3:0 %b)", moment, read_data, read_data[4], read_data[3:0]);
+        config_errors = config_errors + 1;
+      end
+    end
+  endtask
+
   task apb_access(input write, input [11:0] address, input [31:0] data);
     integer waited;
     begin
@@ -148,6 +162,12 @@ module reset_known_tb;
     checking = 0;
     unknown_cycles = 0;
     id_errors = 0;
+    config_errors = 0;
+    if (!$value$plusargs("expected_id=%h", expected_id)) begin
+      $display("no +expected_id to read ID against");
+      expected_id = 32'hxxxx_xxxx;
+      id_errors = 1;
+    end
     cycles = 0;
     rst_n = 1'b1;
     presetn = 1'b1;
@@ -178,18 +198,32 @@ module reset_known_tb;
     // reads and writes while the stream runs
     repeat (20) @(posedge clk);
     apb_access(1'b0, 12'h000, 32'h0);
-    if (read_data !== 32'h4754_0210) begin
-      $display("ID read gave %h, not 47540210", read_data);
+    if (read_data !== expected_id) begin
+      $display("ID read gave %h, not %h", read_data, expected_id);
       id_errors = id_errors + 1;
     end
+    check_config("after the first reset");
     apb_access(1'b1, 12'h020, 32'd40);
     apb_access(1'b1, 12'h004, 32'h1);
     apb_access(1'b0, 12'h008, 32'h0);
     apb_access(1'b0, 12'h800, 32'h0);
     repeat (400) @(posedge clk);
 
+    // PULSE_OFF written 1, then both resets again, which must clear it where the bit exists
+    apb_access(1'b1, 12'h010, 32'h10);
+    apb_access(1'b0, 12'h010, 32'h0);
+    $display("TRIG_CONFIG after writing 00000010: %h", read_data);
+    repeat (4) @(posedge clk);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(10 * 8.695);
+    presetn = 1'b1;
+    rst_n = 1'b1;
+    repeat (20) @(posedge clk);
+    check_config("after the second reset");
+
     $display("checked %0d clk cycles, %0d with an unknown control output", cycles, unknown_cycles);
-    if (unknown_cycles == 0 && id_errors == 0) $display("RESET KNOWN PASS");
+    if (unknown_cycles == 0 && id_errors == 0 && config_errors == 0) $display("RESET KNOWN PASS");
     else $display("RESET KNOWN FAIL");
     $finish;
   end
