@@ -115,16 +115,31 @@ TOP_CHECK_RESULTS ?= $(TOP_RESULTS)
 TOP_CHECK_PLACED ?= $(TOP_CHECK_RESULTS)/3_3_place_gp.odb
 TOP_CHECK_SETTINGS = build/own_checks/gaillardia_trg.settings
 TOP_CHECK_CASE = build/own_checks/top_floorplan_faults
+# With an edit list, the spares that it takes keep their masters and places in this database
+SPARE_REFERENCE ?=
 
 check-top-floorplan:
 	mkdir -p build/own_checks
 	$(TOP_FLOW) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-MACRO_PLACE_HALO > $(TOP_CHECK_SETTINGS)
 	FLOORPLAN_ODB=$(TOP_CHECK_RESULTS)/2_floorplan.odb PLACED_ODB=$(TOP_CHECK_PLACED) SETTINGS=$(TOP_CHECK_SETTINGS) \
-	  PIN_POSITIONS=flow/gaillardia_trg/pins.tcl openroad -no_init -exit scripts/check_top_floorplan.tcl
+	  PIN_POSITIONS=flow/gaillardia_trg/pins.tcl ECO_EDIT_LIST=$(ECO_EDIT_LIST) SPARE_REFERENCE=$(SPARE_REFERENCE) \
+	  openroad -no_init -exit scripts/check_top_floorplan.tcl
 
+# With an ECO edit list the case plants its island faults on the checked database instead (tests/cases/spare_taken)
 check-top-floorplan-case:
 	mkdir -p build/own_checks
 	$(TOP_FLOW) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-MACRO_PLACE_HALO > $(TOP_CHECK_SETTINGS)
+ifneq ($(ECO_EDIT_LIST),)
+	DATABASE=$(TOP_CHECK_PLACED) ECO_EDIT_LIST=$(ECO_EDIT_LIST) FAULTY_ODB=$(TOP_CHECK_CASE).taken.odb \
+	  EXPECTED=$(TOP_CHECK_CASE).taken.expected openroad -no_init -exit tests/cases/spare_taken/plant_faults.tcl
+	! FLOORPLAN_ODB=$(TOP_CHECK_RESULTS)/2_floorplan.odb PLACED_ODB=$(TOP_CHECK_CASE).taken.odb SETTINGS=$(TOP_CHECK_SETTINGS) \
+	  PIN_POSITIONS=flow/gaillardia_trg/pins.tcl ECO_EDIT_LIST=$(ECO_EDIT_LIST) SPARE_REFERENCE=$(SPARE_REFERENCE) \
+	  openroad -no_init -exit scripts/check_top_floorplan.tcl > $(TOP_CHECK_CASE).taken.log 2>&1
+	while read -r fault; do \
+	  grep "$$fault" $(TOP_CHECK_CASE).taken.log || { echo "not caught: $$fault"; exit 1; }; \
+	done < $(TOP_CHECK_CASE).taken.expected
+	echo "PASS: every planted fault was caught"
+else
 	FLOORPLAN_ODB=$(TOP_CHECK_RESULTS)/2_floorplan.odb PLACED_ODB=$(TOP_CHECK_RESULTS)/3_3_place_gp.odb SETTINGS=$(TOP_CHECK_SETTINGS) \
 	  FAULTY_FLOORPLAN_ODB=$(TOP_CHECK_CASE).floorplan.odb FAULTY_ODB=$(TOP_CHECK_CASE).odb FAULTY_SETTINGS=$(TOP_CHECK_CASE).settings \
 	  openroad -no_init -exit tests/cases/top_floorplan_faults.tcl
@@ -137,6 +152,7 @@ check-top-floorplan-case:
 	  grep -q "^FAIL $$target:" $(TOP_CHECK_CASE).log || { echo "not caught: $$target"; exit 1; }; \
 	done
 	echo "PASS: every planted fault was caught"
+endif
 
 # REVISION FIELD
 # Each bit of ID's metal revision in the top's final database and netlist, against the register file that the top

@@ -1,7 +1,11 @@
 # SPARE ISLANDS
 # Sourced by both floorplan checks after their scan section, with spare_islands_expected, spare_distance_limit (um,
 # x plus y from a logic cell's centre to the nearest island's centre) and spare_logic_west (um; cells west of it are
-# not held to the distance) set.
+# not held to the distance) set. The top's check on an ECO also sets spare_taken (each spare that the ECO's edit list
+# takes, with its master) and spare_reference (the release's database, whose spares keep their masters and places).
+if {![info exists spare_taken]} {
+  set spare_taken [dict create]
+}
 set island_cells {
   flop0 sg13g2_sdfrbpq_1 flop1 sg13g2_sdfrbpq_1 tie_high sg13g2_tiehi tie_low0 sg13g2_tielo tie_low1 sg13g2_tielo
   inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 nand0 sg13g2_nand2_1 nand1 sg13g2_nand2_1 nor0 sg13g2_nor2_1 nor1 sg13g2_nor2_1
@@ -33,14 +37,18 @@ dict for {island cells} $islands {
       continue
     }
     set inst [dict get $cells $role]
+    set taken [dict exists $spare_taken [$inst getName]]
     lappend spare_cells $inst
     if { [[$inst getMaster] getName] ne $master } {
       fail "spare islands" "[$inst getName] is a [[$inst getMaster] getName], not $master"
     }
+    if { $taken && [dict get $spare_taken [$inst getName]] ne $master } {
+      fail "spare islands" "the edit list takes [$inst getName] as [dict get $spare_taken [$inst getName]], the island's $master"
+    }
     if { [$inst getPlacementStatus] ni {FIRM LOCKED} } {
       fail "spare islands" "[$inst getName] is [$inst getPlacementStatus], not FIRM"
     }
-    if { ![string match sg13g2_sdf* $master] && ![$inst isDoNotTouch] } {
+    if { !$taken && ![string match sg13g2_sdf* $master] && ![$inst isDoNotTouch] } {
       fail "spare islands" "[$inst getName] is not dont_touch"
     }
   }
@@ -50,12 +58,42 @@ dict for {island cells} $islands {
     }
   }
 }
+set spare_names [lmap inst $spare_cells { $inst getName }]
+foreach name [dict keys $spare_taken] {
+  if { $name ni $spare_names } {
+    fail "spare islands" "the edit list takes $name, which is in no island"
+  }
+}
+
+# PLACES
+# Each spare has the master, place and orientation that it has in the release's database
+if { [info exists spare_reference] } {
+  set reference_db [odb::dbDatabase_create]
+  odb::read_db $reference_db $spare_reference
+  set reference [[$reference_db getChip] getBlock]
+  foreach inst $spare_cells {
+    set released [$reference findInst [$inst getName]]
+    if { $released eq "NULL" } {
+      fail "spare islands" "[$inst getName] is not in [file tail $spare_reference]"
+    } elseif { [[$released getMaster] getName] ne [[$inst getMaster] getName] } {
+      fail "spare islands" "[$inst getName] is a [[$inst getMaster] getName], released as [[$released getMaster] getName]"
+    } elseif { [$released getLocation] ne [$inst getLocation] || [$released getOrient] ne [$inst getOrient] } {
+      lassign [$inst getLocation] x y
+      lassign [$released getLocation] released_x released_y
+      fail "spare islands" "[$inst getName] stands at [microns $x] [microns $y] [$inst getOrient], released at [microns $released_x] [microns $released_y] [$released getOrient]"
+    }
+  }
+  odb::dbDatabase_destroy $reference_db
+  puts "spare islands: [llength $spare_cells] spare cells against [file tail $spare_reference], [dict size $spare_taken] of them taken by the edit list"
+}
 
 # TIES AND CLOCK
-# Every input but the clock from a tie cell of the same island, fanout 8 at most: resets high, all else low
+# Every input but the clock from a tie cell of the same island, fanout 8 at most: resets high, all else low. A taken
+# spare's inputs need only a driver, and its output may have loads.
 dict for {island cells} $islands {
   dict for {role inst} $cells {
     set master [[$inst getMaster] getName]
+    set taken [dict exists $spare_taken [$inst getName]]
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
@@ -70,7 +108,7 @@ dict for {island cells} $islands {
           continue
         }
         set others [expr { $net eq "NULL" ? 0 : [llength [$net getITerms]] - 1 + [llength [$net getBTerms]] }]
-        if { $others } {
+        if { $others && !$taken } {
           fail "spare outputs" "[$inst getName]/$pin drives $others pins on [$net getName]"
         }
         continue
@@ -87,6 +125,12 @@ dict for {island cells} $islands {
       }
       set want [expr { $pin eq "RESET_B" ? "sg13g2_tiehi" : "sg13g2_tielo" }]
       set tie [driver $net]
+      if { $taken } {
+        if { $tie eq "NULL" } {
+          fail "spare taken" "[$inst getName]/$pin is on [expr { $net eq "NULL" ? "no net" : "[$net getName], which has no driver" }]"
+        }
+        continue
+      }
       if { $tie eq "NULL" || [string match *dbBTerm* $tie] } {
         fail "spare ties" "[$inst getName]/$pin is driven by [describe $tie], not a $want of its island"
         continue

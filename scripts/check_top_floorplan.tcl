@@ -509,6 +509,27 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min
 set spare_islands_expected 45
 set spare_distance_limit 240
 set spare_logic_west [expr {[llength $partitions] ? [ord::dbu_to_microns [[[lindex $partitions 0] getBBox] xMin]] : 0}]
+
+# On an ECO, the spares that its edit list takes, held to their places in the release's database
+set spare_taken [dict create]
+if {[info exists ::env(ECO_EDIT_LIST)] && $::env(ECO_EDIT_LIST) ne ""} {
+  if {[catch {open $::env(ECO_EDIT_LIST)} file]} {
+    fail settings "cannot read the edit list $::env(ECO_EDIT_LIST)"
+  } else {
+    foreach line [split [read $file] \n] {
+      if {[regexp {^\s*take\s+(spare_island_\S+)\s+(\S+)} $line -> name master]} {
+        dict set spare_taken [string map {\\ ""} $name] $master
+      }
+    }
+    close $file
+  }
+  if {![info exists ::env(SPARE_REFERENCE)] || ![file exists $::env(SPARE_REFERENCE)]} {
+    fail settings "no release database (SPARE_REFERENCE) to hold the taken spares' places to"
+  } else {
+    set spare_reference $::env(SPARE_REFERENCE)
+  }
+  puts "spare islands: $::env(ECO_EDIT_LIST) takes [join [dict keys $spare_taken] {, }]"
+}
 source [file join [file dirname [info script]] check_spare_islands.tcl]
 
 if {[dict size $faults]} {
