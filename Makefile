@@ -13,7 +13,7 @@ LEVELS = gaillardia_band gaillardia_trg
 .PHONY: check-scan-shift check-scan-shift-case
 .PHONY: check-flat-clocks check-flat-clocks-case
 .PHONY: check-revision check-revision-case correlation
-.PHONY: spare-islands-table eco-edited-netlist
+.PHONY: spare-islands-table eco-edited-netlist eco-check-cases
 
 all: place
 
@@ -371,7 +371,12 @@ ECO_CHECK_SETTINGS = RESET_KNOWN_TOP=$(ECO_RESULTS)/6_final.v RESET_KNOWN_BAND=$
   RESET_KNOWN_OUT=build/eco/reset_known SCAN_SHIFT_TOP=$(ECO_RESULTS)/6_final.v SCAN_SHIFT_OUT=build/eco/scan_shift \
   FLAT_TOP_OUT=build/signoff/gaillardia_trg_eco FLAT_OUT=build/eco/flat FLAT_CLOCKS_LOGS=build/eco/flat_clocks \
   BAND_CHECK_PLACED=$(BAND_RESULTS)/6_final.odb TOP_CHECK_PLACED=$(ECO_RESULTS)/6_final.odb UTILIZATION_ODBS="$(BAND_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb" \
-  WITHDRAWN_TOP_RESULTS=$(ECO_RESULTS) WITHDRAWN_TOP_STAGES="$(ECO_WITHDRAWN_STAGES)"
+  WITHDRAWN_TOP_RESULTS=$(ECO_RESULTS) WITHDRAWN_TOP_STAGES="$(ECO_WITHDRAWN_STAGES)" \
+  REVISION_SOURCE=$(ECO_SOURCE)/rtl/top/register_file.sv ECO_EDIT_LIST=$(ECO_LAYOUT_EDITS) SPARE_REFERENCE=$(TOP_RESULTS)/6_final.odb
+
+# The planted cases of the checks that read the ECO's source and edit list, on the ECO's final database and netlist
+eco-check-cases:
+	$(MAKE) --no-print-directory check-revision-case check-reset-known-case check-top-floorplan-case $(ECO_CHECK_SETTINGS)
 
 signoff:
 	$(MAKE) band-final
