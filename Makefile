@@ -13,7 +13,7 @@ LEVELS = gaillardia_band gaillardia_trg
 .PHONY: check-scan-shift check-scan-shift-case
 .PHONY: check-flat-clocks check-flat-clocks-case
 .PHONY: check-revision check-revision-case correlation
-.PHONY: spare-islands-table mask-changes mask-changes-case
+.PHONY: spare-islands-table mask-changes mask-changes-case eco-edited-netlist eco-check-cases
 
 all: place
 
@@ -95,22 +95,51 @@ check-floorplan-case: band-settings
 	done
 	echo "PASS: every planted fault was caught"
 
+# ECO EDIT LIST
+# The layout edits of the ECO in eco/. ECO_EDIT_LIST stays empty in the release's checks and names the list in the
+# ECO's, where the spare cells that it takes may leave their ties.
+ECO_LAYOUT_EDITS = eco/pulse_off.edits
+ECO_EDIT_LIST ?=
+ECO_EDITED_NETLIST = build/eco/edited/gaillardia_trg.v
+
+# The release's final netlist with the edits applied, for checks and simulation before the ECO's layout exists
+eco-edited-netlist:
+	mkdir -p $(dir $(ECO_EDITED_NETLIST))
+	$(PYTHON) scripts/apply_eco_edits.py --lef $(FLOW_ROOT)/build/platform/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --lef $(FLOW_ROOT)/build/platform/ihp-sg13g2/lef/$(BANK).lef --lef $(BAND_RESULTS)/gaillardia_band.lef \
+	  $(ECO_LAYOUT_EDITS) $(TOP_RESULTS)/6_final.v $(ECO_EDITED_NETLIST)
+
 # TOP FLOORPLAN AND SCAN TARGETS
 # The top's floorplan and first global placement, from the top's flow by default
 TOP_CHECK_RESULTS ?= $(TOP_RESULTS)
 TOP_CHECK_PLACED ?= $(TOP_CHECK_RESULTS)/3_3_place_gp.odb
 TOP_CHECK_SETTINGS = build/own_checks/gaillardia_trg.settings
 TOP_CHECK_CASE = build/own_checks/top_floorplan_faults
+# With an edit list, the spares that it takes keep their masters and places in this database
+SPARE_REFERENCE ?=
 
 check-top-floorplan:
 	mkdir -p build/own_checks
 	$(TOP_FLOW) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-MACRO_PLACE_HALO > $(TOP_CHECK_SETTINGS)
 	FLOORPLAN_ODB=$(TOP_CHECK_RESULTS)/2_floorplan.odb PLACED_ODB=$(TOP_CHECK_PLACED) SETTINGS=$(TOP_CHECK_SETTINGS) \
-	  PIN_POSITIONS=flow/gaillardia_trg/pins.tcl openroad -no_init -exit scripts/check_top_floorplan.tcl
+	  PIN_POSITIONS=flow/gaillardia_trg/pins.tcl ECO_EDIT_LIST=$(ECO_EDIT_LIST) SPARE_REFERENCE=$(SPARE_REFERENCE) \
+	  openroad -no_init -exit scripts/check_top_floorplan.tcl
 
+# With an ECO edit list the case plants its island faults on the checked database instead (tests/cases/spare_taken)
 check-top-floorplan-case:
 	mkdir -p build/own_checks
 	$(TOP_FLOW) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-MACRO_PLACE_HALO > $(TOP_CHECK_SETTINGS)
+ifneq ($(ECO_EDIT_LIST),)
+	DATABASE=$(TOP_CHECK_PLACED) ECO_EDIT_LIST=$(ECO_EDIT_LIST) FAULTY_ODB=$(TOP_CHECK_CASE).taken.odb \
+	  EXPECTED=$(TOP_CHECK_CASE).taken.expected openroad -no_init -exit tests/cases/spare_taken/plant_faults.tcl
+	! FLOORPLAN_ODB=$(TOP_CHECK_RESULTS)/2_floorplan.odb PLACED_ODB=$(TOP_CHECK_CASE).taken.odb SETTINGS=$(TOP_CHECK_SETTINGS) \
+	  PIN_POSITIONS=flow/gaillardia_trg/pins.tcl ECO_EDIT_LIST=$(ECO_EDIT_LIST) SPARE_REFERENCE=$(SPARE_REFERENCE) \
+	  openroad -no_init -exit scripts/check_top_floorplan.tcl > $(TOP_CHECK_CASE).taken.log 2>&1
+	while read -r fault; do \
+	  grep "$$fault" $(TOP_CHECK_CASE).taken.log || { echo "not caught: $$fault"; exit 1; }; \
+	done < $(TOP_CHECK_CASE).taken.expected
+	echo "PASS: every planted fault was caught"
+else
 	FLOORPLAN_ODB=$(TOP_CHECK_RESULTS)/2_floorplan.odb PLACED_ODB=$(TOP_CHECK_RESULTS)/3_3_place_gp.odb SETTINGS=$(TOP_CHECK_SETTINGS) \
 	  FAULTY_FLOORPLAN_ODB=$(TOP_CHECK_CASE).floorplan.odb FAULTY_ODB=$(TOP_CHECK_CASE).odb FAULTY_SETTINGS=$(TOP_CHECK_CASE).settings \
 	  openroad -no_init -exit tests/cases/top_floorplan_faults.tcl
@@ -123,26 +152,33 @@ check-top-floorplan-case:
 	  grep -q "^FAIL $$target:" $(TOP_CHECK_CASE).log || { echo "not caught: $$target"; exit 1; }; \
 	done
 	echo "PASS: every planted fault was caught"
+endif
 
 # REVISION FIELD
-# Each bit of ID's metal revision in the top's final database and netlist
+# Each bit of ID's metal revision in the top's final database and netlist, against the register file that the top
+# was built from (an ECO's patched copy in the ECO's checks)
 REVISION_DATABASE ?= $(TOP_RESULTS)/6_final.odb
 REVISION_NETLIST ?= $(TOP_RESULTS)/6_final.v
+REVISION_SOURCE ?= rtl/top/register_file.sv
 REVISION_CASE = build/own_checks/revision_faults
 
 check-revision:
-	DATABASE=$(REVISION_DATABASE) openroad -no_init -exit scripts/check_revision.tcl
-	NETLIST=$(REVISION_NETLIST) PLATFORM_DIR=$(FLOW_ROOT)/build/platform/ihp-sg13g2 \
+	DATABASE=$(REVISION_DATABASE) REVISION_SOURCE=$(REVISION_SOURCE) openroad -no_init -exit scripts/check_revision.tcl
+	NETLIST=$(REVISION_NETLIST) REVISION_SOURCE=$(REVISION_SOURCE) PLATFORM_DIR=$(FLOW_ROOT)/build/platform/ihp-sg13g2 \
 	  MACRO_LEFS="$(FLOW_ROOT)/build/platform/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(BAND_RESULTS)/gaillardia_band.lef" \
 	  openroad -no_init -exit scripts/check_revision.tcl
 
+# Four faults on four bits, and bit 0 moved to its partner, which on the ECO is its value before the revision
 check-revision-case:
 	mkdir -p build/own_checks
 	DATABASE=$(REVISION_DATABASE) FAULTY_ODB=$(REVISION_CASE).odb openroad -no_init -exit tests/cases/revision_faults.tcl
-	! DATABASE=$(REVISION_CASE).odb openroad -no_init -exit scripts/check_revision.tcl > $(REVISION_CASE).log 2>&1
+	! DATABASE=$(REVISION_CASE).odb REVISION_SOURCE=$(REVISION_SOURCE) openroad -no_init -exit scripts/check_revision.tcl > $(REVISION_CASE).log 2>&1
 	for fault in "bit 0 tie .* pin on no ground net" "bit 1 is driven by sg13g2_tiehi" "bit 2 partner" "bit 3 has 1 tie cells"; do \
 	  grep -q "^FAIL revision: $$fault" $(REVISION_CASE).log || { echo "not caught: $$fault"; exit 1; }; \
 	done
+	DATABASE=$(REVISION_DATABASE) FAULTY_ODB=$(REVISION_CASE).swap.odb openroad -no_init -exit tests/cases/revision_swap/plant_fault.tcl
+	! DATABASE=$(REVISION_CASE).swap.odb REVISION_SOURCE=$(REVISION_SOURCE) openroad -no_init -exit scripts/check_revision.tcl > $(REVISION_CASE).swap.log 2>&1
+	grep "^FAIL revision: bit 0 is driven by" $(REVISION_CASE).swap.log || { echo "not caught: bit 0 on its partner"; exit 1; }
 	echo "PASS: every planted fault was caught"
 
 # MASK CHANGES
@@ -238,20 +274,32 @@ report-utilization:
 	ODBS="$(UTILIZATION_ODBS)" TOP_SETTINGS=build/own_checks/gaillardia_trg.halo openroad -no_init -exit scripts/report_utilization.tcl
 
 # KNOWN CONTROL OUTPUTS AFTER RESET
-# Four-state run of both levels' netlists; the case cuts the sample reset synchronizer off its pin
+# Four-state run of both levels' netlists, with ID read against the register file that the top was built from. The
+# case cuts the sample reset synchronizer off its pin, and with an ECO edit list puts the reset of the flop that the
+# list takes back on its island's tie.
 RESET_KNOWN_TOP ?= $(TOP_RESULTS)/1_2_yosys.v
 RESET_KNOWN_BAND ?= $(BAND_RESULTS)/1_2_yosys.v
 RESET_KNOWN_OUT ?= build/reset_known
 
 check-reset-known:
-	scripts/check_reset_known.sh $(RESET_KNOWN_TOP) $(RESET_KNOWN_BAND) $(RESET_KNOWN_OUT)
+	REVISION_SOURCE=$(REVISION_SOURCE) scripts/check_reset_known.sh $(RESET_KNOWN_TOP) $(RESET_KNOWN_BAND) $(RESET_KNOWN_OUT)
 
 check-reset-known-case:
 	mkdir -p build/reset_known_case
+ifeq ($(ECO_EDIT_LIST),)
 	$(PYTHON) tests/cases/reset_known/plant_fault.py $(RESET_KNOWN_TOP) build/reset_known_case/top_fault.v
-	! scripts/check_reset_known.sh build/reset_known_case/top_fault.v $(RESET_KNOWN_BAND) build/reset_known_case > build/reset_known_case/check.log 2>&1
+else
+	$(PYTHON) tests/cases/reset_known_eco/plant_fault.py $(ECO_EDIT_LIST) $(RESET_KNOWN_TOP) build/reset_known_case/top_fault.v
+endif
+	! REVISION_SOURCE=$(REVISION_SOURCE) scripts/check_reset_known.sh build/reset_known_case/top_fault.v $(RESET_KNOWN_BAND) \
+	  build/reset_known_case > build/reset_known_case/check.log 2>&1
 	grep -q '^RESET KNOWN FAIL$$' build/reset_known_case/check.log
+ifeq ($(ECO_EDIT_LIST),)
 	echo "PASS: the cut reset was caught"
+else
+	grep '^TRIG_CONFIG .* gave' build/reset_known_case/check.log || { echo "not caught: TRIG_CONFIG after reset"; exit 1; }
+	echo "PASS: the taken flop's reset on its tie was caught"
+endif
 
 # SCAN SHIFT
 # Every chain of both levels shifted in test mode with zeros in every reset stage. The cases break the partition's
@@ -361,7 +409,12 @@ ECO_CHECK_SETTINGS = RESET_KNOWN_TOP=$(ECO_RESULTS)/6_final.v RESET_KNOWN_BAND=$
   RESET_KNOWN_OUT=build/eco/reset_known SCAN_SHIFT_TOP=$(ECO_RESULTS)/6_final.v SCAN_SHIFT_OUT=build/eco/scan_shift \
   FLAT_TOP_OUT=build/signoff/gaillardia_trg_eco FLAT_OUT=build/eco/flat FLAT_CLOCKS_LOGS=build/eco/flat_clocks \
   BAND_CHECK_PLACED=$(BAND_RESULTS)/6_final.odb TOP_CHECK_PLACED=$(ECO_RESULTS)/6_final.odb UTILIZATION_ODBS="$(BAND_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb" \
-  WITHDRAWN_TOP_RESULTS=$(ECO_RESULTS) WITHDRAWN_TOP_STAGES="$(ECO_WITHDRAWN_STAGES)"
+  WITHDRAWN_TOP_RESULTS=$(ECO_RESULTS) WITHDRAWN_TOP_STAGES="$(ECO_WITHDRAWN_STAGES)" \
+  REVISION_SOURCE=$(ECO_SOURCE)/rtl/top/register_file.sv ECO_EDIT_LIST=$(ECO_LAYOUT_EDITS) SPARE_REFERENCE=$(TOP_RESULTS)/6_final.odb
+
+# The planted cases of the checks that read the ECO's source and edit list, on the ECO's final database and netlist
+eco-check-cases:
+	$(MAKE) --no-print-directory check-revision-case check-reset-known-case check-top-floorplan-case $(ECO_CHECK_SETTINGS)
 
 signoff:
 	$(MAKE) band-final
