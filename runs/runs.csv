@@ -121,3 +121,8 @@ top-antenna-9,2026-12-25,d8cf8dd,gaillardia_trg,strict antenna deck (top-route-2
 correlation-3,2026-12-25,57834a2,gaillardia_trg,stage correlation of the released top (top-route-21 with top-signoff-14),,,,,,,,derived setup margins 0.55/0.70/0.65 ns (built with 0.60/1.00/0.85) and hold 0.18 ns (built with 0.09); largest hold difference at global routing on u_acq/u_pair0/line_data[27] (+0.238 ns)
 top-antenna-10,2026-12-25,0e7f8f3,gaillardia_trg,strict antenna deck (top-route-19 GDS again),,,,,,,,the deck run again beside top-antenna-9 finds top-route-19's 2 gates at 200.5 (u_acq/u_pair2/read_data[19]) as top-antenna-8 did
 make-signoff-5,2026-12-25,57834a2,both,make signoff and hand-off (clean clone),0.246,0.00,0.009,0,0,,,release 2.1 from a clean clone: SIGNOFF PASS on both levels (30 and 31 passed with the lock and record checks) and all ten own checks in 85 minutes; hand-off views written and read back with every planted fault caught; databases and netlists equal the working build's (band-final-9 and top-route-21); the top's abstract equals release 2.0's
+bench-2-1-1-1,2026-12-26,215f07e,gaillardia_trg_eco,design and bench,,,,,,,,design 14/14; bench 16/16 with ID 0x4754_0211 and PULSE_OFF cases in the existing runs; 7.4 s of simulation and 327843 cycles over the 12 runs
+bench-2-1-1-2,2026-12-26,215f07e,gaillardia_trg_eco,coverage,,,,,,,,coverage 916/916 lines and 326/326 branches
+bench-2-1-1-3,2026-12-26,215f07e,gaillardia_trg_eco,mutants,,,,,,,,mutants 28/30 and 19/20; survivors 6 19 102 as in release 2.1; no mutant of the draw in the PULSE_OFF logic
+bench-2-1-1-4,2026-12-26,215f07e,gaillardia_trg,bench by hand,,,,,,,,the patched bench with +release=2.1 on release 2.1's RTL: 12/12 BENCH PASS
+bench-2-1-1-5,2026-12-26,215f07e,gaillardia_trg_eco,bench by hand,,,,,,,,the patched bench on 11 faulty copies of the patched RTL and on each release with the other's setting: every one fails in some run
