@@ -98,7 +98,7 @@ check-floorplan-case: band-settings
 # ECO EDIT LIST
 # The layout edits of the ECO in eco/. ECO_EDIT_LIST stays empty in the release's checks and names the list in the
 # ECO's, where the spare cells that it takes may leave their ties.
-ECO_LAYOUT_EDITS = eco/pulse_off.edits
+ECO_LAYOUT_EDITS = $(wildcard eco/*.edits)
 ECO_EDIT_LIST ?=
 ECO_EDITED_NETLIST = build/eco/edited/gaillardia_trg.v
 

@@ -294,13 +294,13 @@ class Netlist:
 
 # EDIT LIST
 def apply(netlist, path):
-    counts = {'take': 0, 'net': 0, 'connect': 0, 'disconnect': 0}
+    counts = {'take': 0, 'net': 0, 'connect': 0, 'disconnect': 0, 'join': 0}
     for number, line in enumerate(open(path), 1):
         words = line.split('#', 1)[0].split()
         if not words:
             continue
         command, names = words[0], [unescape(word) for word in words[1:]]
-        shapes = {'take': 2, 'net': 1, 'connect': 3, 'disconnect': 2}
+        shapes = {'take': 2, 'net': 1, 'connect': 3, 'disconnect': 2, 'join': 3}
         if command not in shapes or len(names) != shapes[command]:
             raise EditError('%s line %d: cannot read "%s"' % (path, number, line.strip()))
         try:
@@ -310,7 +310,7 @@ def apply(netlist, path):
                 netlist.declare(*names)
             elif command == 'connect':
                 netlist.connect(*names)
-            else:
+            elif command == 'disconnect':
                 netlist.disconnect(*names)
         except EditError as error:
             raise EditError('%s line %d: %s' % (path, number, error))

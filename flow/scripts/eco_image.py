@@ -4,11 +4,12 @@ import sys
 
 import klayout.db as db
 import klayout.lay as lay
+import json
 
-if len(sys.argv) < 5:
-    sys.exit("usage: eco_image.py ECO.def START.def KLAYOUT.lyt OUT.png [WIDTH]")
-layout_file, start_file, tech_file, image_file = sys.argv[1:5]
-width = int(sys.argv[5]) if len(sys.argv) > 5 else 1200
+if len(sys.argv) < 6:
+    sys.exit("usage: eco_image.py ECO.def EDIT_REPORT.json NETS KLAYOUT.lyt OUT.png [WIDTH]")
+layout_file, report_file, nets_file, tech_file, image_file = sys.argv[1:6]
+width = int(sys.argv[6]) if len(sys.argv) > 6 else 1200
 
 technology = db.Technology.create_technology("eco_image")
 technology.load(tech_file)
@@ -28,7 +29,7 @@ for lef in re.findall(r"<lef-files>([^<]*)</lef-files>", open(tech_file).read())
             sizes[name] = (float(words[1]), float(words[3]))
 
 
-# COMPONENTS OF BOTH DATABASES
+# COMPONENTS AND THE CELLS THAT THE ECO TOOK
 def components(path):
     units = 1000
     found = {}
@@ -37,7 +38,7 @@ def components(path):
             words = line.split()
             if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
                 units = int(words[3])
-            match = re.match(r"\s*-\s+(\S+)\s+(\S+)\s+.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
+            match = re.match(r"\s*-\s+(\S+)\s+(\S+)\s+.*\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
             if match:
                 found[match.group(1)] = (match.group(2), int(match.group(3)) / units, int(match.group(4)) / units,
                                          match.group(5))
@@ -45,11 +46,11 @@ def components(path):
 
 
 final = components(layout_file)
-start = components(start_file)
-added = {name for name in final if name not in start and not final[name][0].startswith(("sg13g2_fill_", "sg13g2_decap_"))}
-removed = {name for name in start if name not in final and not start[name][0].startswith(("sg13g2_fill_", "sg13g2_decap_"))}
-if not added:
-    sys.exit("no cell of the ECO database is new")
+added = {entry["instance"] for entry in json.load(open(report_file))["taken"]}
+missing = added - set(final)
+if missing:
+    sys.exit(f"taken cells missing from the layout: {sorted(missing)}")
+eco_net_names = {line.strip().replace("\\", "") for line in open(nets_file) if line.strip()}
 
 
 def box_of(entry):
@@ -61,9 +62,9 @@ def box_of(entry):
 
 
 region = db.DBox()
-for name in added | removed:
-    region += box_of(final[name] if name in final else start[name])
-region = region.enlarged(15.0, 15.0)
+for name in added:
+    region += box_of(final[name])
+region = region.enlarged(25.0, 25.0)
 
 # KINDS: (layer, fill colour, frame colour)
 kinds = {
@@ -72,7 +73,6 @@ kinds = {
     "eco_wire": (3, 0xF2A65A, 0xF2A65A),
     "cell": (4, 0x8C8C8C, 0x5A5A5A),
     "added": (5, 0xD1495B, 0x8E1B2C),
-    "removed": (6, 0xFFFFFF, 0x2E86AB),
 }
 picture = db.Layout()
 picture.dbu = layout.dbu
@@ -89,12 +89,9 @@ for name, entry in final.items():
     if not box.overlaps(region):
         continue
     picture_cell.shapes(layers["added" if name in added else "cell"]).insert(box & region)
-for name in removed:
-    picture_cell.shapes(layers["removed"]).insert(box_of(start[name]) & region)
 
 # WIRES
-# Metal2 to Metal5; the nets that the ECO made are drawn over the others
-eco_nets = re.compile(r"(^|/)eco_")
+# Metal2 to Metal5; the nets that the ECO routed are drawn over the others
 for number in (10, 19, 30, 50, 67):
     routing = layout.find_layer(number, 0)
     if routing is None:
@@ -103,7 +100,7 @@ for number in (10, 19, 30, 50, 67):
         if shape.is_text():
             continue
         net = shape.property(1)
-        kind = "eco_wire" if net is not None and eco_nets.search(str(net)) else "wire"
+        kind = "eco_wire" if net is not None and str(net).replace("\\", "") in eco_net_names else "wire"
         picture_cell.shapes(layers[kind]).insert(shape.polygon)
 
 view = lay.LayoutView()
@@ -112,18 +109,18 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.show_layout(picture, False)
 view.clear_layers()
-for name in ["region", "wire", "cell", "eco_wire", "removed", "added"]:
+for name in ["region", "wire", "cell", "eco_wire", "added"]:
     number, fill, frame = kinds[name]
     properties = lay.LayerPropertiesNode()
     properties.source = f"{number}/0@1"
     properties.fill_color = fill
     properties.frame_color = frame
-    properties.dither_pattern = 1 if name == "removed" else 0
+    properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_box(region)
 
 height = max(1, int(width * region.height() / region.width()))
 view.save_image(image_file, width, height)
-print(f"wrote {image_file} ({width} x {height}): {len(added)} cells added, {len(removed)} removed, "
+print(f"wrote {image_file} ({width} x {height}): {len(added)} cells taken, "
       f"region {region.width():.1f} x {region.height():.1f} um at ({region.left:.1f}, {region.bottom:.1f})")
