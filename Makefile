@@ -13,7 +13,7 @@ LEVELS = gaillardia_band gaillardia_trg
 .PHONY: check-scan-shift check-scan-shift-case
 .PHONY: check-flat-clocks check-flat-clocks-case
 .PHONY: check-revision check-revision-case correlation
-.PHONY: spare-islands-table mask-changes mask-changes-case eco-edited-netlist eco-check-cases
+.PHONY: spare-islands-table mask-changes mask-changes-case eco-edited-netlist eco-check-cases eco-own-checks
 
 all: place
 
@@ -401,6 +401,9 @@ check-flat-clocks-case:
 SIGNOFF_LEVELS = $(LEVELS) $(if $(ECO_PATCHES),gaillardia_trg_eco)
 SIGNOFF_CHECKS = check-reset-known check-scan-shift check-flat-timing check-flat-clocks check-floorplan check-top-floorplan \
   report-utilization check-withdrawn-final check-revision check-pin-layers
+# The ECO's own: the masks that it changes, the planted cases of the checks that read its source and edit list,
+# and a ninth load before routing
+ECO_ONLY_CHECKS = mask-changes eco-check-cases eco-electrical-case
 # The floorplan checks hold the final databases to the spare islands as well
 RELEASE_CHECK_SETTINGS = RESET_KNOWN_TOP=$(TOP_RESULTS)/6_final.v RESET_KNOWN_BAND=$(BAND_RESULTS)/6_final.v \
   BAND_CHECK_PLACED=$(BAND_RESULTS)/6_final.odb TOP_CHECK_PLACED=$(TOP_RESULTS)/6_final.odb
@@ -411,6 +414,14 @@ ECO_CHECK_SETTINGS = RESET_KNOWN_TOP=$(ECO_RESULTS)/6_final.v RESET_KNOWN_BAND=$
   BAND_CHECK_PLACED=$(BAND_RESULTS)/6_final.odb TOP_CHECK_PLACED=$(ECO_RESULTS)/6_final.odb UTILIZATION_ODBS="$(BAND_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb" \
   WITHDRAWN_TOP_RESULTS=$(ECO_RESULTS) WITHDRAWN_TOP_STAGES="$(ECO_WITHDRAWN_STAGES)" \
   REVISION_SOURCE=$(ECO_SOURCE)/rtl/top/register_file.sv ECO_EDIT_LIST=$(ECO_LAYOUT_EDITS) SPARE_REFERENCE=$(TOP_RESULTS)/6_final.odb
+
+# Every own check on the ECO's final views alone, as make signoff runs them after the release
+eco-own-checks:
+	mkdir -p build/verdicts
+	status=0; for check in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check $(ECO_CHECK_SETTINGS) > build/verdicts/eco.$$check.log 2>&1; then \
+	    echo "PASS $$check on the ECO"; else echo "FAIL $$check on the ECO, log build/verdicts/eco.$$check.log"; status=1; fi; \
+	done; exit $$status
 
 # The planted cases of the checks that read the ECO's source and edit list, on the ECO's final database and netlist
 eco-check-cases:
@@ -443,6 +454,12 @@ signoff:
 	      echo "PASS $$check on the ECO"; else echo "FAIL $$check on the ECO, log build/verdicts/eco.$$check.log"; status=1; fi; \
 	  fi; \
 	done; \
+	if [ -n "$(ECO_PATCHES)" ]; then \
+	  for check in $(ECO_ONLY_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check BAND_VIEW_SOURCE=6_final > build/verdicts/eco.$$check.log 2>&1; then \
+	      echo "PASS $$check"; else echo "FAIL $$check, log build/verdicts/eco.$$check.log"; status=1; fi; \
+	  done; \
+	fi; \
 	exit $$status
 
 # CI

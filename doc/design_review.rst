@@ -230,6 +230,63 @@ to 2.1-S5.
      - ``signoff run --only design,bench`` at both levels (``bench-2-1-1``, ``bench-2-1-2``),
        ``check-reset-known`` on the final netlists of release 2.1
 
+Release 2.1.1 plan
+------------------
+
+The plan of release 2.1.1 (``TRIG_CONFIG.PULSE_OFF`` and metal revision 1, made in metal alone on release 2.1's
+routed top with its spare islands and revision ties) was reviewed against the requirements and release 2.1 in the
+same way, and gave the rows 2.1.1-M1 to 2.1.1-M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 2.1.1-M1
+     - high
+     - Gating the ``trig_pulse`` port net leaves ``trig_sample`` loading on every fire, against the interface's "holds
+       between pulses", and puts an island gate up to 240 um away on a port path whose window at slow is 4.505 ns.
+     - The bit gates the fire that enters the east output registers, for ``trig_pulse``'s input and ``trig_sample``'s
+       load, in island 25 beside them. The port registers and their paths stay as released, and the RTL patch is
+       written at the same register boundary, so equivalence matches register by register.
+     - bench ``+test=edge``, ``+test=glitch``, ``+test=gaps``, ``+test=capture`` and ``+test=review`` (no pulse and
+       ``trig_sample`` held while the bit is 1, ``bench-2-1-1-1``), gate simulation of the ECO netlist and
+       equivalence in ``top-eco-signoff-2``, the ``trig_pulse`` and ``trig_sample`` port slacks of ``eco-paths-1``
+   * - 2.1.1-M2
+     - high
+     - The metal-only recipe destroys each touched net's wiring and the router rips up neighbours: release 1.1's ECO
+       routed 424 nets and sign-off counted 742 rerouted, so a plan of no change above the touched nets' layers
+       cannot be met as written.
+     - Only the new nets, the branches and the cut stubs are routed, with every other net held as special wires in a
+       scratch copy. Branches land on the joined net's own Metal2 or Metal3, so the ECO routes on Metal1 to Metal3.
+       TopMetal2 and TopMetal1 do not change. ``nets_rerouted`` has a goal at the edit's 23 nets.
+     - ``[frozen]`` in ``top-eco-signoff-2`` (base layers, placement, pins, ports, outline, clock tree and every layer
+       from Via3 up unchanged, no cell added, removed, resized or moved), the mask change report ``mask-changes-2``
+       (Metal1, Via1, Metal2, Via2 and Metal3 only)
+   * - 2.1.1-M3
+     - medium
+     - The reset-known bench and ``check-revision`` held 0x4754_0210 and read the revision from rtl/, so both fail on
+       the ECO top, and reset-known watched only a few control outputs, so a new register whose reset stayed on its
+       island tie would pass.
+     - Both checks take the expected value from the source under check (the patched register file for the ECO).
+       Reset-known reads ``TRIG_CONFIG`` after both resets and fails on bit 4 unknown or 1, and its planted case puts
+       the taken flop's reset back on its island tie.
+     - ``check-reset-known``, ``check-revision`` and their planted cases (``make eco-check-cases``) on the ECO top,
+       ``eco-checks-1``
+   * - 2.1.1-M4
+     - medium
+     - The library's fanout limit of 8 binds and no repair may follow, so a joined net at 8 loads would pass it, as
+       release 1.1's ECO did at 15 pins before repair.
+     - The mapping reads each joined net's fanout from release 2.1's database and taps ``held_wdata[4]`` after its
+       buffer (7 loads). ``make eco-electrical`` checks fanout, slew and capacitance of every touched pin before
+       routing.
+     - ``make eco-electrical`` and ``eco-electrical-case`` (a ninth load caught), sign-off's electrical check in
+       ``top-eco-signoff-2``
+
 Implementation weaknesses
 -------------------------
 

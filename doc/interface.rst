@@ -350,6 +350,8 @@ The slave latches the address, direction and write data into registers without r
 raises a request, and completes the access phase with ``pready`` once the ``clk`` domain acknowledges.
 The request and the acknowledge each pass a two-flop synchronizer, and the held values stay stable while the request is up.
 A write takes effect in the ``clk`` domain before ``pready`` rises.
+Every top register takes a write at the same ``clk`` edge of its transfer, so a write to ``TRIG_CONFIG`` acts at the
+edge at which a write of ``ARM`` to ``CONTROL`` would act in the same place.
 A read returns the value of the register at one ``clk`` edge between the setup phase and ``pready``.
 
 Resets
@@ -435,6 +437,9 @@ Where requests meet
      - completes at once with ``pslverr`` high and no effect
    * - trigger within the holdoff
      - neither pulsed nor tagged
+   * - ``TRIG_CONFIG`` write that changes ``PULSE_OFF`` while triggers fire
+     - a trigger whose ``trig_pulse`` would rise at the write's edge W or earlier follows the old value, one at W+1
+       or later the new value; tagging, ``TRIGGERED`` and ``QUEUE_OVERFLOW`` do not depend on the bit
    * - event queue full
      - only possible with ``TRIG_ALIGN`` above 1,088. The new event is pulsed but not tagged, and ``QUEUE_OVERFLOW`` is
        set, as for a target at or before the newest event's line (Trigger events).
