@@ -126,3 +126,12 @@ bench-2-1-1-2,2026-12-26,215f07e,gaillardia_trg_eco,coverage,,,,,,,,coverage 916
 bench-2-1-1-3,2026-12-26,215f07e,gaillardia_trg_eco,mutants,,,,,,,,mutants 28/30 and 19/20; survivors 6 19 102 as in release 2.1; no mutant of the draw in the PULSE_OFF logic
 bench-2-1-1-4,2026-12-26,215f07e,gaillardia_trg,bench by hand,,,,,,,,the patched bench with +release=2.1 on release 2.1's RTL: 12/12 BENCH PASS
 bench-2-1-1-5,2026-12-26,215f07e,gaillardia_trg_eco,bench by hand,,,,,,,,the patched bench on 11 faulty copies of the patched RTL and on each release with the other's setting: every one fails in some run
+top-eco-1,2026-12-26,,gaillardia_trg_eco,6_final,0.708,0.00,0.024,,6,367683,52.3,first metal-only ECO build: 9 cells taken; branches joined at pins; sign-off routing failed on 6 markers at four join pins (cut short and spacing beside the net's own via; min area of a pruned stub); frozen failed because layers listed the changed layers
+top-eco-signoff-1,2026-12-26,,gaillardia_trg_eco,signoff,0.708,0.00,0.024,,6,367683,52.3,SIGNOFF FAIL: routing 6 markers; frozen layers; bench and gatesim on the unpatched bench (ID 0x4754_0210); equiv and lvs pass
+top-eco-2,2026-12-26,b27bf8a,gaillardia_trg_eco,6_final,0.708,0.00,0.024,,0,367683,52.3,metal-only ECO: branches land on the net's own segment; covered or one-pin nets routed whole; 18 nets routed; Metal1 to Metal3 only; 8 scratch markers all between a branch and its own net
+top-eco-signoff-2,2026-12-26,b27bf8a,gaillardia_trg_eco,signoff,0.708,0.00,0.024,,0,367683,52.3,31 passed; record failed for want of a row; frozen 15/15 with 0 cells added removed resized or moved and 22 nets rerouted
+top-eco-signoff-3,2026-12-26,b27bf8a,gaillardia_trg_eco,signoff,0.708,0.00,0.024,,0,367683,52.3,SIGNOFF PASS with --record (31 passed); power 119.99 mW; port skew clk 0.297 ns; slew 129.7 ps
+mask-changes-2,2026-12-26,b27bf8a,gaillardia_trg_eco,mask report,,,,,,,,MASK CHANGES PASS: Metal1 Via1 Metal2 Via2 Metal3 changed; 0 of 38 base layers; 13.6 s
+top-antenna-11,2026-12-26,b27bf8a,gaillardia_trg_eco,strict antenna deck,,,,,,,,no gate over 200 on the ECO's merged GDS; 14.7 minutes
+eco-paths-1,2026-12-26,b27bf8a,gaillardia_trg_eco,timing,,,,,,,,new logic setup +4.677 (slow) +7.205 (fast) hold +0.869 (slow) +0.274 (fast); trig_pulse setup/hold slow +2.901/+1.259 fast +3.977/+0.380
+eco-own-checks-1,2026-12-26,b27bf8a,gaillardia_trg_eco,own checks,,,,,,,,all ten own checks pass on the ECO's final views; flat setup +0.246 hold +0.009; eco-check-cases and eco-electrical-case catch every planted fault
