@@ -6,13 +6,30 @@ which restores four band streams and sums them into a full-precision output stre
 It is delivered as one hard block, ``gaillardia_trg`` (3,398.88 x 2,124.36 um), which holds four placed copies of the
 hardened partition ``gaillardia_band`` and eight 512x64 SRAM banks.
 
-These notes are for release 2.1. Every figure below comes from its final runs: the partition's database of run
-``band-final-9``, signed off in run ``band-signoff-6``, and the top's database of run ``top-route-21``, signed off in
-run ``top-signoff-14``. Both sign-off runs give SIGNOFF PASS. The build of release 2.1 from a clean checkout of
-commit 57834a2 (run ``make-signoff-5``) repeated both databases exactly, gave SIGNOFF PASS on both levels again, and
-wrote and read back the hand-off views below; the views are to be taken from that build.
+These notes are for release 2.1.1: release 2.1's base layers with metal revision 1, which adds
+``TRIG_CONFIG.PULSE_OFF``. Every figure below comes from release 2.1's final runs (the partition's database of run
+``band-final-9``, signed off in ``band-signoff-6``, and the top's of ``top-route-21``, signed off in
+``top-signoff-14``) unless it names the ECO's: the top of release 2.1.1 is run ``top-eco-2``, signed off in
+``top-eco-signoff-3``, where the clock arrivals, port skews, drop and power equal release 2.1's.
+Every sign-off run gives SIGNOFF PASS. The build of release 2.1.1 from a clean checkout (run ``make-signoff-6``)
+builds release 2.1 and then the ECO, and the views are to be taken from that build.
 What is seen at the ports and registers is specified in the Gaillardia-TRG interface specification, and these notes do
 not repeat it.
+
+Changes from release 2.1
+------------------------
+
+Release 2.1.1 changes the top in metal alone, on release 2.1's base layers:
+
+* ``TRIG_CONFIG`` bit 4 is ``PULSE_OFF``. While it is 1, accepted triggers are recorded, tagged and counted as before
+  but not pulsed on ``trig_pulse``, and ``trig_sample`` holds (interface specification, Trigger events).
+* ``ID`` reads 0x4754_0211 (Identification).
+* The masks that change are Metal1, Via1, Metal2, Via2 and Metal3. No base layer, no layer from Via3 up and no cell
+  changes (``make mask-changes``, run ``mask-changes-2``).
+* Pins, outline and abstract are release 2.1's, so a chip floorplan made for it stands. The partition is release
+  2.1's, database, netlist and GDS.
+* Setup at slow falls from +0.711 to +0.708 ns on the same path, from the coupling of the new wires; every other slack,
+  the port budgets and the port slacks of ``trig_pulse`` and ``trig_sample`` stay within 1 ps of release 2.1's.
 
 Changes from release 2.0
 ------------------------
@@ -319,15 +336,17 @@ The testbench runs each reset alone in mid-traffic and both together at these le
 Identification
 --------------
 
-``ID`` reads 0x4754_0210 in release 2.1. Bits 15:8 and 7:4 give the release (2 and 1), and bits 3:0 are
-``METAL_REVISION``, 0 here, which a later revision made in metal alone will raise.
+``ID`` reads 0x4754_0211 in release 2.1.1 and 0x4754_0210 in release 2.1. Bits 15:8 and 7:4 give the release
+(2 and 1), and bits 3:0 are ``METAL_REVISION``, 1 here, which each revision made in metal alone raises.
+A part that reads 0x4754_0210 has no ``PULSE_OFF``: bit 4 of ``TRIG_CONFIG`` reads 0 and ignores writes there.
 Releases 1.0, 1.1 and 2.0 all read 0x4754_0100, so software cannot tell them apart by the register and must apply
 release 1.0's rule for ``TRIG_ALIGN`` to any part that reads it (Programming restrictions).
 Software should compare bits 31:4 to tell the base-layer release and take bits 3:0 as the revision within it.
 
-Each bit of ``METAL_REVISION`` is driven by its own tie cell ``u_regs/revision[<n>].u_tie/_3_`` (``sg13g2_tielo``),
-and a ``sg13g2_tiehi`` partner with an open output (``u_tie/_2_``) stands 1.92 um away. A chip-level ECO flips a bit
-by moving its net from one tie to the other in Metal1 and Metal2.
+Each bit of ``METAL_REVISION`` is driven by its own tie cell and has a partner tie of the other value with an open
+output 1.92 um away. In release 2.1 every bit comes from its ``u_regs/revision[<n>].u_tie/_3_`` (``sg13g2_tielo``);
+in release 2.1.1 bit 0 comes from ``u_tie/_2_`` (``sg13g2_tiehi``) and its tie low has become the open partner.
+A chip-level ECO flips a bit by moving its net from one tie to the other in Metal1 to Metal3.
 
 Programming restrictions
 ------------------------
@@ -414,6 +433,25 @@ the root's tree over the islands south and north of the banks.
 Every island cell is placed FIRM, and the gates, the ties and the tie nets carry dont_touch, which an ECO script
 must clear on the cells and nets whose pins it reconnects (OpenROAD refuses the connection otherwise).
 A used input is taken off its tie net and connected to the new net. Inputs left unused stay tied.
+
+Release 2.1.1 takes 8 cells in two islands at the top, and every other island is as delivered:
+
+.. list-table:: Spares that release 2.1.1 takes
+   :header-rows: 1
+
+   * - island
+     - taken
+     - left
+   * - 21 (2,102.88 / 1,058.40 um)
+     - ``flop0``, ``inv0``, ``inv1``, ``nand1``, ``aoi``, ``oai``
+     - ``flop1``, ``nand0``, ``nor0``, ``nor1``, ``xor``, ``xnor``, ``buffer``, ``driver``
+   * - 25 (2,315.52 / 1,319.22 um)
+     - ``nand0``, ``inv0``
+     - ``flop0``, ``flop1``, ``inv1``, ``nand1``, ``nor0``, ``nor1``, ``aoi``, ``oai``, ``xor``, ``xnor``, ``buffer``,
+       ``driver``
+
+The taken flop keeps its clock leaf and stays off the scan chains; its reset comes from the ``top_rst_n`` leaf
+``net4198``.
 
 The islands' places follow, as ``make spare-islands-table`` (scripts/spare_islands_table.tcl) writes them from the
 placed databases of runs ``band-spares-1`` and ``top-spares-1``, and it writes the same table from those of release

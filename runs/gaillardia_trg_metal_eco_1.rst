@@ -72,7 +72,10 @@ with the ECO's, cell by cell:
    29/0      Via2.drawing           metal           42          176       3.934900
    30/0      Metal3.drawing         metal           59          249     145.133000
 
-Metal1 changes only where vias land on pins and where the cut vias went; no wire runs on it.
+Each changed layer has its reason. Metal1 and Via1 change where the new wires reach their pins and where a cut pin's
+via went; Metal1 carries no new wire, since no branch needed it once the nand whose output lay under another net was
+exchanged. Metal2, Via2 and Metal3 carry the new wires, the branches and the nets routed whole. The router was
+limited to Metal3, which sufficed, so Via3 and everything above stay release 2.1's.
 The strict antenna deck, run by hand on the ECO's merged GDS (``top-antenna-11``, 14.7 minutes), finds no gate over
 the ratio of 200, as on release 2.1, and the router's check finds none either.
 

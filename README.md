@@ -53,6 +53,39 @@ Releases
 | 2.0 | 1dd86b9 (design files of 07b5cba) | release 1.1's function on new filter RTL and smaller outlines | `make signoff` in a clean clone of 07b5cba (run `make-signoff-4`) |
 | 2.1 | this README's commit (design files of 57834a2) | spare islands on both levels, a metal revision field in `ID`, the partition's pins at their own layer, extraction by corner, on release 2.0's outlines and pins | `make signoff` in a clean clone of 57834a2 (run `make-signoff-5`) |
 
+Release 2.1.1
+-------------
+
+Release 2.1.1 adds `TRIG_CONFIG` bit 4, `PULSE_OFF`: while it is 1, accepted triggers are held off, queued,
+tagged and counted as before, but `trig_pulse` stays low and `trig_sample` holds. `ID` reads 0x4754_0211
+(metal revision 1). The change is made in metal alone on release 2.1's routed top, as it would be once the chip's
+front-end masks exist (doc/plan.rst, Metal revision 1; runs/gaillardia_trg_metal_eco_1.rst):
+- rtl/ and tb/ stay release 2.1's; eco/ holds the RTL and bench patches and the edit list, and `make signoff` builds
+  release 2.1 and then the ECO (`make eco-layout`).
+- The new register, its hold multiplexer and its read-back take six cells of spare island 21 beside the register
+  file, the gated fire two of island 25 beside the east output registers, and bit 0 of the revision moves to its
+  partner tie. No cell is added, removed, moved or resized, fill and antenna diodes included.
+- The ECO routes its 18 nets alone on Metal1 to Metal3, with every other net held. The masks that change are
+  Metal1, Via1, Metal2, Via2 and Metal3; no base layer changes (`make mask-changes`).
+- The partition is release 2.1's, and so are the pins, outline and abstract of the block.
+
+| figure | release 2.1 | release 2.1.1 |
+| --- | --- | --- |
+| setup slack at slow / fast, top | +0.711 / +2.868 ns | +0.708 / +2.868 ns |
+| hold slack at slow / fast, top | +0.211 / +0.024 ns | +0.211 / +0.024 ns |
+| flat setup at slow / hold at fast | +0.246 / +0.009 ns | +0.246 / +0.009 ns |
+| worst path through the new logic, setup at slow / hold at fast | none | +4.677 / +0.274 ns |
+| `trig_pulse` port slack at slow, setup / hold | +2.902 / +1.258 ns | +2.901 / +1.259 ns |
+| port skew on `clk` / `pclk`, clock slew | 0.297 / 0.431 ns, 129.7 ps | 0.297 / 0.431 ns, 129.7 ps |
+| power on the workload | 119.99 mW | 119.99 mW |
+| cells added, removed, resized, moved; nets rerouted | | 0, 0, 0, 0; 22 |
+| strict antenna deck, gates over 200 | 0 | 0 |
+
+The top's setup at slow loses 3 ps on release 2.1's worst path, from the event queue's `read_pointer[0]` to
+`u_pack/pack_data[60]`, where the new wires run beside two of its nets. The thin hold at fast stays where release 2.1
+has it (the packer to pair 0 at the top, scan shift in the partition), and no path of the new logic comes near it.
+Figures of release 2.1.1 are from the working build's `top-eco-2`, `top-eco-signoff-3` and `eco-paths-1`.
+
 Release 2.1
 -----------
 
@@ -252,6 +285,11 @@ Known limits
   (doc/plan.rst, Size).
 - Parts of releases 1.0, 1.1 and 2.0 all read `ID` 0x4754_0100, so software cannot tell them apart by the register
   and applies release 1.0's rule for `TRIG_ALIGN` to them.
+- Release 2.1.1's `PULSE_OFF` register is a spare flop off the scan chains, so a pattern set that does not load it by
+  a register write cannot set it; its eight cells hold 52 of the top's 98,246 stuck-at fault sites. Its new net
+  `eco_pulse_off_n` runs 520 um on Metal2 and Metal3 from island 21 to island 25.
+- The ECO's sign-off holds the layers that it must not change under `[frozen]` `layers` (Via3 to TopMetal2), since
+  sign-off reads that list as the layers kept; the changed layers are the mask report's.
 - Mutants that survive the bench: in the partition the trigger mixer's offset add and the FIFO's read enable reset,
   as in release 1.0; at the top one bit of a FIR row in partition 3 whose sample is always zero, one bit that a
   compare never reads, and the band sum's valid reset (runs/gaillardia_trg_mutants_1.rst). No case can reach them.
