@@ -11,8 +11,10 @@ These notes are for release 2.1.1: release 2.1's base layers with metal revision
 ``band-final-9``, signed off in ``band-signoff-6``, and the top's of ``top-route-21``, signed off in
 ``top-signoff-14``) unless it names the ECO's: the top of release 2.1.1 is run ``top-eco-2``, signed off in
 ``top-eco-signoff-3``, where the clock arrivals, port skews, drop and power equal release 2.1's.
-Every sign-off run gives SIGNOFF PASS. The build of release 2.1.1 from a clean checkout (run ``make-signoff-6``)
-builds release 2.1 and then the ECO, and the views are to be taken from that build.
+Every sign-off run gives SIGNOFF PASS. The build of release 2.1.1 from a clean checkout of commit dbf9622 (run
+``make-signoff-6``) built release 2.1 and then the ECO, repeated all three databases exactly, gave SIGNOFF PASS on
+the partition, release 2.1's top and the ECO top again, and wrote and read back the hand-off views below; the views
+are to be taken from that build. Its abstracts are release 2.1's byte for byte.
 What is seen at the ports and registers is specified in the Gaillardia-TRG interface specification, and these notes do
 not repeat it.
 

@@ -135,3 +135,4 @@ mask-changes-2,2026-12-26,b27bf8a,gaillardia_trg_eco,mask report,,,,,,,,MASK CHA
 top-antenna-11,2026-12-26,b27bf8a,gaillardia_trg_eco,strict antenna deck,,,,,,,,no gate over 200 on the ECO's merged GDS; 14.7 minutes
 eco-paths-1,2026-12-26,b27bf8a,gaillardia_trg_eco,timing,,,,,,,,new logic setup +4.677 (slow) +7.205 (fast) hold +0.869 (slow) +0.274 (fast); trig_pulse setup/hold slow +2.901/+1.259 fast +3.977/+0.380
 eco-own-checks-1,2026-12-26,b27bf8a,gaillardia_trg_eco,own checks,,,,,,,,all ten own checks pass on the ECO's final views; flat setup +0.246 hold +0.009; eco-check-cases and eco-electrical-case catch every planted fault
+make-signoff-6,2026-12-26,dbf9622,all,release build,0.708,0.00,0.009,,0,367683,52.3,release 2.1.1 from a clean clone: SIGNOFF PASS on the partition (30) the release top (31) and the ECO top (32) with lock and record; all ten own checks on both tops; mask report eco-check-cases and eco-electrical-case pass; exit 0 in 102 minutes; databases and netlists equal band-final-9 top-route-21 top-eco-2; hand-off read back and abstracts equal release 2.1's

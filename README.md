@@ -23,25 +23,24 @@ straps in lilac. The read engine is the dense block at the east end of the north
 Status
 ------
 
-Release 2.1 is released: it was built from a clean clone of commit 57834a2 with an empty build folder and HOME
-(`make signoff`, then the hand-off views; run `make-signoff-5`, runs/make_signoff_5.rst). Both levels give SIGNOFF
-PASS with the lock and record checks, all ten own checks of `make signoff` pass, the hand-off views are written and
-read back with every planted fault caught, and the final databases and netlists equal those of the working build's
-runs `band-final-9` (sign-off `band-signoff-6`) and `top-route-21` (sign-off `top-signoff-14`). The figures below
-come from those runs. The design and flow files are those of 57834a2; the commits after it add documents and run
-records. CI on a clean clone of 4893d75, a later documents commit, passed (12 of 12 steps, 376 s).
+Release 2.1.1 is released: it was built from a clean clone of commit dbf9622 with an empty build folder and HOME
+(`make signoff`, which builds release 2.1 and then the metal-only ECO, and the hand-off views; run `make-signoff-6`,
+runs/make_signoff_6.rst). The partition, release 2.1's top and the ECO top give SIGNOFF PASS with the lock and record
+checks, all ten own checks pass on both tops, the mask report, the ECO's planted cases and its electrical case pass,
+the hand-off views are written and read back with every planted fault caught, and the final databases and netlists
+equal those of the working build's runs `band-final-9`, `top-route-21` and `top-eco-2` (sign-off `band-signoff-6`,
+`top-signoff-14` and `top-eco-signoff-3`). The figures below come from those runs. The design and flow files are those
+of dbf9622; the commits after it add documents and run records. CI on a clean clone of dbf9622 passed (13 of 13
+steps, 485 s).
 
-Release 2.1.1 (`TRIG_CONFIG.PULSE_OFF` and metal revision 1, made in metal alone on release 2.1's routed top) is
-built and signed off in the working build: the ECO top `gaillardia_trg_eco` gives SIGNOFF PASS with the lock and
-record checks (`top-eco-signoff-3`, flow commit b27bf8a), with base layers, placement, pins and every layer from
-Via3 up unchanged, and the mask change report finds Metal1, Via1, Metal2, Via2 and Metal3 changed alone
-(runs/gaillardia_trg_metal_eco_1.rst). Its build from a clean clone is not yet made, so 2.1 stays the release.
+Release 2.1.1 is release 2.1's base layers with metal revision 1, which adds `TRIG_CONFIG.PULSE_OFF`: the masks that
+change are Metal1, Via1, Metal2, Via2 and Metal3 (runs/gaillardia_trg_metal_eco_1.rst).
 
 | level | state | verdict of the last whole sign-off run |
 | --- | --- | --- |
 | `gaillardia_band` | release 2.1 partition on release 2.0's outline and pins, 18 spare islands, a buffer and an antenna diode at each of its 196 signal pins, routed to GDS, 0 DRC, LVS clean (`band-final-9`) | SIGNOFF PASS (`band-signoff-6`, again in `make-signoff-5`) |
 | `gaillardia_trg` | release 2.1 top on release 2.0's outline and pins, with the metal revision field in `ID`, 45 spare islands, the read engine in its own region east of the banks, no antenna diodes by distance at the partition edge, routed to GDS, 0 DRC, LVS clean (`top-route-21`) | SIGNOFF PASS (`top-signoff-14`, again in `make-signoff-5`) |
-| `gaillardia_trg_eco` | release 2.1.1: release 2.1's top with 8 spare cells and a revision tie rewired in Metal1 to Metal3 (`top-eco-2`) | SIGNOFF PASS (`top-eco-signoff-3`) |
+| `gaillardia_trg_eco` | release 2.1.1: release 2.1's top with 8 spare cells and a revision tie rewired in Metal1 to Metal3 (`top-eco-2`) | SIGNOFF PASS (`top-eco-signoff-3`, again in `make-signoff-6`) |
 
 Releases
 --------
@@ -51,7 +50,8 @@ Releases
 | 1.0 | 90de5a0 (design files of 3932ffe) | both levels signed off at the specification's targets | `make signoff` in a clean clone of 3932ffe (run `make-signoff-2`) |
 | 1.1 | 5b4513e (design files of dad6e16) | release 1.0 with a functional ECO of the event queue on its routed top | `make signoff` in a clean clone of dad6e16 builds 1.0 and then the ECO (run `make-signoff-3`) |
 | 2.0 | 1dd86b9 (design files of 07b5cba) | release 1.1's function on new filter RTL and smaller outlines | `make signoff` in a clean clone of 07b5cba (run `make-signoff-4`) |
-| 2.1 | this README's commit (design files of 57834a2) | spare islands on both levels, a metal revision field in `ID`, the partition's pins at their own layer, extraction by corner, on release 2.0's outlines and pins | `make signoff` in a clean clone of 57834a2 (run `make-signoff-5`) |
+| 2.1 | a9c7dc1 (design files of 57834a2) | spare islands on both levels, a metal revision field in `ID`, the partition's pins at their own layer, extraction by corner, on release 2.0's outlines and pins | `make signoff` in a clean clone of 57834a2 (run `make-signoff-5`) |
+| 2.1.1 | this README's commit (design files of dbf9622) | release 2.1's base layers, metal revision 1: `TRIG_CONFIG.PULSE_OFF` in spare cells, Metal1 to Metal3 changed | `make signoff` in a clean clone of dbf9622 builds 2.1 and then the ECO (run `make-signoff-6`) |
 
 Release 2.1.1
 -------------
@@ -84,7 +84,8 @@ front-end masks exist (doc/plan.rst, Metal revision 1; runs/gaillardia_trg_metal
 The top's setup at slow loses 3 ps on release 2.1's worst path, from the event queue's `read_pointer[0]` to
 `u_pack/pack_data[60]`, where the new wires run beside two of its nets. The thin hold at fast stays where release 2.1
 has it (the packer to pair 0 at the top, scan shift in the partition), and no path of the new logic comes near it.
-Figures of release 2.1.1 are from the working build's `top-eco-2`, `top-eco-signoff-3` and `eco-paths-1`.
+Figures of release 2.1.1 are from the working build's `top-eco-2`, `top-eco-signoff-3` and `eco-paths-1`, which
+`make-signoff-6` repeated.
 
 Release 2.1
 -----------
@@ -230,6 +231,8 @@ Own checks
 | hand-off views: each abstract's pins, obstructions and supply layer; each SDC read back at its corner without the sign-off scripts, port slacks equal to sign-off's | `make lef sdc check-handoff-case` | pass on release 2.1's views (`make-signoff-5`): both abstracts, all twelve SDC files, every planted fault caught; the top's abstract equals release 2.0's byte for byte |
 | `ID`'s revision field on the top's final database and netlist: each bit's tie and value against the RTL, its supplies, its partner of the other value within 10 um, its path into `read_data` | `make check-revision check-revision-case` | pass on `top-route-21`: four bits of 0, partners 1.92 um away; a wrong value, a tie off its ground, a distant and a missing partner each caught |
 | partition pins: highest layer from each signal pin to its diode and driver | `make check-pin-layers` | pass on `band-final-9`: all 196 pins on Metal3; release 2.0's partition fails it (32 pins) |
+| the masks that release 2.1.1 changes: every GDS layer and datatype of release 2.1's top against the ECO's, failing on any base layer | `make mask-changes mask-changes-case` | pass in `make-signoff-6`: Metal1, Via1, Metal2, Via2 and Metal3 changed, 0 of 38 base layers; planted metal, base, cell and instance changes each reported |
+| the own checks on the ECO top, with the expected `ID` and island rules from the patched source and the edit list | `make eco-own-checks eco-check-cases eco-electrical-case` | pass in `make-signoff-6`: all ten checks, `ID` 0x4754_0211, `TRIG_CONFIG` 0 after both resets, 8 spares taken; the old revision value, the taken flop's reset on its tie, an untaken spare off its tie and a ninth load before routing each caught |
 | each estimate stage's slack against sign-off's on sign-off's 100 worst setup and hold endpoints, and the margins that follow | `make correlation` | release 2.0, the 2.1 partition and the released 2.1 top in runs/stage_correlation_1.rst |
 
 Targets and results
