@@ -247,13 +247,11 @@ Each faulty input is a scratch copy of the patched RTL in build/, not committed.
 What was not done
 -----------------
 
-- The specification bounds the effect edge of a ``TRIG_CONFIG`` write only by its transfer. From the ports alone, a
-  ``PULSE_OFF`` that applies one cycle late looks like a write that takes effect one edge later, so the checks at W+1
-  and W+2 take W from the ``ARM``'s edge at the same aim. The specification would need to give the effect edge of a
-  register write against its setup edge, or say that every top register write acts at the edge an ``ARM`` shows, for
-  these checks to rest on it alone.
-- The interface specification's table of requests that meet has no row for a ``TRIG_CONFIG`` write during a trigger.
-  The rule is under Trigger events only.
+- The specification bounded the effect edge of a ``TRIG_CONFIG`` write only by its transfer, so the checks at W+1
+  and W+2 take W from the ``ARM``'s edge at the same aim. The interface specification now states that every top
+  register takes a write at the same edge of its transfer (APB transfer), which is what those checks rest on, and its
+  table of requests that meet has a row for a ``PULSE_OFF`` write while triggers fire.
 - The positive saturation of the short filter is reached only by the random coefficients and words of ``apb``, so a
   change to the random sequence there can lose it.
-- Gate simulation of the patched bench on the ECO's netlists was not run here.
+- Gate simulation of the patched bench on the ECO's netlists was not run here; sign-off ran it on the ECO top's
+  synthesis and final netlist (``top-eco-signoff-3``: gatesim 24 of 24).
