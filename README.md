@@ -30,8 +30,8 @@ checks, all ten own checks pass on both tops, the mask report, the ECO's planted
 the hand-off views are written and read back with every planted fault caught, and the final databases and netlists
 equal those of the working build's runs `band-final-9`, `top-route-21` and `top-eco-2` (sign-off `band-signoff-6`,
 `top-signoff-14` and `top-eco-signoff-3`). The figures below come from those runs. The design and flow files are those
-of dbf9622; the commits after it add documents and run records. CI on a clean clone of dbf9622 passed (13 of 13
-steps, 485 s).
+of dbf9622; the commits after it add documents and run records. CI on clean clones of dbf9622 and of 8c3f72f, a later
+documents commit, passed (13 of 13 steps, 485 s and 523 s).
 
 Release 2.1.1 is release 2.1's base layers with metal revision 1, which adds `TRIG_CONFIG.PULSE_OFF`: the masks that
 change are Metal1, Via1, Metal2, Via2 and Metal3 (runs/gaillardia_trg_metal_eco_1.rst).
