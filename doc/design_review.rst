@@ -137,8 +137,8 @@ The last column names the bench run (``+test=NAME``) or sign-off run that covers
        specification, where ``QUEUE_OVERFLOW`` is only sticky until ``CLEAR``. The RTL keeps the bit set.
        Release 1.1 makes an overflow the normal result of a lowering and ``CLEAR`` the recovery, so software meets
        this case.
-     - A row under Where requests meet states that an overflow in the cycle that ``CLEAR`` takes effect stays set.
-       Software reads ``STATUS`` after the ``CLEAR`` to know whether a trigger was lost since.
+     - A row under Where requests meet states that a dropped trigger whose ``trig_pulse`` rises at the edge at which
+       ``CLEAR`` takes effect, or later, leaves ``QUEUE_OVERFLOW`` set, and one pulsed before is cleared.
      - bench ``+test=review``: with the stream running, ``CLEAR`` is written together with ``ARM`` during a readout,
        whose abort shows the cycle in which the write takes effect, and an overflow is pulsed one cycle before, in
        and one cycle after that cycle (``STATUS`` reads it cleared, set and set). The model works by slot, not by

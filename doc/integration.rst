@@ -111,7 +111,7 @@ Clocks
      - 3.163 / 2.012 / 1.374 ns
    * - ``pclk``
      - south edge, x = 2,084.64 um, Metal2
-     - 20 ns (50 MHz), asynchronous to ``clk``
+     - at most 50 MHz, asynchronous to ``clk``
      - 40 ns
      - 0.708 / 0.452 / 0.305 ns
 
@@ -323,7 +323,7 @@ Resets
      - minimum length
      - alone
    * - ``rst_n``
-     - 10 ``clk`` cycles
+     - 10 ``clk`` cycles and 3 ``pclk`` cycles, with both clocks running
      - clears the sample domain, keeps the SRAM contents and the APB slave, and APB accesses during it end with
        ``pslverr``
    * - ``presetn``

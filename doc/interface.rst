@@ -154,7 +154,7 @@ An accepted trigger does not enter the queue in two cases:
 * its target line is at or before the target line of the last event that entered the queue.
 
 The trigger is then pulsed as usual, no line is tagged for it, and ``STATUS.QUEUE_OVERFLOW`` is set at the ``clk``
-edge that ends the cycle of its ``trig_pulse``.
+edge at which its ``trig_pulse`` rises (or would rise, while ``PULSE_OFF`` is 1).
 The target lines in the queue therefore rise strictly from head to tail, and every event leaves on its own target line.
 No target lies before the line that is at the saturation stage when its event enters, so nothing waits past its line.
 If the last event has already left, its line lies before any new target, so the outcome does not depend on gaps in
@@ -194,7 +194,8 @@ The first read request is registered in cycle E+1, and with the prefetch queue e
 with ``rd_valid`` high in cycle E+5.
 The bench measures the readout latency as the first ``rd_valid`` cycle less E+1, which the limit of five cycles bounds.
 
-``rd_valid`` then stays high, and ``rd_data`` stable, until the line is taken.
+``rd_valid`` stays high from the first line of a readout to the last, whatever ``rd_ready`` does, and ``rd_data``
+holds each line until it is taken.
 With ``rd_ready`` held high one line moves per cycle.
 ``rd_valid`` falls after the last line and stays low until the next readout.
 
@@ -233,7 +234,10 @@ Top registers
      - RO
      - 0
      - 1:0 ``ACQ_STATE`` (0 idle, also after a readout has drained; 1 recording; 2 readout), 4 ``TRIGGERED`` (a tagged line recorded since the arm),
-       5 ``QUEUE_OVERFLOW`` (sticky until ``CLEAR``, set by an accepted trigger that did not enter the event queue)
+       5 ``QUEUE_OVERFLOW`` (sticky until ``CLEAR``, set by an accepted trigger that did not enter the event queue).
+       ``TRIGGERED`` changes at the edge at which the line concerned appears on ``out_data``.
+       ``ACQ_STATE`` becomes 1 one edge after the arm takes effect, 2 at the edge at which the last recorded line
+       appears on ``out_data``, and 0 at the edge at which ``rd_valid`` falls after the last line.
    * - 0x010
      - ``TRIG_CONFIG``
      - RW
@@ -274,7 +278,9 @@ Top registers
      - ``ACQ_COUNT``
      - RO
      - 0
-     - 12:0 lines written since the arm, saturating at 4,096; the readout length
+     - 12:0 lines written since the arm, saturating at 4,096; the readout length.
+       It becomes 0 one edge after the arm takes effect, and changes at the edge at which the line concerned
+       appears on ``out_data``.
 
 ``ID`` gives the release as major 2 and minor 1 in this release.
 ``METAL_REVISION`` counts revisions made in metal alone on the same base layers and is 1 here (release 2.1.1).
@@ -367,7 +373,7 @@ Both resets are asynchronous, active low, and may be asserted in any order or to
      - clears
      - keeps
    * - ``rst_n``
-     - 10 ``clk`` cycles
+     - 10 ``clk`` cycles and 3 ``pclk`` cycles, with both clocks running
      - every ``clk``-domain register: pipelines, FIFO pointers and counts, depths, coefficients,
        trigger state, event queue, acquisition state and ``ACQ_COUNT``, read engine, configuration registers
      - SRAM contents, the APB slave
@@ -377,7 +383,8 @@ Both resets are asynchronous, active low, and may be asserted in any order or to
      - every ``clk``-domain register, the held address and data
 
 The minimum lengths cover every clock, pipeline and handshake that the reset must clear:
-the ``rst_n`` synchronizer and distribution take three edges, the APB side sees the sample reset through a two-flop synchronizer,
+the ``rst_n`` synchronizer and distribution take three ``clk`` edges, the APB side samples the sample reset on ``pclk``
+through a two-flop synchronizer,
 and a withdrawn request reaches the ``clk`` domain and its acknowledge returns within four ``pclk`` cycles.
 
 Sample reset alone (``rst_n``)
@@ -386,10 +393,12 @@ Sample reset alone (``rst_n``)
 * From the assertion ``out_valid``, ``rd_valid`` and ``trig_pulse`` are low, and ``out_data``, ``rd_data`` and ``trig_sample`` are 0.
   No band word and no ``rd_ready`` transfer is taken.
 * The APB side sees the sample reset through a two-flop synchronizer on ``pclk``.
-  An access whose setup phase comes three or more ``pclk`` edges after ``rst_n`` falls, while it is still low,
-  completes in its first access cycle with ``pslverr`` high, no effect, and ``prdata`` 0.
+  An access whose setup phase comes three or more ``pclk`` edges after ``rst_n`` falls, counting the edge at which
+  the setup phase begins, while ``rst_n`` is still low, completes in its first access cycle with ``pslverr`` high,
+  no effect, and ``prdata`` 0.
   An access already waiting for the acknowledge when the reset asserts completes with ``pslverr`` high and no effect,
-  unless its write had already been carried out.
+  unless the ``clk`` domain had already carried it out. It then completes normally, and a read returns the value it
+  read.
   A request that was up when the reset released is not carried out.
 * Let rst_n rise before edge k. The sample domain leaves reset at edge k+3, so the first word taken is the one sampled
   in cycle k+3, which becomes word 0.
@@ -425,16 +434,19 @@ Where requests meet
        in the FIR (up to five) and the short filter (up to two) can mix old and new coefficients of a phase.
        Stop the stream, or discard those lines, when reloading.
    * - ``ARM`` during recording
-     - recording restarts at address 0 and ``ACQ_COUNT`` is cleared
+     - recording restarts at address 0 with the first valid line on ``out_data`` in cycle A+2 or later, where cycle A
+       begins at the edge at which the write takes effect, and ``ACQ_COUNT`` is cleared
    * - ``ARM`` during readout
-     - the readout aborts in the cycle A in which the arm takes effect: a line on ``rd_data`` is taken in cycle A only if
-       ``rd_ready`` is high in it, ``rd_valid`` is low from cycle A+1 until the next readout, and recording restarts with the
-       first valid line that reaches the packer after cycle A
+     - the readout aborts in cycle A, the cycle that begins at the edge W at which the write takes effect: a line on
+       ``rd_data`` is taken in cycle A only if ``rd_ready`` is high in it, ``rd_valid`` is low from cycle A+1 until the
+       next readout, and recording restarts with the first valid line on ``out_data`` in cycle A+2 or later
    * - bank read and write
      - never in the same cycle: reads occur only in the readout state, and the first write after an arm reaches the banks
        after the last read of the aborted readout
    * - APB access while the sample domain is in reset
-     - completes at once with ``pslverr`` high and no effect
+     - completes at once with ``pslverr`` high and no effect. With both resets asserted, an access that starts in the
+       first ``pclk`` cycles after ``presetn`` rises, while ``rst_n`` is still low, completes with ``pslverr`` high and
+       no effect after at most one wait state.
    * - trigger within the holdoff
      - neither pulsed nor tagged
    * - ``TRIG_CONFIG`` write that changes ``PULSE_OFF`` while triggers fire
@@ -442,7 +454,8 @@ Where requests meet
        or later the new value; tagging, ``TRIGGERED`` and ``QUEUE_OVERFLOW`` do not depend on the bit
    * - event queue full
      - only possible with ``TRIG_ALIGN`` above 1,088. The new event is pulsed but not tagged, and ``QUEUE_OVERFLOW`` is
-       set, as for a target at or before the newest event's line (Trigger events).
+       set, as for a target at or before the newest event's line (Trigger events). A trigger accepted in the cycle in
+       which the head of a full queue leaves does not enter.
    * - two events on one line
      - two accepted triggers are at least 36 lines apart. After ``TRIG_ALIGN`` is lowered, a new target can fall on
        the line of the newest waiting event or before it, and that trigger is pulsed but not tagged, with
@@ -455,14 +468,16 @@ Where requests meet
      - the running holdoff keeps the value taken at its accepted line, and the new value applies from the next accepted line
    * - ``TRIG_LEVEL``, ``TRIG_HYSTERESIS`` or the slope and polarity bits written while the edge trigger is armed
        or a glitch run is counting
-     - the armed state and the run count are kept, and only the comparisons of later lines use the new values
+     - the armed state and the run count are kept, and only the comparisons of later lines use the new values.
+       The bits of one ``TRIG_CONFIG`` write can reach the comparisons at different lines, so the line at the boundary
+       can be decided with a mix of old and new bits.
    * - ``TRIG_ALIGN`` write while events wait
      - events already waiting keep their targets, and the value applies to triggers pulsed two or more cycles after
        the write takes effect. A trigger whose target line is at or before the newest waiting event's is pulsed but
        not tagged, and ``QUEUE_OVERFLOW`` is set (Trigger events).
    * - overflow in the cycle in which ``CLEAR`` takes effect
-     - ``QUEUE_OVERFLOW`` stays set, so software reads ``STATUS`` after a ``CLEAR`` to learn whether a trigger was
-       lost since
+     - a dropped trigger whose ``trig_pulse`` rises at the edge W at which ``CLEAR`` takes effect, or later, leaves
+       ``QUEUE_OVERFLOW`` set; one pulsed before W is cleared
    * - which events the full queue drops
      - an event leaves the queue in the cycle its target line reaches the saturation stage, so with gaps in
        ``band_valid`` the set of dropped events depends on the gap pattern; every dropped event sets ``QUEUE_OVERFLOW``

@@ -8,7 +8,7 @@ The low-latency stream drives an edge trigger and a glitch trigger.
 The full-precision stream leaves on the east edge and fills a 4,096-line acquisition buffer,
 which a 64-bit valid/ready port on the north edge drains.
 The sample clock ``clk`` runs at 115 MHz (8.695 ns), so the combined output rate is 460 MS/s.
-The APB slave runs on the asynchronous 50 MHz ``pclk``.
+The APB slave runs on ``pclk``, at most 50 MHz and asynchronous to ``clk``.
 The target process is IHP SG13G2 on the current memory release, which no longer offers the 1024x64 single-port SRAM.
 
 The ports, registers and the outcome of every conflict are given in the interface specification (doc/interface.rst).
@@ -264,7 +264,7 @@ Each valid full-precision line is packed into 64 bits:
      - samples p = 0 to 3, ``a[p] = sat_12((o[p] + 8) >>> 4)``
    * - 63:48
      - tag: bit 15 trigger, bit 14 kind (0 edge, 1 glitch), bits 13:12 the tagged sample (target mod 4),
-       bits 11:0 slot index j mod 4096
+       bits 11:0 slot index j mod 4096; on a line without a tag, bits 15:12 are 0
 
 An arm starts recording at line address 0.
 Every valid line is written at the next address, modulo 4,096, and ``ACQ_COUNT`` counts the lines written, saturating at 4,096.
@@ -588,7 +588,7 @@ Clocking
      - 40 ns
      - south edge
    * - ``pclk``
-     - 20 ns (50 MHz), asynchronous to ``clk``
+     - at most 50 MHz, asynchronous to ``clk``
      - 40 ns
      - south edge
 

@@ -5,8 +5,8 @@ Gaillardia-TRG is the trigger and reconstruction engine of a four-band digitizer
 It restores four band streams of two 12-bit samples per clock to their places in the spectrum and sums them into
 a full-precision stream of four 16-bit samples per clock, which leaves on the east edge and fills a 4,096-line
 acquisition buffer, and a low-latency stream that drives an edge trigger and a glitch trigger.
-A 64-bit valid/ready port on the north edge drains the buffer, and an APB slave on its own 50 MHz clock holds the
-configuration.
+A 64-bit valid/ready port on the north edge drains the buffer, and an APB slave on its own clock of at most 50 MHz
+holds the configuration.
 
 The design has two levels: the hardened partition `gaillardia_band`, placed four times with one 256x32 two-port SRAM
 each, and the top `gaillardia_trg` with eight 512x64 single-port SRAM banks.
