@@ -8,6 +8,7 @@ module east_output (
   input  logic [63:0] sum_fp_data,
   input  logic        trig_fire,
   input  logic [1:0]  trig_fire_sample,
+  input  logic        pulse_off,
 
   output logic        out_valid,
   output logic [63:0] out_data,
@@ -52,7 +53,12 @@ module east_output (
 
   // OUTPUT REGISTERS
 
+  // While pulse_off is set, a fire that reaches the output registers neither pulses nor loads the sample, so the
+  // port registers and their paths to the ports stay as they are
   logic out_clk;
+  logic out_fire;
+
+  assign out_fire = cross_fire && !pulse_off;
 
   clock_gate u_out_gate (
     .clk         (clk),
@@ -76,8 +82,8 @@ module east_output (
       trig_sample <= 2'd0;
     end else begin
       out_valid <= cross_valid;
-      trig_pulse <= cross_fire;
-      if (cross_fire) begin
+      trig_pulse <= out_fire;
+      if (out_fire) begin
         trig_sample <= cross_sample;
       end
     end

@@ -94,6 +94,7 @@ module gaillardia_trg
   logic        edge_falling;
   logic        glitch_enable;
   logic        glitch_below;
+  logic        pulse_off;
   logic [11:0] trig_level;
   logic [11:0] trig_hysteresis;
   logic [15:0] glitch_width;
@@ -149,6 +150,7 @@ module gaillardia_trg
     .edge_falling         (edge_falling),
     .glitch_enable        (glitch_enable),
     .glitch_below         (glitch_below),
+    .pulse_off            (pulse_off),
     .trig_level           (trig_level),
     .trig_hysteresis      (trig_hysteresis),
     .glitch_width         (glitch_width),
@@ -378,6 +380,7 @@ module gaillardia_trg
     .sum_fp_data      (sum_fp_data),
     .trig_fire        (trig_fire),
     .trig_fire_sample (trig_fire_sample),
+    .pulse_off        (pulse_off),
     .out_valid        (out_valid),
     .out_data         (out_data),
     .trig_pulse       (trig_pulse),

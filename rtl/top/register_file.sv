@@ -35,6 +35,7 @@ module register_file (
   output logic        edge_falling,
   output logic        glitch_enable,
   output logic        glitch_below,
+  output logic        pulse_off,
   output logic [11:0] trig_level,
   output logic [11:0] trig_hysteresis,
   output logic [15:0] glitch_width,
@@ -43,8 +44,8 @@ module register_file (
   input  logic        queue_overflow_event
 );
 
-  // device code, base-layer release 2.1, then the metal revision from tie cells
-  localparam logic [27:0] IDENTIFICATION = 28'h4754_021;
+  // device code, base-layer release 2.2, then the metal revision from tie cells
+  localparam logic [27:0] IDENTIFICATION = 28'h4754_022;
   localparam logic [3:0]  METAL_REVISION = 4'h0;
 
   // word addresses of the top registers
@@ -243,11 +244,13 @@ module register_file (
       edge_falling <= 1'b0;
       glitch_enable <= 1'b0;
       glitch_below <= 1'b0;
+      pulse_off <= 1'b0;
     end else begin
       edge_enable <= held_wdata[0];
       edge_falling <= held_wdata[1];
       glitch_enable <= held_wdata[2];
       glitch_below <= held_wdata[3];
+      pulse_off <= held_wdata[4];
     end
   end
 
@@ -322,7 +325,7 @@ module register_file (
       case (word)
         ID_WORD:              top_value = {IDENTIFICATION, metal_revision};
         STATUS_WORD:          top_value = {26'd0, queue_overflow, triggered, 2'd0, acq_state};
-        TRIG_CONFIG_WORD:     top_value = {28'd0, glitch_below, glitch_enable, edge_falling, edge_enable};
+        TRIG_CONFIG_WORD:     top_value = {27'd0, pulse_off, glitch_below, glitch_enable, edge_falling, edge_enable};
         TRIG_LEVEL_WORD:      top_value = {20'd0, trig_level};
         TRIG_HYSTERESIS_WORD: top_value = {20'd0, trig_hysteresis};
         GLITCH_WIDTH_WORD:    top_value = {16'd0, glitch_width};
@@ -353,13 +356,10 @@ module register_file (
     .gated_clk   (read_clk)
   );
 
-  // Loaded only during an access, so it holds while the APB side samples it
-  always_ff @(posedge read_clk or negedge top_rst_n) begin
-    if (!top_rst_n) begin
-      read_data <= 32'd0;
-    end else begin
-      read_data <= band_capture ? {16'd0, band_value} : top_value;
-    end
+  // No reset: the APB side can still take the word for two pclk edges after rst_n falls, so it must hold through
+  // the reset. It is loaded only during an access, like the held address and data.
+  always_ff @(posedge read_clk) begin
+    read_data <= band_capture ? {16'd0, band_value} : top_value;
   end
 
 endmodule
