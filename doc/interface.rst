@@ -222,7 +222,7 @@ Top registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x4754_0211
+     - 0x4754_0220
      - 31:16 device code 0x4754, 15:8 major release, 7:4 minor release, 3:0 ``METAL_REVISION``
    * - 0x004
      - ``CONTROL``
@@ -282,11 +282,10 @@ Top registers
        It becomes 0 one edge after the arm takes effect, and changes at the edge at which the line concerned
        appears on ``out_data``.
 
-``ID`` gives the release as major 2 and minor 1 in this release.
-``METAL_REVISION`` counts revisions made in metal alone on the same base layers and is 1 here (release 2.1.1).
+``ID`` gives the release as major 2 and minor 2 in this release.
+``METAL_REVISION`` counts revisions made in metal alone on the same base layers and is 0 here.
 Each of its bits is driven by its own tie cell, with a tie cell of the other value beside it, so a metal-only
 revision changes the value without new base layers.
-Release 2.1 reads 0x4754_0210 and releases before 2.1 read 0x4754_0100.
 
 Software tells the releases apart by ``ID`` alone:
 
@@ -305,8 +304,13 @@ Software tells the releases apart by ``ID`` alone:
    * - 0x4754_0211
      - 2.1.1
      - ``PULSE_OFF``, read/write, reset 0
+   * - 0x4754_0220
+     - 2.2
+     - ``PULSE_OFF``, read/write, reset 0
 
 Software that finds 0x4754_0210 or an earlier value has no ``PULSE_OFF``: every trigger is pulsed.
+Before release 2.2, a read that the ``clk`` domain carried out shortly before ``rst_n`` falls can complete with
+``pslverr`` low and ``prdata`` 0.
 
 Band registers
 ~~~~~~~~~~~~~~
@@ -359,6 +363,7 @@ A write takes effect in the ``clk`` domain before ``pready`` rises.
 Every top register takes a write at the same ``clk`` edge of its transfer, so a write to ``TRIG_CONFIG`` acts at the
 edge at which a write of ``ARM`` to ``CONTROL`` would act in the same place.
 A read returns the value of the register at one ``clk`` edge between the setup phase and ``pready``.
+``prdata`` is defined only at the end of a read; at the end of a write it is undefined.
 
 Resets
 ------
@@ -397,8 +402,9 @@ Sample reset alone (``rst_n``)
   the setup phase begins, while ``rst_n`` is still low, completes in its first access cycle with ``pslverr`` high,
   no effect, and ``prdata`` 0.
   An access already waiting for the acknowledge when the reset asserts completes with ``pslverr`` high and no effect,
-  unless the ``clk`` domain had already carried it out. It then completes normally, and a read returns the value it
-  read.
+  unless the ``clk`` domain had already carried it out and a ``pclk`` edge had sampled its acknowledge before ``rst_n``
+  fell. It then completes normally, and a read returns the value it read. A write that ends with ``pslverr`` has
+  no effect even where the ``clk`` domain had carried it out, since the reset clears the register.
   A request that was up when the reset released is not carried out.
 * Let rst_n rise before edge k. The sample domain leaves reset at edge k+3, so the first word taken is the one sampled
   in cycle k+3, which becomes word 0.
