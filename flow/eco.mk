@@ -1,5 +1,5 @@
-# The ECO flow runs on release 2.1's routed top once eco/ holds a patch, its edit list and
-# signoff/gaillardia_trg_eco.toml its sign-off configuration. Every change is made in metal: the edit list takes
+# The ECO flow runs on the release's routed top once eco/ holds a patch and its edit list, and signoff/ and
+# designs/ the ECO's sign-off configuration (gaillardia_trg_eco.toml and .json). Every change is made in metal: the edit list takes
 # spare cells and revision ties that the release placed, and no cell is added, removed, moved or resized.
 ECO_PATCHES = $(sort $(wildcard $(FLOW_ROOT)/eco/*.patch))
 ECO_SOURCE = $(FLOW_ROOT)/build/eco/src

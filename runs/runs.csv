@@ -136,3 +136,12 @@ top-antenna-11,2026-12-26,b27bf8a,gaillardia_trg_eco,strict antenna deck,,,,,,,,
 eco-paths-1,2026-12-26,b27bf8a,gaillardia_trg_eco,timing,,,,,,,,new logic setup +4.677 (slow) +7.205 (fast) hold +0.869 (slow) +0.274 (fast); trig_pulse setup/hold slow +2.901/+1.259 fast +3.977/+0.380
 eco-own-checks-1,2026-12-26,b27bf8a,gaillardia_trg_eco,own checks,,,,,,,,all ten own checks pass on the ECO's final views; flat setup +0.246 hold +0.009; eco-check-cases and eco-electrical-case catch every planted fault
 make-signoff-6,2026-12-26,dbf9622,all,release build,0.708,0.00,0.009,,0,367683,52.3,release 2.1.1 from a clean clone: SIGNOFF PASS on the partition (30) the release top (31) and the ECO top (32) with lock and record; all ten own checks on both tops; mask report eco-check-cases and eco-electrical-case pass; exit 0 in 102 minutes; databases and netlists equal band-final-9 top-route-21 top-eco-2; hand-off read back and abstracts equal release 2.1's
+bench-2-2-old,2026-12-26,94134ab,gaillardia_trg,design and bench on a copy of the RTL with read_data's reset,,,,,,,,SIGNOFF FAIL: bench 15 of 16; reset_alone fails with 126 errors (reads cut by rst_n after the first pclk edge past the acknowledge return 0 with pslverr low in all four bands)
+bench-2-2,2026-12-26,94134ab,gaillardia_trg,"design, bench, coverage, mutants",,,,,,,,release 2.2 bench: 16 of 16; coverage 100% of 913 lines and 324 branches; mutants 28/30 and 19/20 (survivors 6 19 102 as in release 2.1.1); 423 cut reads with pslverr or the value
+bench-2-2-band,2026-12-26,94134ab,gaillardia_band,"design, bench, coverage, mutants",,,,,,,,15 of 15; coverage 100% of 414 lines and 122 branches; mutants 29/30 and 19/20
+band-final-10,2026-12-26,8f172e0,gaillardia_band,6_final,0.25,0.00,,0,0,474362,59.2,repeat of band-final-9 on an empty build folder in 21 minutes: final database and netlist have its digests
+band-signoff-7,2026-12-26,a3490f3,gaillardia_band,sign-off (band-final-10),0.246,0.00,0.009,0,0,474362,59.2,whole run --record SIGNOFF PASS (29 passed) with the release 2.2 bench; figures equal band-signoff-6's
+top-route-22,2026-12-26,94134ab,gaillardia_trg,6_final,0.80,0.00,0.093,0,0,365660,52.3,release 2.2 top: PULSE_OFF in the RTL and read_data without reset; flow unchanged; 34 minutes; global routing +0.863/+0.052; 83 diodes of which 6 on partition nets
+top-signoff-15,2026-12-26,a3490f3,gaillardia_trg,sign-off (top-route-22),0.797,0.00,0.093,0,0,365660,52.3,whole run --record SIGNOFF PASS (30 passed) with the lock check; 119.83 mW; port skew 0.185 (clk) and 0.433 ns (pclk); slew 120.3 ps; IR 0.257%; flat +0.246 / +0.009 ns
+top-antenna-12,2026-12-26,94134ab,gaillardia_trg,strict antenna deck (top-route-22 GDS),,,,,,,,two gate shapes of u_acq/u_pair2/read_data[26] at a cumulative ratio of 200.36 after Metal5; none over 220; 20 minutes
+top-own-checks-22,2026-12-26,a3490f3,both,own checks (band-final-10 and top-route-22),,,,,,,,all ten own checks pass; reset-known 621 cycles; scan shift 10131 flops; islands within 233.31 um; revision partners 3.78 to 6.66 um; flat +0.246 / +0.009 ns

@@ -23,35 +23,16 @@ gaillardia_trg,bench_readout_latency_cycles,4
 gaillardia_trg,bench_recon_latency_cycles,19
 gaillardia_trg,bench_stream_lines_per_kcycle,1000
 gaillardia_trg,bench_trigger_latency_cycles,12
-gaillardia_trg,cell_area_um2,367683
+gaillardia_trg,cell_area_um2,365660
 gaillardia_trg,core_area_um2,7.17443e+06
 gaillardia_trg,die_area_um2,7.22044e+06
-gaillardia_trg,excepted_endpoints,686
+gaillardia_trg,excepted_endpoints,690
 gaillardia_trg,exceptions,18
-gaillardia_trg,hold_slack_ns,0.023584
+gaillardia_trg,hold_slack_ns,0.093086
 gaillardia_trg,max_delays_ns,68.695
 gaillardia_trg,period_ns,8.695
-gaillardia_trg,power_mw,119.986
-gaillardia_trg,setup_slack_ns,0.710715
-gaillardia_trg,synth_cells,9994
-gaillardia_trg,timed_endpoints,13191
-gaillardia_trg,wire_length_um,1.9851e+06
-gaillardia_trg_eco,bench_acq_capacity_lines,4096
-gaillardia_trg_eco,bench_cycles,11252
-gaillardia_trg_eco,bench_readout_latency_cycles,4
-gaillardia_trg_eco,bench_recon_latency_cycles,19
-gaillardia_trg_eco,bench_stream_lines_per_kcycle,1000
-gaillardia_trg_eco,bench_trigger_latency_cycles,12
-gaillardia_trg_eco,cell_area_um2,367683
-gaillardia_trg_eco,core_area_um2,7.17443e+06
-gaillardia_trg_eco,die_area_um2,7.22044e+06
-gaillardia_trg_eco,excepted_endpoints,690
-gaillardia_trg_eco,exceptions,18
-gaillardia_trg_eco,hold_slack_ns,0.024035
-gaillardia_trg_eco,max_delays_ns,68.695
-gaillardia_trg_eco,period_ns,8.695
-gaillardia_trg_eco,power_mw,119.987
-gaillardia_trg_eco,setup_slack_ns,0.707578
-gaillardia_trg_eco,synth_cells,10002
-gaillardia_trg_eco,timed_endpoints,13194
-gaillardia_trg_eco,wire_length_um,1.98616e+06
+gaillardia_trg,power_mw,119.829
+gaillardia_trg,setup_slack_ns,0.797347
+gaillardia_trg,synth_cells,9980
+gaillardia_trg,timed_endpoints,13179
+gaillardia_trg,wire_length_um,2.01074e+06

@@ -5,7 +5,8 @@ cd "$(dirname "$0")/.."
 out=build/ci
 band_results=build/flow/gaillardia_band/results/ihp-sg13g2/gaillardia_band/base
 top_results=build/flow/gaillardia_trg/results/ihp-sg13g2/gaillardia_trg/base
-checks=lock,design,bench
+# Coverage joins the function checks at RTL freeze, and a failing coverage check fails its lane
+checks=lock,design,bench,coverage
 if [[ ${CI_MUTANTS:-no} == yes ]]; then
   checks+=,mutants
 fi

@@ -16,31 +16,26 @@ table in doc/design_review.rst.
 
 ![Routed top: four partitions on the west, the logic column, the eight banks in facing pairs with their pin channels, the read engine in the north-east corner](runs/images/gaillardia_trg_route.png)
 
-The picture is the routed top of release 2.1 (run `top-route-21`): partitions in blue, banks in orange, logic cells
+The picture is the routed top of release 2.2 (run `top-route-22`): partitions in blue, banks in orange, logic cells
 in dark grey, signal wires on Metal4, Metal5 and TopMetal1 in light teal, coral and green, and the TopMetal2 supply
 straps in lilac. The read engine is the dense block at the east end of the north edge, under the readout pins.
 
 Status
 ------
 
-Release 2.1.1 is released: it was built from a clean clone of commit dbf9622 with an empty build folder and HOME
-(`make signoff`, which builds release 2.1 and then the metal-only ECO, and the hand-off views; run `make-signoff-6`,
-runs/make_signoff_6.rst). The partition, release 2.1's top and the ECO top give SIGNOFF PASS with the lock and record
-checks, all ten own checks pass on both tops, the mask report, the ECO's planted cases and its electrical case pass,
-the hand-off views are written and read back with every planted fault caught, and the final databases and netlists
-equal those of the working build's runs `band-final-9`, `top-route-21` and `top-eco-2` (sign-off `band-signoff-6`,
-`top-signoff-14` and `top-eco-signoff-3`). The figures below come from those runs. The design and flow files are those
-of dbf9622; the commits after it add documents and run records. CI on clean clones of dbf9622 and of 8c3f72f, a later
-documents commit, passed (13 of 13 steps, 485 s and 523 s).
+Release 2.2 is built in the working build and signed off there: the partition and the top give SIGNOFF PASS with the
+lock check (`band-signoff-7` and `top-signoff-15`, recorded with `--record`), and all ten own checks pass on the final
+databases and netlists (runs/gaillardia_trg_route_6.rst). The figures below come from those runs. The build from a
+clean checkout with the record check is still to be made.
 
-Release 2.1.1 is release 2.1's base layers with metal revision 1, which adds `TRIG_CONFIG.PULSE_OFF`: the masks that
-change are Metal1, Via1, Metal2, Via2 and Metal3 (runs/gaillardia_trg_metal_eco_1.rst).
+Release 2.2 is a new layout of the top on release 2.1's partition, outlines and pins. Its RTL carries release
+2.1.1's `TRIG_CONFIG.PULSE_OFF`, and a read that the `clk` domain carried out before `rst_n` falls now returns its
+word (release note below).
 
 | level | state | verdict of the last whole sign-off run |
 | --- | --- | --- |
-| `gaillardia_band` | release 2.1 partition on release 2.0's outline and pins, 18 spare islands, a buffer and an antenna diode at each of its 196 signal pins, routed to GDS, 0 DRC, LVS clean (`band-final-9`) | SIGNOFF PASS (`band-signoff-6`, again in `make-signoff-5`) |
-| `gaillardia_trg` | release 2.1 top on release 2.0's outline and pins, with the metal revision field in `ID`, 45 spare islands, the read engine in its own region east of the banks, no antenna diodes by distance at the partition edge, routed to GDS, 0 DRC, LVS clean (`top-route-21`) | SIGNOFF PASS (`top-signoff-14`, again in `make-signoff-5`) |
-| `gaillardia_trg_eco` | release 2.1.1: release 2.1's top with 8 spare cells and a revision tie rewired in Metal1 to Metal3 (`top-eco-2`) | SIGNOFF PASS (`top-eco-signoff-3`, again in `make-signoff-6`) |
+| `gaillardia_band` | release 2.1 partition on release 2.0's outline and pins, 18 spare islands, a buffer and an antenna diode at each of its 196 signal pins, routed to GDS, 0 DRC, LVS clean (`band-final-10`, equal to `band-final-9`) | SIGNOFF PASS (`band-signoff-7`) |
+| `gaillardia_trg` | release 2.2 top on release 2.0's outline and pins, with the metal revision field in `ID`, 45 spare islands, the read engine in its own region east of the banks, routed to GDS, 0 DRC, LVS clean (`top-route-22`) | SIGNOFF PASS (`top-signoff-15`) |
 
 Releases
 --------
@@ -51,7 +46,42 @@ Releases
 | 1.1 | 5b4513e (design files of dad6e16) | release 1.0 with a functional ECO of the event queue on its routed top | `make signoff` in a clean clone of dad6e16 builds 1.0 and then the ECO (run `make-signoff-3`) |
 | 2.0 | 1dd86b9 (design files of 07b5cba) | release 1.1's function on new filter RTL and smaller outlines | `make signoff` in a clean clone of 07b5cba (run `make-signoff-4`) |
 | 2.1 | a9c7dc1 (design files of 57834a2) | spare islands on both levels, a metal revision field in `ID`, the partition's pins at their own layer, extraction by corner, on release 2.0's outlines and pins | `make signoff` in a clean clone of 57834a2 (run `make-signoff-5`) |
-| 2.1.1 | this README's commit (design files of dbf9622) | release 2.1's base layers, metal revision 1: `TRIG_CONFIG.PULSE_OFF` in spare cells, Metal1 to Metal3 changed | `make signoff` in a clean clone of dbf9622 builds 2.1 and then the ECO (run `make-signoff-6`) |
+| 2.1.1 | 8f172e0 (design files of dbf9622) | release 2.1's base layers, metal revision 1: `TRIG_CONFIG.PULSE_OFF` in spare cells, Metal1 to Metal3 changed | `make signoff` in a clean clone of dbf9622 builds 2.1 and then the ECO (run `make-signoff-6`); its patches, edit list and sign-off configuration are kept in eco/release_2_1_1/ |
+| 2.2 | this README's commit | release 2.1.1's function with `PULSE_OFF` in the RTL and `read_data` without reset, in a new layout of the top | `make signoff` in a clean clone of this commit |
+
+Release 2.2
+-----------
+
+Release 2.2 mends a read cut by the sample reset. A read whose acknowledge had risen in the `clk` domain could still
+complete after `rst_n` fell, since the APB side sees the acknowledge through a synchronizer, and it then returned 0
+with `pslverr` low: the register that carries the word to the APB side, `u_regs/read_data`, was cleared by the
+reset. That register now has no reset, so such a read returns the word it read (doc/interface.rst, Sample reset
+alone; runs/bench_2_2.rst). The change needs new base layers, so the top is laid out again:
+- rtl/ carries `PULSE_OFF` as release 2.1.1's patch wrote it, and `ID` reads 0x4754_0220 (release 2.2, metal
+  revision 0). Release 2.1.1's ECO is kept in eco/release_2_1_1/ and is not built (doc/release_2_1_1.rst).
+- The bench sweeps `rst_n`'s fall in 1 ns steps across 423 reads of `ID` and of band coefficients. It fails on the
+  RTL with the reset (126 errors, `bench-2-2-old`) and passes on release 2.2's.
+- The partition is release 2.1's, database, netlist and GDS, and the top keeps its outline, pins and every flow
+  setting. Its function checks now run coverage in CI as well.
+
+| figure | release 2.1.1 | release 2.2 |
+| --- | --- | --- |
+| top cells, synthesized | 10,002 | 9,980 |
+| top standard-cell area, final | 367,683 um2 | 365,660 um2 |
+| setup slack at slow / fast, top | +0.708 / +2.868 ns | +0.797 / +2.874 ns |
+| hold slack at slow / fast, top | +0.211 / +0.024 ns | +0.281 / +0.093 ns |
+| flat setup at slow / hold at fast | +0.246 / +0.009 ns | +0.246 / +0.009 ns |
+| port skew on `clk` / `pclk`, clock slew | 0.297 / 0.431 ns, 129.7 ps | 0.185 / 0.433 ns, 120.3 ps |
+| mean register arrival on `clk` at slow / typical / fast | 3.163 / 2.012 / 1.374 ns | 3.005 / 1.897 / 1.283 ns |
+| static IR drop, top (VSS / VDD) | 0.314% / 0.276% | 0.257% / 0.245% |
+| power on the workload | 119.99 mW | 119.83 mW |
+| strict antenna deck, gates over 200 (over 220) | 0 (0) | 2 (0) |
+
+The top's worst setup path is release 2.1's, from the event queue's `read_pointer[0]` to `u_pack/pack_data[60]`.
+Its worst hold at fast is now `u_trigger/edge_rearm[3]` to `u_trigger/u_edge/armed` at +0.093 ns, and release
+2.1's thin packer-to-pair-0 path does not recur. The partition's own figures are release 2.1's, so the flat hold at
+fast stays at the partition's scan shift path. The strict antenna deck finds one net at a ratio of 200.36 into
+`u_acq/u_pair2/read_data[26]`, within the 220 that may stand (runs/gaillardia_trg_route_6.rst).
 
 Release 2.1.1
 -------------
@@ -59,9 +89,9 @@ Release 2.1.1
 Release 2.1.1 adds `TRIG_CONFIG` bit 4, `PULSE_OFF`: while it is 1, accepted triggers are held off, queued,
 tagged and counted as before, but `trig_pulse` stays low and `trig_sample` holds. `ID` reads 0x4754_0211
 (metal revision 1). The change is made in metal alone on release 2.1's routed top, as it would be once the chip's
-front-end masks exist (doc/plan.rst, Metal revision 1; runs/gaillardia_trg_metal_eco_1.rst):
-- rtl/ and tb/ stay release 2.1's; eco/ holds the RTL and bench patches and the edit list, and `make signoff` builds
-  release 2.1 and then the ECO (`make eco-layout`).
+front-end masks exist (doc/release_2_1_1.rst; runs/gaillardia_trg_metal_eco_1.rst):
+- At commit dbf9622 rtl/ and tb/ are release 2.1's, eco/ holds the RTL and bench patches and the edit list, and
+  `make signoff` builds release 2.1 and then the ECO (`make eco-layout`).
 - The new register, its hold multiplexer and its read-back take six cells of spare island 21 beside the register
   file, the gated fire two of island 25 beside the east output registers, and bit 0 of the revision moves to its
   partner tie. No cell is added, removed, moved or resized, fill and antenna diodes included.
@@ -218,21 +248,21 @@ Own checks
 | check | command | last result |
 | --- | --- | --- |
 | withdrawn 1024x64 SRAM in no netlist or floorplan, with a planted case | `make check-withdrawn-shape check-withdrawn-shape-case` | pass (CI, placed partition) |
-| withdrawn 1024x64 SRAM in neither level's synthesized or final netlist, floorplan, placed or final database, DEF or GDS, nor in the kit copy and the flow's view lists, with planted cases | `make check-withdrawn-final check-withdrawn-final-case` | pass: none of 19 final and intermediate views of release 2.1 names the shape (`top-route-21`, `band-final-9`) |
+| withdrawn 1024x64 SRAM in neither level's synthesized or final netlist, floorplan, placed or final database, DEF or GDS, nor in the kit copy and the flow's view lists, with planted cases | `make check-withdrawn-final check-withdrawn-final-case` | pass: none of 19 final and intermediate views of release 2.2 names the shape (`top-route-22`, `band-final-10`) |
 | placed partition: macros legal, supplies connected, constraints match, no unconstrained endpoint | `make check-placed check-placed-case` | pass (CI) |
-| partition floorplan and scan targets: utilization, keep-outs, pin sides, macro orientation, chains, layers, top outline, spare islands (count, cells, ties, clock, open outputs, off the chains, 240 um reach) | `make check-floorplan check-floorplan-case` | pass on the final partition of `band-final-9`: 52.5% with the islands, 18 islands, every logic cell within 231.57 um of one; the planted case passes (CI) |
-| top floorplan and scan targets: utilization, partition stack and channels, bank orientation, pin sides, layers, release 2.0's pin positions, 20 chains, spare islands as in the partition | `make check-top-floorplan check-top-floorplan-case` | pass on the final top of `top-route-21`: 49.0% with the islands, 261 listed pins at release 2.0's layer and position, 20 chains, 45 islands, every logic cell within 234.27 um of one; the planted case (a pin moved 10 um among its faults) passes on it |
-| no control output unknown after both resets, four-state Icarus on both levels' netlists | `make check-reset-known check-reset-known-case` | pass on both levels' final netlists (`band-final-9`, `top-route-21`), 515 cycles, none with an unknown control output, `ID` read as 0x4754_0210 |
-| scan shift through every chain of both levels, with zeros and ones in every reset stage | `make check-scan-shift check-scan-shift-case` | pass on both levels' final netlists: 20 chains, 10,130 scan flops, 8,530 shift cycles, 10 reset stages, the 234 spare flops on no chain (`top-route-21`) |
-| flat timing of the top with each partition's netlist and parasitics, both modes, slow and fast | `make check-flat-timing` | pass: worst setup +0.246 ns (functional, slow), worst hold +0.009 ns (fast) (`top-signoff-14` with `band-signoff-6`) |
-| flat clock arrival: partition registers within 0.5 ns of the top's, SRAMs and banks 0.85 ns (slow) and 0.35 ns (fast) ahead | `make check-flat-clocks check-flat-clocks-case` | pass: partitions +0.191 to +0.209 ns (slow) and +0.104 to +0.112 ns (fast) from the top's mean; banks 1.678 and 0.741 ns ahead at least, FIFO SRAMs 1.936 and 0.851 ns (`top-signoff-14`) |
-| utilization by the plan's definition at each level and stage | `make report-utilization` | partition 52.5% at the floorplan and 59.2% final (`band-final-9`), top 49.0% and 52.3% (`top-route-21`) |
+| partition floorplan and scan targets: utilization, keep-outs, pin sides, macro orientation, chains, layers, top outline, spare islands (count, cells, ties, clock, open outputs, off the chains, 240 um reach) | `make check-floorplan check-floorplan-case` | pass on the final partition of `band-final-10`: 52.5% with the islands, 18 islands, every logic cell within 231.57 um of one; the planted case passes (CI) |
+| top floorplan and scan targets: utilization, partition stack and channels, bank orientation, pin sides, layers, release 2.0's pin positions, 20 chains, spare islands as in the partition | `make check-top-floorplan check-top-floorplan-case` | pass on the final top of `top-route-22`: 49.0% with the islands, 261 listed pins at release 2.0's layer and position, 20 chains, 45 islands, every logic cell within 233.31 um of one; the planted case (a pin moved 10 um among its faults) passes on it |
+| no control output unknown after both resets, four-state Icarus on both levels' netlists | `make check-reset-known check-reset-known-case` | pass on both levels' final netlists (`band-final-10`, `top-route-22`), 621 cycles, none with an unknown control output, `ID` read as 0x4754_0220, `TRIG_CONFIG` 0 after both resets; the planted cut reset is caught |
+| scan shift through every chain of both levels, with zeros and ones in every reset stage | `make check-scan-shift check-scan-shift-case` | pass on both levels' final netlists: 20 chains, 10,131 scan flops, 8,530 shift cycles, 10 reset stages, the 234 spare flops on no chain (`top-route-22`) |
+| flat timing of the top with each partition's netlist and parasitics, both modes, slow and fast | `make check-flat-timing` | pass: worst setup +0.246 ns (functional, slow), worst hold +0.009 ns (fast) (`top-signoff-15` with `band-signoff-7`) |
+| flat clock arrival: partition registers within 0.5 ns of the top's, SRAMs and banks 0.85 ns (slow) and 0.35 ns (fast) ahead | `make check-flat-clocks check-flat-clocks-case` | pass: partitions +0.312 to +0.321 ns (slow) and +0.166 to +0.183 ns (fast) from the top's mean; banks 1.561 and 0.659 ns ahead at least, FIFO SRAMs 1.936 and 0.851 ns (`top-signoff-15`); the planted case passes |
+| utilization by the plan's definition at each level and stage | `make report-utilization` | partition 52.5% at the floorplan and 59.2% final (`band-final-10`), top 49.0% and 52.3% (`top-route-22`) |
 | both outlines from the synthesis after scan replacement | `make derive-outline` | partition 1,971.84 x 506.52 um at 52.0%, top 3,398.88 x 2,124.36 um at 48.6% (the outlines in flow/ and the die-area goals) |
 | hand-off views: each abstract's pins, obstructions and supply layer; each SDC read back at its corner without the sign-off scripts, port slacks equal to sign-off's | `make lef sdc check-handoff-case` | pass on release 2.1's views (`make-signoff-5`): both abstracts, all twelve SDC files, every planted fault caught; the top's abstract equals release 2.0's byte for byte |
-| `ID`'s revision field on the top's final database and netlist: each bit's tie and value against the RTL, its supplies, its partner of the other value within 10 um, its path into `read_data` | `make check-revision check-revision-case` | pass on `top-route-21`: four bits of 0, partners 1.92 um away; a wrong value, a tie off its ground, a distant and a missing partner each caught |
-| partition pins: highest layer from each signal pin to its diode and driver | `make check-pin-layers` | pass on `band-final-9`: all 196 pins on Metal3; release 2.0's partition fails it (32 pins) |
-| the masks that release 2.1.1 changes: every GDS layer and datatype of release 2.1's top against the ECO's, failing on any base layer | `make mask-changes mask-changes-case` | pass in `make-signoff-6`: Metal1, Via1, Metal2, Via2 and Metal3 changed, 0 of 38 base layers; planted metal, base, cell and instance changes each reported |
-| the own checks on the ECO top, with the expected `ID` and island rules from the patched source and the edit list | `make eco-own-checks eco-check-cases eco-electrical-case` | pass in `make-signoff-6`: all ten checks, `ID` 0x4754_0211, `TRIG_CONFIG` 0 after both resets, 8 spares taken; the old revision value, the taken flop's reset on its tie, an untaken spare off its tie and a ninth load before routing each caught |
+| `ID`'s revision field on the top's final database and netlist: each bit's tie and value against the RTL, its supplies, its partner of the other value within 10 um, its path into `read_data` | `make check-revision check-revision-case` | pass on `top-route-22`: four bits of 0, partners 3.78 to 6.66 um away; a wrong value, a tie off its ground, a distant and a missing partner each caught |
+| partition pins: highest layer from each signal pin to its diode and driver | `make check-pin-layers` | pass on `band-final-10`: all 196 pins on Metal3; release 2.0's partition fails it (32 pins) |
+| with an ECO in eco/, the masks that it changes: every GDS layer and datatype of the release's top against the ECO's, failing on any base layer | `make mask-changes mask-changes-case` | not run on release 2.2, which has no ECO; release 2.1.1 passed in `make-signoff-6`: Metal1, Via1, Metal2, Via2 and Metal3 changed, 0 of 38 base layers; planted metal, base, cell and instance changes each reported |
+| with an ECO in eco/, the own checks on the ECO top, with the expected `ID` and island rules from the patched source and the edit list | `make eco-own-checks eco-check-cases eco-electrical-case` | not run on release 2.2; release 2.1.1 passed in `make-signoff-6`: all ten checks, `ID` 0x4754_0211, `TRIG_CONFIG` 0 after both resets, 8 spares taken; the old revision value, the taken flop's reset on its tie, an untaken spare off its tie and a ninth load before routing each caught |
 | each estimate stage's slack against sign-off's on sign-off's 100 worst setup and hold endpoints, and the margins that follow | `make correlation` | release 2.0, the 2.1 partition and the released 2.1 top in runs/stage_correlation_1.rst |
 
 Targets and results
@@ -240,39 +270,40 @@ Targets and results
 
 | target | specification | result | run |
 | --- | --- | --- | --- |
-| sample clock at slow, 1.08 V, 125 C | 8.695 ns | setup slack: partition +0.246 ns, top +0.711 ns, flat +0.246 ns | `band-signoff-6`, `top-signoff-14` |
-| hold at slow and fast | 50 ps uncertainty, slack >= 0 | partition +0.009 ns, top +0.024 ns, flat +0.009 ns, all at fast | `band-signoff-6`, `top-signoff-14` |
-| port skew and clock slew | registers on port paths within 0.5 ns (`clk`) and 0.6 ns (`pclk`) of the mean, slew at most 150 ps at typical | 0.297 ns on `clk` (153 registers), 0.431 ns on `pclk` (63), 129.7 ps | `top-signoff-14` |
+| sample clock at slow, 1.08 V, 125 C | 8.695 ns | setup slack: partition +0.246 ns, top +0.797 ns, flat +0.246 ns | `band-signoff-7`, `top-signoff-15` |
+| hold at slow and fast | 50 ps uncertainty, slack >= 0 | partition +0.009 ns, top +0.093 ns, flat +0.009 ns, all at fast | `band-signoff-7`, `top-signoff-15` |
+| port skew and clock slew | registers on port paths within 0.5 ns (`clk`) and 0.6 ns (`pclk`) of the mean, slew at most 150 ps at typical | 0.185 ns on `clk` (153 registers), 0.433 ns on `pclk` (64), 120.3 ps | `top-signoff-15` |
 | throughput | one line per clock | 1000 lines per 1,000 cycles | bench `+test=workload` |
 | acquisition capacity | 4,096 lines | 4,096 | bench `+test=capture` |
 | readout latency | at most 5 cycles | 4 | bench `+test=capture` |
 | reconstructed output latency | at most 24 + D cycles | 19 + D | bench `+test=latency` |
 | trigger latency | within 16 cycles | 12 | bench `+test=latency` |
-| partition size | estimate 18,000 cells, ceiling 36,000 | 32,434 synthesized (30,258 without buffers and ties) at `TAPS_PER_PHASE` = 3, and 342 spare cells; doc/plan.rst, Size, gives the cause | `band-signoff-6` |
-| top size | estimate 10,000 cells | 9,994 synthesized (9,603 without buffers and ties), and 855 spare cells | `top-signoff-14` |
-| whole design | estimate 82,000 cells | 130,635 without buffers and ties over all levels | `top-signoff-14` |
-| outline | 1.6:1, west to east; at most 1,090,000 and 7,560,000 um2 | partition 1,971.84 x 506.52 um (998,776 um2), top 3,398.88 x 2,124.36 um (7,220,445 um2, 1.60:1), each within its derived goal | `band-signoff-6`, `top-signoff-14` |
-| utilization | 52% partition, 50% top, at start | 52.5% and 49.0% at the floorplan with the spare islands (52.0% and 48.6% without), 59.2% and 52.3% final | `band-final-9`, `top-route-21` |
-| channels between partitions | at most 40 um | 30.24 um | `top-route-21` |
-| static IR drop | 3% in all, 1.0% partition, 2.0% top | partition 0.079%, top 0.314% on VSS and 0.276% on VDD, fed at the TopMetal2 strap ends | `band-signoff-6`, `top-signoff-14` |
-| withdrawn 1024x64 SRAM | in no netlist or floorplan | in none of release 2.1's 19 final and intermediate views | `make check-withdrawn-final` on `top-route-21` |
-| function checks | bench, coverage 90%, mutants 26/30 and 14/20 | bench passes on the RTL and both levels' netlists, coverage 100% lines and branches, mutants 29 of 30 and 19 of 20 in the partition, 28 of 30 and 19 of 20 at the top | `band-signoff-6`, `top-signoff-14` |
+| partition size | estimate 18,000 cells, ceiling 36,000 | 32,434 synthesized (30,258 without buffers and ties) at `TAPS_PER_PHASE` = 3, and 342 spare cells; doc/plan.rst, Size, gives the cause | `band-signoff-7` |
+| top size | estimate 10,000 cells | 9,980 synthesized (9,585 without buffers and ties), and 855 spare cells | `top-signoff-15` |
+| whole design | estimate 82,000 cells | 130,617 without buffers and ties over all levels | `top-signoff-15` |
+| outline | 1.6:1, west to east; at most 1,090,000 and 7,560,000 um2 | partition 1,971.84 x 506.52 um (998,776 um2), top 3,398.88 x 2,124.36 um (7,220,445 um2, 1.60:1), each within its derived goal | `band-signoff-7`, `top-signoff-15` |
+| utilization | 52% partition, 50% top, at start | 52.5% and 49.0% at the floorplan with the spare islands (52.0% and 48.6% without), 59.2% and 52.3% final | `band-final-10`, `top-route-22` |
+| channels between partitions | at most 40 um | 30.24 um | `top-route-22` |
+| static IR drop | 3% in all, 1.0% partition, 2.0% top | partition 0.079%, top 0.257% on VSS and 0.245% on VDD, fed at the TopMetal2 strap ends | `band-signoff-7`, `top-signoff-15` |
+| withdrawn 1024x64 SRAM | in no netlist or floorplan | in none of release 2.2's 19 final and intermediate views | `make check-withdrawn-final` on `top-route-22` |
+| function checks | bench, coverage 90%, mutants 26/30 and 14/20 | bench passes on the RTL and both levels' netlists, coverage 100% lines and branches, mutants 29 of 30 and 19 of 20 in the partition, 28 of 30 and 19 of 20 at the top | `band-signoff-7`, `top-signoff-15` |
 
-Power on the workload is 23.1 mW for the partition (`band-signoff-6`) and 120.0 mW for the block (`top-signoff-14`),
+Power on the workload is 23.1 mW for the partition (`band-signoff-7`) and 119.8 mW for the block (`top-signoff-15`),
 an estimate that counts each partition by its own run and each SRAM by its Liberty view.
 
 Known limits
 ------------
 
 - The strict antenna deck, the stricter reading of the kit's deck in 'signoff help closing', is run by hand and is
-  not part of sign-off. It finds no gate over the ratio of 200 on either level (`band-strict-4`, `top-antenna-9`).
+  not part of sign-off. It finds no gate over the ratio of 200 in the partition (`band-strict-4`), and at the top two
+  gate shapes of one flop, `u_acq/u_pair2/read_data[26]`, at 200.36 and none over 220 (`top-antenna-12`).
 - The repair margins are derived from release 2.0's stage correlation. Release 2.1's own correlation gives larger ones
   in the partition (0.45, 0.75 and 0.75 ns of setup, 0.05 ns of hold), driven by one net that global routing
-  estimated on Metal5, and at the released top setup margins below those built (0.55, 0.70 and 0.65 ns) but 0.18 ns
+  estimated on Metal5, and at release 2.1's top setup margins below those built (0.55, 0.70 and 0.65 ns) but 0.18 ns
   of hold against 0.09 ns, driven by pin channel registers that take the packer's or a bank's data and read up to
   0.24 ns better at global routing. They are not built until those causes are known (runs/stage_correlation_1.rst).
-- The partition's setup (+0.246 ns) and hold (+0.009 ns) and the top's hold (+0.024 ns) end below release 2.0's, on
-  the paths that the release note names.
+- The partition's setup (+0.246 ns) and hold (+0.009 ns) end below release 2.0's, on the paths that release 2.1's
+  note names.
 - The partition's pin cells are not packed beside their pins again after global routing, which a trial needed for one
   pin (`band-antenna-1`). `make check-pin-layers` shows such a pin; release 2.1's partition has none.
 - At the top the spare flops leave `clk` while the tree is built and each joins the nearest ungated leaf afterwards,
@@ -288,11 +319,16 @@ Known limits
   (doc/plan.rst, Size).
 - Parts of releases 1.0, 1.1 and 2.0 all read `ID` 0x4754_0100, so software cannot tell them apart by the register
   and applies release 1.0's rule for `TRIG_ALIGN` to them.
-- Release 2.1.1's `PULSE_OFF` register is a spare flop off the scan chains, so a pattern set that does not load it by
-  a register write cannot set it; its eight cells hold 52 of the top's 98,246 stuck-at fault sites. Its new net
-  `eco_pulse_off_n` runs 520 um on Metal2 and Metal3 from island 21 to island 25.
-- The ECO's sign-off holds the layers that it must not change under `[frozen]` `layers` (Via3 to TopMetal2), since
-  sign-off reads that list as the layers kept; the changed layers are the mask report's.
+- Parts before release 2.2 can complete a read that `rst_n` cuts after its acknowledge with `pslverr` low and
+  `prdata` 0; software that resets the sample domain while it reads must treat such a word as unknown on them.
+- In release 2.1.1 the `PULSE_OFF` register is a spare flop off the scan chains, so a pattern set that does not load
+  it by a register write cannot set it; its eight cells hold 52 of the top's 98,246 stuck-at fault sites. Release
+  2.2 synthesizes it with the other `TRIG_CONFIG` bits, on a chain.
+- The ECO's sign-off configuration holds the layers that it must not change under `[frozen]` `layers` (Via3 to
+  TopMetal2), since sign-off reads that list as the layers kept; the changed layers are the mask report's.
+- The bench runs `pclk` at 20 ns, as sign-off does. With `+pclk_ns=50`, `reset_alone` and `reset_both` fail in the
+  bench's own timing (a wait counted in `clk` cycles and a spanning check that a whole minimum reset inside one
+  access trips), not in the design; slower `pclk` periods are not simulated (runs/bench_2_2.rst).
 - Mutants that survive the bench: in the partition the trigger mixer's offset add and the FIFO's read enable reset,
   as in release 1.0; at the top one bit of a FIR row in partition 3 whose sample is always zero, one bit that a
   compare never reads, and the band sum's valid reset (runs/gaillardia_trg_mutants_1.rst). No case can reach them.
@@ -304,7 +340,7 @@ Layout of the repository
 | --- | --- |
 | rtl/ | SystemVerilog: common wrappers and package, the partition, the top |
 | tb/ | the self-checking top-level testbench; tb/pending would list its open misses, and there are none |
-| eco/ | the RTL and bench patches of a change made on the routed top, and its layout edit list (release 2.1.1's `PULSE_OFF`) |
+| eco/ | the RTL and bench patches and the layout edit list of a change made on the routed top; release_2_1_1/ keeps release 2.1.1's, with its sign-off configuration, which run at commit dbf9622 |
 | model/ | the bit-accurate reference model and the generator of tests/cases/ |
 | tests/cases/ | vectors generated by the model, and inputs of the project's own checks |
 | constraints/ | SDC by level and mode (`func`, `scan_shift`) |
@@ -325,15 +361,15 @@ SRAM and adds the two-port 256x32 views.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: function checks of both levels with mutants, the partition through global placement, early sign-off of both levels, and the floorplan and scan target checks |
+| `make ci` | the test command: function checks of both levels with coverage and mutants, the partition through global placement, early sign-off of both levels, and the floorplan and scan target checks |
 | `make model` | the reference model's self-tests and the comparison of tests/cases/ with fresh vectors |
 | `make bench` | the testbench runs on the RTL, as sign-off runs them |
 | `make place` | both levels through placement |
 | `make derive-outline` | both outlines from the partition's and the top's first floorplans |
-| `make signoff` | both levels to GDS from a clean checkout, `signoff` on the partition and the top, then the own checks on the final databases; verdicts in build/verdicts |
-| `make eco-layout` | the metal-only ECO on the routed top from eco/: the patched source and its synthesis, the edit list applied with each cut pin's stub pruned, the electrical checks before routing, the ECO's nets routed alone with every other net held, and the final views |
-| `make mask-changes` | every GDS layer and datatype with its changed shapes between release 2.1's top and the ECO's; fails on any base layer (`make mask-changes-case` plants metal and base changes) |
-| `make eco-own-checks eco-check-cases` | the own checks on the ECO's final views, and the planted cases of those that read its source and edit list |
+| `make signoff` | both levels to GDS from a clean checkout, and an ECO once eco/ holds a patch, `signoff` on every level, then the own checks on the final databases; verdicts in build/verdicts |
+| `make eco-layout` | once eco/ holds a patch: the metal-only ECO on the routed top, with the patched source and its synthesis, the edit list applied with each cut pin's stub pruned, the electrical checks before routing, the ECO's nets routed alone with every other net held, and the final views |
+| `make mask-changes` | with an ECO, every GDS layer and datatype with its changed shapes between the release's top and the ECO's; fails on any base layer (`make mask-changes-case` plants metal and base changes) |
+| `make eco-own-checks eco-check-cases` | with an ECO, the own checks on its final views, and the planted cases of those that read its source and edit list |
 | `make gds lef lib netlist spef sdc` | the hand-off views in build/handoff: GDS, abstract, Liberty and SPEF at slow, typical and fast, the netlist, and an SDC for each mode and corner |
 | `make power-sources` | rewrites the top's feed points at the end of its sign-off configuration from its floorplan |
 | `make spare-islands-table` | the places of both levels' spare islands, as the integration notes list them |
