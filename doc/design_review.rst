@@ -290,8 +290,8 @@ same way, and gave the rows 2.1.1-M1 to 2.1.1-M4.
 Implementation weaknesses
 -------------------------
 
-The rows L1 to L9 are weaknesses of the layout, the constraints as the flow read them and the hand-off views, each
-found in the run that its failing case names.
+The rows L1 to L11 are weaknesses of the layout, the constraints as the flow read them, the hand-off views, the RTL
+and the specification, each found in the run or case that its failing case names.
 The last column names the run that covers the fix.
 
 .. list-table::
@@ -372,3 +372,21 @@ The last column names the run that covers the fix.
        detailed routing.
      - ``top-route-21`` (96 diodes, 2 of them on the nets to partition pins), sign-off's antenna check in
        ``top-signoff-14``, the strict deck ``top-antenna-9`` (no gate over 200)
+   * - L10
+     - high
+     - A read of any register, cut by ``rst_n`` after the ``clk`` domain had raised its acknowledge, completed with
+       ``pslverr`` low and ``prdata`` 0: the APB side still saw the acknowledge through its synchronizer for two
+       ``pclk`` edges and loaded ``u_regs/read_data``, which the reset had cleared. The crossing waiver's reason for
+       that register did not hold.
+     - ``read_data`` has no reset; it is loaded only during an access and holds its word through both resets.
+       The interface specification names the boundary: a ``pclk`` edge must have sampled the acknowledge.
+     - bench ``+test=reset_alone``: 423 reads with ``rst_n`` falling in 1 ns steps across them (126 errors on the RTL
+       with the reset, ``bench-2-2-old``; pass in ``bench-2-2``), ``top-route-22``, ``top-signoff-15``
+   * - L11
+     - medium
+     - The minimum length of ``rst_n`` (10 ``clk`` cycles) did not cover a slower ``pclk``: at a 200 ns ``pclk`` a
+       pulse between two ``pclk`` edges left a write waiting forever, and the documents did not bound ``pclk``.
+     - The minimum is 10 ``clk`` cycles and 3 ``pclk`` cycles with both clocks running, and ``pclk`` runs at 50 MHz
+       at most.
+     - the bench applies the longer of the two at every minimum-length ``rst_n``; it runs ``pclk`` at 20 ns only
+       (runs/bench_2_2.rst)

@@ -6,35 +6,72 @@ which restores four band streams and sums them into a full-precision output stre
 It is delivered as one hard block, ``gaillardia_trg`` (3,398.88 x 2,124.36 um), which holds four placed copies of the
 hardened partition ``gaillardia_band`` and eight 512x64 SRAM banks.
 
-These notes are for release 2.1.1: release 2.1's base layers with metal revision 1, which adds
-``TRIG_CONFIG.PULSE_OFF``. Every figure below comes from release 2.1's final runs (the partition's database of run
-``band-final-9``, signed off in ``band-signoff-6``, and the top's of ``top-route-21``, signed off in
-``top-signoff-14``) unless it names the ECO's: the top of release 2.1.1 is run ``top-eco-2``, signed off in
-``top-eco-signoff-3``, where the clock arrivals, port skews, drop and power equal release 2.1's.
-Every sign-off run gives SIGNOFF PASS. The build of release 2.1.1 from a clean checkout of commit dbf9622 (run
-``make-signoff-6``) built release 2.1 and then the ECO, repeated all three databases exactly, gave SIGNOFF PASS on
-the partition, release 2.1's top and the ECO top again, and wrote and read back the hand-off views below; the views
-are to be taken from that build. Its abstracts are release 2.1's byte for byte.
+These notes are for release 2.2, a new layout of the top on release 2.1's partition, outlines and pins.
+The partition's database is that of run ``band-final-9``, rebuilt identically for this release and signed off again
+in ``band-signoff-7``, and the top's is that of run ``top-route-22``, signed off in ``top-signoff-15``.
+Both sign-off runs give SIGNOFF PASS, and every own check of ``make signoff`` passes on both final databases and
+netlists. Each figure below names the run it comes from.
+Release 2.1.1, metal revision 1 on release 2.1, is described in its own notes (Release 2.1.1: metal revision 1).
 What is seen at the ports and registers is specified in the Gaillardia-TRG interface specification, and these notes do
 not repeat it.
 
-Changes from release 2.1
-------------------------
+Changes from release 2.1.1
+--------------------------
 
-Release 2.1.1 changes the top in metal alone, on release 2.1's base layers:
+Release 2.2 keeps release 2.1.1's function, corrects one case at the APB side and lays the top out again:
 
-* ``TRIG_CONFIG`` bit 4 is ``PULSE_OFF``. While it is 1, accepted triggers are recorded, tagged and counted as before
-  but not pulsed on ``trig_pulse``, and ``trig_sample`` holds (interface specification, Trigger events).
-* ``ID`` reads 0x4754_0211 (Identification).
-* The masks that change are Metal1, Via1, Metal2, Via2 and Metal3. No base layer, no layer from Via3 up and no cell
-  changes (``make mask-changes``, run ``mask-changes-2``).
-* Pins, outline and abstract are release 2.1's, so a chip floorplan made for it stands. The partition is release
-  2.1's, database, netlist and GDS.
-* Setup at slow falls from +0.711 to +0.708 ns on the same path, from the coupling of the new wires; every other slack,
-  the port budgets and the port slacks of ``trig_pulse`` and ``trig_sample`` stay within 1 ps of release 2.1's.
+* ``TRIG_CONFIG`` bit 4, ``PULSE_OFF``, behaves as in release 2.1.1 (interface specification, Trigger events). It is
+  now synthesized with the other ``TRIG_CONFIG`` bits, and its register ``u_regs/pulse_off`` is on scan chain 17.
+* ``ID`` reads 0x4754_0220, release 2.2 at metal revision 0 (Identification).
+* The register that carries read data to the APB side (``u_regs/read_data``) has no reset. A read that the ``clk``
+  domain carried out, and whose acknowledge a ``pclk`` edge had sampled, before ``rst_n`` falls completes normally and
+  returns the word it read. Earlier releases could end such a read with ``pslverr`` low and ``prdata`` 0 (interface
+  specification, Sample reset alone).
+* The top is laid out again on the same outline and pins, and ``make check-top-floorplan`` on ``top-route-22`` finds
+  every listed pin at release 2.0's layer and position, so a chip floorplan made for release 2.0, 2.1 or 2.1.1 stands.
+  The partition is release 2.1's, database, netlist and GDS.
+* Every spare island is as delivered, at release 2.1's place (Spare islands).
 
-Changes from release 2.0
-------------------------
+The new layout changes the top's clock, timing and power figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1.1 (``top-eco-signoff-3``)
+     - release 2.2 (``top-signoff-15``)
+   * - mean register arrival on ``clk``, slow / typical / fast
+     - 3.163 / 2.012 / 1.374 ns
+     - 3.005 / 1.897 / 1.283 ns
+   * - mean register arrival on ``pclk``, slow / typical / fast
+     - 0.708 / 0.452 / 0.305 ns
+     - 0.710 / 0.454 / 0.306 ns
+   * - port skew at slow, ``clk`` / ``pclk``
+     - 0.297 / 0.431 ns
+     - 0.185 / 0.433 ns
+   * - worst clock slew at typical
+     - 129.7 ps
+     - 120.3 ps
+   * - worst setup slack at slow / fast
+     - +0.708 / +2.868 ns
+     - +0.797 / +2.874 ns
+   * - worst hold slack at slow / fast
+     - +0.211 / +0.024 ns
+     - +0.281 / +0.093 ns
+   * - static drop, VSS / VDD
+     - 0.314% / 0.276%
+     - 0.257% / 0.245%
+   * - power on the workload at typical
+     - 120.0 mW
+     - 119.8 mW
+
+The worst setup path at slow is still the one from the event queue's ``u_trigger/u_queue/read_pointer[0]`` to
+``u_pack/pack_data[60]``. The worst hold path at fast now runs from ``u_trigger/edge_rearm[3]`` to
+``u_trigger/u_edge/armed`` inside the trigger unit, and release 2.1's packer-to-pair-0 path at +0.024 ns does not
+recur (``top-signoff-15``).
+
+Changes from release 2.0 to 2.1
+-------------------------------
 
 Release 2.1 keeps release 2.0's function, ports, register map and programming rules, and its outlines: 3,398.88 x
 2,124.36 um for the block and 1,971.84 x 506.52 um for the partition.
@@ -88,7 +125,7 @@ The integration flow needs the top's views, and the partition's views are suppli
    * - SDC
      - ``<level>.<mode>.<corner>.sdc`` for the modes ``func`` and ``scan_shift`` and each corner
      - each port budget resolved to a plain number against the clock at that corner
-     - OpenSTA at that corner, without the sign-off scripts; port slacks equal sign-off's within 0.1 ps
+     - OpenSTA at that corner, without the sign-off scripts
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
 Both levels are timed at all three corners in both modes on extracted parasitics, with 5% OCV on cells and nets.
@@ -108,22 +145,23 @@ Clocks
      - south edge, x = 2,072.16 um, Metal2
      - 8.695 ns (115 MHz)
      - 40 ns
-     - 3.163 / 2.012 / 1.374 ns
+     - 3.005 / 1.897 / 1.283 ns
    * - ``pclk``
      - south edge, x = 2,084.64 um, Metal2
      - at most 50 MHz, asynchronous to ``clk``
      - 40 ns
-     - 0.708 / 0.452 / 0.305 ns
+     - 0.710 / 0.454 / 0.306 ns
 
-The chip's clock tree should treat the mean arrival as the block's insertion delay (``top-signoff-14``,
-``make check-flat-clocks``).
+The chip's clock tree should treat the mean arrival as the block's insertion delay (``top-signoff-15``, and
+``make check-flat-clocks`` on ``top-route-22`` at slow and fast).
 The uncertainty is 0.29 ns for setup and 0.05 ns for hold.
-The worst clock slew is 129.7 ps at the typical corner (limit 150 ps), on the clock pin of the spare flop
-``spare_island_3_flop0``; the worst on a logic register is lower.
+The worst clock slew is 120.3 ps at the typical corner (limit 150 ps), on the clock pin of the spare flop
+``spare_island_36_flop0`` (``top-signoff-15``). The worst on a logic register is lower.
 
-The top's own registers on ``clk`` lie between 2.836 and 3.789 ns at slow, the spare flops included.
-The partitions and SRAMs hang on their own branches from the root, with these offsets in the flat analysis of
-``top-route-21`` (each partition's netlist and parasitics of ``band-final-9``, ``make check-flat-clocks``):
+In the flat analysis of ``top-route-22`` with each partition's netlist and parasitics of ``band-final-9``
+(``make check-flat-clocks``), the top's own registers on ``clk`` lie between 2.743 and 3.486 ns at slow and between
+1.157 and 1.488 ns at fast, the spare flops included.
+The partitions and SRAMs hang on their own branches from the root, with these offsets in the same analysis:
 
 .. list-table::
    :header-rows: 1
@@ -133,12 +171,12 @@ The partitions and SRAMs hang on their own branches from the root, with these of
      - fast
      - plan
    * - partition registers against the top's mean
-     - +0.191 to +0.209 ns (3.354 to 3.372 ns after the pin)
-     - +0.104 to +0.112 ns (1.478 to 1.486 ns)
+     - +0.312 to +0.321 ns (3.317 to 3.327 ns after the pin)
+     - +0.166 to +0.183 ns (1.448 to 1.466 ns)
      - within 0.5 ns
    * - acquisition banks, ahead of the top's mean
-     - 1.678 to 1.761 ns
-     - 0.741 to 0.802 ns
+     - 1.561 to 1.613 ns
+     - 0.659 to 0.693 ns
      - at least 0.85 and 0.35 ns
    * - FIFO SRAMs, ahead of their partition's registers
      - 1.936 ns
@@ -146,9 +184,9 @@ The partitions and SRAMs hang on their own branches from the root, with these of
      - at least 0.85 and 0.35 ns
 
 On its own, the partition's registers sit 2.509 ns after its clock pin at slow on sign-off parasitics
-(``band-signoff-6``).
-Its Liberty views carry the mean latency on the flow's extraction, which now takes sign-off's factors: 2.283, 1.483
-and 1.039 ns at slow, typical and fast, and the top's tree is balanced against those.
+(``band-signoff-7``).
+Its Liberty views carry the mean latency on the flow's extraction, which takes sign-off's factors, and the top's tree
+is balanced against those: 2.283, 1.483 and 1.039 ns at slow, typical and fast (``band-final-9``).
 
 Port budgets
 ------------
@@ -193,8 +231,8 @@ The minimum delay is 0 on every port.
 
 The reset pins are bounded by one period of their own clock from the pin to the first synchronizer stages, with no
 hold check.
-Port registers lie within 0.297 ns of the mean on ``clk`` (153 registers) and 0.431 ns on ``pclk`` (63 registers) at
-slow, against limits of 0.5 and 0.6 ns (``top-signoff-14``).
+Port registers lie within 0.185 ns of the mean on ``clk`` (153 registers) and 0.433 ns on ``pclk`` (64 registers) at
+slow, against limits of 0.5 and 0.6 ns (``top-signoff-15``).
 
 Inside the block the partition's own budgets are 3.8 ns on its band inputs and 4.5 ns on every other port,
 and 12 ns on its scan ports in shift, referred to its own mean register arrival.
@@ -258,21 +296,21 @@ The static drop limit of 3% is shared between the levels, since their drops add.
    * - partition
      - 1.0%
      - 0.079% (0.95 mV) on VSS, 0.067% on VDD
-     - ``band-signoff-6``
+     - ``band-signoff-7``
    * - top
      - 2.0%
-     - 0.314% (3.77 mV) on VSS, 0.276% on VDD
-     - ``top-signoff-14``
+     - 0.257% (3.08 mV) on VSS, 0.245% on VDD
+     - ``top-signoff-15``
 
 The drops take ideal supplies at the feed points, so the chip grid ahead of them is not counted.
-On the workload test the block draws 120.0 mW at the typical corner (``top-signoff-14``).
-That figure counts each partition by its own run (23.1 mW, ``band-signoff-6``) and each SRAM by its Liberty view,
+On the workload test the block draws 119.8 mW at the typical corner (``top-signoff-15``).
+That figure counts each partition by its own run (23.1 mW, ``band-signoff-7``) and each SRAM by its Liberty view,
 so it is an estimate.
 
 Scan
 ----
 
-The block has 20 chains with no compression, and every flop of both levels is on one of them (10,130 in all),
+The block has 20 chains with no compression, and every flop of both levels is on one of them (10,131 in all),
 except the spare flops of the islands (Spare islands).
 
 .. list-table::
@@ -292,7 +330,7 @@ except the spare flops of the islands (Spare islands).
    * - 16, 17, 18
      - top
      - ``clk``
-     - 852, 852, 853
+     - 852, 853, 853
      - 40 um columns from west to east, up one column and down the next
    * - 19
      - top
@@ -300,10 +338,10 @@ except the spare flops of the islands (Spare islands).
      - 69
      - as chains 16 to 18
 
-Chain 18 is the longest, so one load takes 853 shift cycles.
+Chains 17 and 18 are the longest, so one load takes 853 shift cycles.
 The chains are stitched on the first global placement.
-The scan shift check passed through every chain on both levels' final netlists of ``band-final-9`` and ``top-route-21``,
-with the spare flops on no chain.
+The scan shift check passed through every chain on both levels' final netlists of ``band-final-9`` and ``top-route-22``
+(``make check-scan-shift``), with the spare flops on no chain.
 
 * ``scan_en`` high selects the scan input of every scan flop and holds every clock gate open.
 * ``test_mode`` high bypasses the reset synchronizers and distribution stages, so ``rst_n`` and ``presetn`` drive the
@@ -333,22 +371,47 @@ Resets
 The sample domain leaves reset three ``clk`` edges after ``rst_n`` rises.
 The exact outcome of each case is given in the Gaillardia-TRG interface specification, section Resets.
 The testbench runs each reset alone in mid-traffic and both together at these lengths (``+test=reset_alone`` and
-``+test=reset_both`` in ``top-signoff-14``).
+``+test=reset_both`` in ``top-signoff-15``).
 
 Identification
 --------------
 
-``ID`` reads 0x4754_0211 in release 2.1.1 and 0x4754_0210 in release 2.1. Bits 15:8 and 7:4 give the release
-(2 and 1), and bits 3:0 are ``METAL_REVISION``, 1 here, which each revision made in metal alone raises.
-A part that reads 0x4754_0210 has no ``PULSE_OFF``: bit 4 of ``TRIG_CONFIG`` reads 0 and ignores writes there.
+``ID`` reads 0x4754_0220 in release 2.2. Bits 15:8 and 7:4 give the release (2 and 2), and bits 3:0 are
+``METAL_REVISION``, 0 here, which each revision made in metal alone raises.
+A part that reads 0x4754_0211 is release 2.1.1, which has ``PULSE_OFF``, and one that reads 0x4754_0210 is release
+2.1, whose bit 4 of ``TRIG_CONFIG`` reads 0 and ignores writes. On these and earlier parts a read cut by ``rst_n``
+can end with ``pslverr`` low and ``prdata`` 0 (Changes from release 2.1.1).
 Releases 1.0, 1.1 and 2.0 all read 0x4754_0100, so software cannot tell them apart by the register and must apply
 release 1.0's rule for ``TRIG_ALIGN`` to any part that reads it (Programming restrictions).
 Software should compare bits 31:4 to tell the base-layer release and take bits 3:0 as the revision within it.
 
-Each bit of ``METAL_REVISION`` is driven by its own tie cell and has a partner tie of the other value with an open
-output 1.92 um away. In release 2.1 every bit comes from its ``u_regs/revision[<n>].u_tie/_3_`` (``sg13g2_tielo``);
-in release 2.1.1 bit 0 comes from ``u_tie/_2_`` (``sg13g2_tiehi``) and its tie low has become the open partner.
+Each bit of ``METAL_REVISION`` is driven by its own tie cell and has a partner tie of the other value beside it, with
+an open output. In release 2.2 every bit comes from its tie low.
 A chip-level ECO flips a bit by moving its net from one tie to the other in Metal1 to Metal3.
+
+.. list-table:: Revision ties of release 2.2 (``make check-revision`` on ``top-route-22``)
+   :header-rows: 1
+
+   * - bit
+     - driving tie, ``sg13g2_tielo``
+     - open partner, ``sg13g2_tiehi``
+     - centres apart (x plus y)
+   * - 0
+     - ``u_regs/revision[0].u_tie/_3_``
+     - ``u_regs/revision[0].u_tie/_2_``
+     - 4.32 um
+   * - 1
+     - ``u_regs/revision[1].u_tie/_3_``
+     - ``u_regs/revision[1].u_tie/_2_``
+     - 3.78 um
+   * - 2
+     - ``u_regs/revision[2].u_tie/_3_``
+     - ``u_regs/revision[2].u_tie/_2_``
+     - 3.84 um
+   * - 3
+     - ``u_regs/revision[3].u_tie/_3_``
+     - ``u_regs/revision[3].u_tie/_2_``
+     - 6.66 um
 
 Programming restrictions
 ------------------------
@@ -436,28 +499,9 @@ Every island cell is placed FIRM, and the gates, the ties and the tie nets carry
 must clear on the cells and nets whose pins it reconnects (OpenROAD refuses the connection otherwise).
 A used input is taken off its tie net and connected to the new net. Inputs left unused stay tied.
 
-Release 2.1.1 takes 8 cells in two islands at the top, and every other island is as delivered:
-
-.. list-table:: Spares that release 2.1.1 takes
-   :header-rows: 1
-
-   * - island
-     - taken
-     - left
-   * - 21 (2,102.88 / 1,058.40 um)
-     - ``flop0``, ``inv0``, ``inv1``, ``nand1``, ``aoi``, ``oai``
-     - ``flop1``, ``nand0``, ``nor0``, ``nor1``, ``xor``, ``xnor``, ``buffer``, ``driver``
-   * - 25 (2,315.52 / 1,319.22 um)
-     - ``nand0``, ``inv0``
-     - ``flop0``, ``flop1``, ``inv1``, ``nand1``, ``nor0``, ``nor1``, ``aoi``, ``oai``, ``xor``, ``xnor``, ``buffer``,
-       ``driver``
-
-The taken flop keeps its clock leaf and stays off the scan chains; its reset comes from the ``top_rst_n`` leaf
-``net4198``.
-
+Every island of release 2.2 is as delivered.
 The islands' places follow, as ``make spare-islands-table`` (scripts/spare_islands_table.tcl) writes them from the
-placed databases of runs ``band-spares-1`` and ``top-spares-1``, and it writes the same table from those of release
-2.1's ``band-final-9`` and ``top-route-21``.
+placed databases of ``band-final-9`` and ``top-route-22``. They are release 2.1's at both levels.
 No later step moves an island cell, which ``make signoff`` checks on the final databases.
 The partition's islands are in the partition's own coordinates. Its four copies stand in R0 at x = 24.96 um and
 y = 3.78, 540.54, 1,077.30 and 1,614.06 um (``u_band0`` to ``u_band3``), so each island of the partition is found
@@ -804,7 +848,10 @@ Known limits
 
 * Each hand-off SDC holds the port budgets as plain numbers at one corner, referred to the mean register arrival of
   the top at that corner. A chip tree that clocks the block differently must shift them.
-* Under the stricter reading of the kit's antenna deck, which is run by hand and is not part of sign-off, no gate of
-  either level lies over the ratio of 200 (``band-strict-4``, ``top-antenna-9``).
+* The stricter reading of the kit's antenna deck is run by hand and is not part of sign-off. It finds no gate of the
+  partition over the ratio of 200 (``band-strict-4``). At the top it finds two gate shapes in the flop
+  ``u_acq/u_pair2/read_data[26]`` at 200.36 from Metal4 up, within the ratio of 220 that may stand
+  (``top-antenna-12``). Sign-off's antenna check and the router's find none.
 * Every partition pin reaches its buffer and diode on its own layer. At the block's level the router's antenna repair
-  places the diodes that the block's own wires need, 2 of them on the 735 nets that reach a partition pin.
+  places the diodes that the block's own wires need, 6 of them on the 739 nets that reach a partition pin
+  (``top-route-22``).

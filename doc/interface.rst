@@ -243,7 +243,7 @@ Top registers
      - RW
      - 0
      - 0 ``EDGE_ENABLE``, 1 ``EDGE_FALLING``, 2 ``GLITCH_ENABLE``, 3 ``GLITCH_BELOW``, 4 ``PULSE_OFF``
-       (Trigger events; metal revision 1 and later)
+       (Trigger events)
    * - 0x014
      - ``TRIG_LEVEL``
      - RW

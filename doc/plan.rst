@@ -427,6 +427,7 @@ run record of the area recovery (runs ``band-area-1`` to ``band-area-11``).
    * - unit
      - release 1.0
      - release 2.0
+     - release 2.1
      - flops
    * - acquisition buffer: pin channel registers of the four bank pairs, read engine and prefetch queue
      - 3,694

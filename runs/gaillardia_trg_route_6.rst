@@ -66,8 +66,8 @@ The worst setup path is release 2.1's, 89 ps better. The thin hold at fast of re
 +0.093 ns. The cause of the difference was not traced.
 
 The strict antenna deck (``top-antenna-12``, 20 minutes on the final GDS) finds one net over the ratio of 200 at two
-gate shapes of one flop, ``u_acq/u_pair2/read_data[26]``, at a cumulative ratio of 200.36 after Metal5, and none
-over 220. Sign-off's antenna check and the router's find none.
+gate shapes of one flop, ``u_acq/u_pair2/read_data[26]``, at a cumulative ratio of 198.70 through Metal3 and 200.36
+from Metal4 up, and none over 220. Sign-off's antenna check and the router's find none.
 
 Result
 ------

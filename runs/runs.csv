@@ -143,5 +143,5 @@ band-final-10,2026-12-26,8f172e0,gaillardia_band,6_final,0.25,0.00,,0,0,474362,5
 band-signoff-7,2026-12-26,a3490f3,gaillardia_band,sign-off (band-final-10),0.246,0.00,0.009,0,0,474362,59.2,whole run --record SIGNOFF PASS (29 passed) with the release 2.2 bench; figures equal band-signoff-6's
 top-route-22,2026-12-26,94134ab,gaillardia_trg,6_final,0.80,0.00,0.093,0,0,365660,52.3,release 2.2 top: PULSE_OFF in the RTL and read_data without reset; flow unchanged; 34 minutes; global routing +0.863/+0.052; 83 diodes of which 6 on partition nets
 top-signoff-15,2026-12-26,a3490f3,gaillardia_trg,sign-off (top-route-22),0.797,0.00,0.093,0,0,365660,52.3,whole run --record SIGNOFF PASS (30 passed) with the lock check; 119.83 mW; port skew 0.185 (clk) and 0.433 ns (pclk); slew 120.3 ps; IR 0.257%; flat +0.246 / +0.009 ns
-top-antenna-12,2026-12-26,94134ab,gaillardia_trg,strict antenna deck (top-route-22 GDS),,,,,,,,two gate shapes of u_acq/u_pair2/read_data[26] at a cumulative ratio of 200.36 after Metal5; none over 220; 20 minutes
+top-antenna-12,2026-12-26,94134ab,gaillardia_trg,strict antenna deck (top-route-22 GDS),,,,,,,,two gate shapes of u_acq/u_pair2/read_data[26] at a cumulative ratio of 200.36 from Metal4 up; none over 220; 20 minutes
 top-own-checks-22,2026-12-26,a3490f3,both,own checks (band-final-10 and top-route-22),,,,,,,,all ten own checks pass; reset-known 621 cycles; scan shift 10131 flops; islands within 233.31 um; revision partners 3.78 to 6.66 um; flat +0.246 / +0.009 ns
