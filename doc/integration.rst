@@ -11,6 +11,9 @@ The partition's database is that of run ``band-final-9``, rebuilt identically fo
 in ``band-signoff-7``, and the top's is that of run ``top-route-22``, signed off in ``top-signoff-15``.
 Both sign-off runs give SIGNOFF PASS, and every own check of ``make signoff`` passes on both final databases and
 netlists. Each figure below names the run it comes from.
+The build of release 2.2 from a clean checkout of commit 1479908 (run ``make-signoff-7``) repeated both databases
+exactly, gave SIGNOFF PASS on both levels again with the lock and record checks, and wrote and read back the hand-off
+views below; the views are to be taken from that build.
 Release 2.1.1, metal revision 1 on release 2.1, is described in its own notes (Release 2.1.1: metal revision 1).
 What is seen at the ports and registers is specified in the Gaillardia-TRG interface specification, and these notes do
 not repeat it.
@@ -125,7 +128,7 @@ The integration flow needs the top's views, and the partition's views are suppli
    * - SDC
      - ``<level>.<mode>.<corner>.sdc`` for the modes ``func`` and ``scan_shift`` and each corner
      - each port budget resolved to a plain number against the clock at that corner
-     - OpenSTA at that corner, without the sign-off scripts
+     - OpenSTA at that corner, without the sign-off scripts; port slacks within 0.5 ps of sign-off's
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
 Both levels are timed at all three corners in both modes on extracted parasitics, with 5% OCV on cells and nets.

@@ -145,3 +145,6 @@ top-route-22,2026-12-26,94134ab,gaillardia_trg,6_final,0.80,0.00,0.093,0,0,36566
 top-signoff-15,2026-12-26,a3490f3,gaillardia_trg,sign-off (top-route-22),0.797,0.00,0.093,0,0,365660,52.3,whole run --record SIGNOFF PASS (30 passed) with the lock check; 119.83 mW; port skew 0.185 (clk) and 0.433 ns (pclk); slew 120.3 ps; IR 0.257%; flat +0.246 / +0.009 ns
 top-antenna-12,2026-12-26,94134ab,gaillardia_trg,strict antenna deck (top-route-22 GDS),,,,,,,,two gate shapes of u_acq/u_pair2/read_data[26] at a cumulative ratio of 200.36 from Metal4 up; none over 220; 20 minutes
 top-own-checks-22,2026-12-26,a3490f3,both,own checks (band-final-10 and top-route-22),,,,,,,,all ten own checks pass; reset-known 621 cycles; scan shift 10131 flops; islands within 233.31 um; revision partners 3.78 to 6.66 um; flat +0.246 / +0.009 ns
+ci-coverage-case-1,2026-12-26,7ad5b38,gaillardia_trg,coverage on a copy with the latency run alone,,,,,,,,the check that CI's function lanes now run fails on a bench cut to one run: branches 85.5% (277 of 324) under 90%; SIGNOFF FAIL and exit 1 so the lane fails
+ci-22,2026-12-26,1479908,both,CI on a clean clone with an empty HOME,,,,,,,,12 of 12 steps in 595 s beside the release build; function lanes with coverage and mutants 205 s (partition) and 251 s (top)
+make-signoff-7,2026-12-26,1479908,both,release build,0.797,0.00,0.009,,0,365660,52.3,release 2.2 from a clean clone: SIGNOFF PASS on the partition (30) and the top (31) with lock and record; all ten own checks; exit 0 in 107 minutes; databases and netlists equal band-final-10 and top-route-22 and GDS equal by strmcmp; hand-off written and read back with every planted fault caught

@@ -23,10 +23,14 @@ straps in lilac. The read engine is the dense block at the east end of the north
 Status
 ------
 
-Release 2.2 is built in the working build and signed off there: the partition and the top give SIGNOFF PASS with the
-lock check (`band-signoff-7` and `top-signoff-15`, recorded with `--record`), and all ten own checks pass on the final
-databases and netlists (runs/gaillardia_trg_route_6.rst). The figures below come from those runs. The build from a
-clean checkout with the record check is still to be made.
+Release 2.2 is released: it was built from a clean clone of commit 1479908 with an empty build folder and HOME
+(`make signoff` and the hand-off views; run `make-signoff-7`, runs/make_signoff_7.rst). The partition and the top give
+SIGNOFF PASS with the lock and record checks, all ten own checks pass, the hand-off views are written and read back
+with every planted fault caught, and the final databases and netlists equal those of the working build's runs
+`band-final-10` and `top-route-22` (sign-off `band-signoff-7` and `top-signoff-15`; runs/gaillardia_trg_route_6.rst).
+The figures below come from those runs. The design and flow files are those of 1479908; the commits after it add
+documents and run records. CI on a clean clone of 1479908 passed (12 of 12 steps, 595 s, with coverage in both
+function lanes).
 
 Release 2.2 is a new layout of the top on release 2.1's partition, outlines and pins. Its RTL carries release
 2.1.1's `TRIG_CONFIG.PULSE_OFF`, and a read that the `clk` domain carried out before `rst_n` falls now returns its
@@ -34,8 +38,8 @@ word (release note below).
 
 | level | state | verdict of the last whole sign-off run |
 | --- | --- | --- |
-| `gaillardia_band` | release 2.1 partition on release 2.0's outline and pins, 18 spare islands, a buffer and an antenna diode at each of its 196 signal pins, routed to GDS, 0 DRC, LVS clean (`band-final-10`, equal to `band-final-9`) | SIGNOFF PASS (`band-signoff-7`) |
-| `gaillardia_trg` | release 2.2 top on release 2.0's outline and pins, with the metal revision field in `ID`, 45 spare islands, the read engine in its own region east of the banks, routed to GDS, 0 DRC, LVS clean (`top-route-22`) | SIGNOFF PASS (`top-signoff-15`) |
+| `gaillardia_band` | release 2.1 partition on release 2.0's outline and pins, 18 spare islands, a buffer and an antenna diode at each of its 196 signal pins, routed to GDS, 0 DRC, LVS clean (`band-final-10`, equal to `band-final-9`) | SIGNOFF PASS (`band-signoff-7`, again in `make-signoff-7`) |
+| `gaillardia_trg` | release 2.2 top on release 2.0's outline and pins, with the metal revision field in `ID`, 45 spare islands, the read engine in its own region east of the banks, routed to GDS, 0 DRC, LVS clean (`top-route-22`) | SIGNOFF PASS (`top-signoff-15`, again in `make-signoff-7`) |
 
 Releases
 --------
@@ -47,7 +51,7 @@ Releases
 | 2.0 | 1dd86b9 (design files of 07b5cba) | release 1.1's function on new filter RTL and smaller outlines | `make signoff` in a clean clone of 07b5cba (run `make-signoff-4`) |
 | 2.1 | a9c7dc1 (design files of 57834a2) | spare islands on both levels, a metal revision field in `ID`, the partition's pins at their own layer, extraction by corner, on release 2.0's outlines and pins | `make signoff` in a clean clone of 57834a2 (run `make-signoff-5`) |
 | 2.1.1 | 8f172e0 (design files of dbf9622) | release 2.1's base layers, metal revision 1: `TRIG_CONFIG.PULSE_OFF` in spare cells, Metal1 to Metal3 changed | `make signoff` in a clean clone of dbf9622 builds 2.1 and then the ECO (run `make-signoff-6`); its patches, edit list and sign-off configuration are kept in eco/release_2_1_1/ |
-| 2.2 | this README's commit | release 2.1.1's function with `PULSE_OFF` in the RTL and `read_data` without reset, in a new layout of the top | `make signoff` in a clean clone of this commit |
+| 2.2 | this README's commit (design files of 1479908) | release 2.1.1's function with `PULSE_OFF` in the RTL and `read_data` without reset, in a new layout of the top | `make signoff` in a clean clone of 1479908 (run `make-signoff-7`) |
 
 Release 2.2
 -----------
@@ -58,11 +62,14 @@ with `pslverr` low: the register that carries the word to the APB side, `u_regs/
 reset. That register now has no reset, so such a read returns the word it read (doc/interface.rst, Sample reset
 alone; runs/bench_2_2.rst). The change needs new base layers, so the top is laid out again:
 - rtl/ carries `PULSE_OFF` as release 2.1.1's patch wrote it, and `ID` reads 0x4754_0220 (release 2.2, metal
-  revision 0). Release 2.1.1's ECO is kept in eco/release_2_1_1/ and is not built (doc/release_2_1_1.rst).
+  revision 0). Release 2.1.1's patches, edit list and sign-off configuration are kept in eco/release_2_1_1/,
+  outside the build and CI, and run at commit dbf9622 (doc/release_2_1_1.rst).
 - The bench sweeps `rst_n`'s fall in 1 ns steps across 423 reads of `ID` and of band coefficients. It fails on the
   RTL with the reset (126 errors, `bench-2-2-old`) and passes on release 2.2's.
 - The partition is release 2.1's, database, netlist and GDS, and the top keeps its outline, pins and every flow
-  setting. Its function checks now run coverage in CI as well.
+  setting.
+- CI's function checks of both levels now run coverage too, and a failing coverage check fails its lane (a bench cut
+  to one run gives 85.5% of branches and exit 1, `ci-coverage-case-1`).
 
 | figure | release 2.1.1 | release 2.2 |
 | --- | --- | --- |
@@ -258,7 +265,7 @@ Own checks
 | flat clock arrival: partition registers within 0.5 ns of the top's, SRAMs and banks 0.85 ns (slow) and 0.35 ns (fast) ahead | `make check-flat-clocks check-flat-clocks-case` | pass: partitions +0.312 to +0.321 ns (slow) and +0.166 to +0.183 ns (fast) from the top's mean; banks 1.561 and 0.659 ns ahead at least, FIFO SRAMs 1.936 and 0.851 ns (`top-signoff-15`); the planted case passes |
 | utilization by the plan's definition at each level and stage | `make report-utilization` | partition 52.5% at the floorplan and 59.2% final (`band-final-10`), top 49.0% and 52.3% (`top-route-22`) |
 | both outlines from the synthesis after scan replacement | `make derive-outline` | partition 1,971.84 x 506.52 um at 52.0%, top 3,398.88 x 2,124.36 um at 48.6% (the outlines in flow/ and the die-area goals) |
-| hand-off views: each abstract's pins, obstructions and supply layer; each SDC read back at its corner without the sign-off scripts, port slacks equal to sign-off's | `make lef sdc check-handoff-case` | pass on release 2.1's views (`make-signoff-5`): both abstracts, all twelve SDC files, every planted fault caught; the top's abstract equals release 2.0's byte for byte |
+| hand-off views: each abstract's pins, obstructions and supply layer; each SDC read back at its corner without the sign-off scripts, port slacks equal to sign-off's | `make lef sdc check-handoff-case` | pass on release 2.2's views (`make-signoff-7`): both abstracts, all twelve SDC files with every port slack within 0.5 ps of sign-off's, every planted fault caught |
 | `ID`'s revision field on the top's final database and netlist: each bit's tie and value against the RTL, its supplies, its partner of the other value within 10 um, its path into `read_data` | `make check-revision check-revision-case` | pass on `top-route-22`: four bits of 0, partners 3.78 to 6.66 um away; a wrong value, a tie off its ground, a distant and a missing partner each caught |
 | partition pins: highest layer from each signal pin to its diode and driver | `make check-pin-layers` | pass on `band-final-10`: all 196 pins on Metal3; release 2.0's partition fails it (32 pins) |
 | with an ECO in eco/, the masks that it changes: every GDS layer and datatype of the release's top against the ECO's, failing on any base layer | `make mask-changes mask-changes-case` | not run on release 2.2, which has no ECO; release 2.1.1 passed in `make-signoff-6`: Metal1, Via1, Metal2, Via2 and Metal3 changed, 0 of 38 base layers; planted metal, base, cell and instance changes each reported |
