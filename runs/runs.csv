@@ -148,3 +148,4 @@ top-own-checks-22,2026-12-26,a3490f3,both,own checks (band-final-10 and top-rout
 ci-coverage-case-1,2026-12-26,7ad5b38,gaillardia_trg,coverage on a copy with the latency run alone,,,,,,,,the check that CI's function lanes now run fails on a bench cut to one run: branches 85.5% (277 of 324) under 90%; SIGNOFF FAIL and exit 1 so the lane fails
 ci-22,2026-12-26,1479908,both,CI on a clean clone with an empty HOME,,,,,,,,12 of 12 steps in 595 s beside the release build; function lanes with coverage and mutants 205 s (partition) and 251 s (top)
 make-signoff-7,2026-12-26,1479908,both,release build,0.797,0.00,0.009,,0,365660,52.3,release 2.2 from a clean clone: SIGNOFF PASS on the partition (30) and the top (31) with lock and record; all ten own checks; exit 0 in 107 minutes; databases and netlists equal band-final-10 and top-route-22 and GDS equal by strmcmp; hand-off written and read back with every planted fault caught
+ci-22-2,2026-12-26,6839f21,both,CI on a clean clone with an empty HOME,,,,,,,,12 of 12 steps in 608 s on an otherwise idle machine

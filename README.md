@@ -29,8 +29,8 @@ SIGNOFF PASS with the lock and record checks, all ten own checks pass, the hand-
 with every planted fault caught, and the final databases and netlists equal those of the working build's runs
 `band-final-10` and `top-route-22` (sign-off `band-signoff-7` and `top-signoff-15`; runs/gaillardia_trg_route_6.rst).
 The figures below come from those runs. The design and flow files are those of 1479908; the commits after it add
-documents and run records. CI on a clean clone of 1479908 passed (12 of 12 steps, 595 s, with coverage in both
-function lanes).
+documents and run records. CI on clean clones of 1479908 and of 6839f21, a later documents commit, passed (12 of 12
+steps, 595 s and 608 s, with coverage in both function lanes).
 
 Release 2.2 is a new layout of the top on release 2.1's partition, outlines and pins. Its RTL carries release
 2.1.1's `TRIG_CONFIG.PULSE_OFF`, and a read that the `clk` domain carried out before `rst_n` falls now returns its
